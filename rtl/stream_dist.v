@@ -1,0 +1,287 @@
+module stream_dist (
+  input  wire          core_clk,
+  input  wire          core_rst_n,
+  input  wire          core_in_reset,
+  input  wire          stream_in_valid,
+  output wire          stream_in_ready,
+  input  wire [255:0]  stream_in_data,
+  output wire          stream_out_valid,
+  input  wire          stream_out_ready,
+  output wire [255:0]  stream_out_data,
+  output wire [7:0]    part_in_valid,
+  input  wire [7:0]    part_in_ready,
+  output wire [2047:0] part_in_data,
+  input  wire [7:0]    part_out_valid,
+  output wire [7:0]    part_out_ready,
+  input  wire [2047:0] part_out_data,
+  input  wire [7:0]    seq_drop,
+  output reg           drop_step,
+  output reg  [7:0]    drop_gray
+);
+
+  // in stages
+  wire [767:0]  in_main_bus;
+  wire [2:0]    in_forward;
+  wire [3:0]    in_skid_full;
+
+  // out stages
+  wire [1023:0] out_main_bus;
+  wire [3:0]    out_main_full;
+  wire [2:0]    up_skid_full;
+
+  reg  [7:0]    drop_pulse;
+  reg  [3:0]    drop_sum;
+  reg  [4:0]    drop_pending;
+  reg  [7:0]    drop_binary;
+  wire          drop_step_now;
+  wire [7:0]    drop_next;
+
+  assign stream_in_ready = ~in_skid_full[0] & ~core_in_reset;
+
+  // spine stage k serves partition k (lower row) and partition k+4 (upper row). Route bit 0 sends the beat to
+  // partition k, bit 1 to partition k+4 and bit 2 on to stage k+1; a route of zero is an empty register
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_in
+      reg  [255:0] main_data;
+      reg  [255:0] skid_data;
+      reg  [2:0]   main_route;
+      reg  [2:0]   skid_route;
+      wire [255:0] data;
+      wire         accept;
+      wire [2:0]   part;
+      wire [2:0]   route;
+      wire         forward_ready;
+      wire         main_valid;
+      wire         skid_valid;
+      wire         take;
+
+      assign main_valid = |main_route;
+      assign skid_valid = |skid_route;
+
+      // stage input
+      if (k == 0) begin : g_port
+        assign data = stream_in_data;
+        assign accept = stream_in_valid & stream_in_ready;
+      end else begin : g_spine
+        assign data = in_main_bus[256*(k-1) +: 256];
+        assign accept = in_forward[k-1] & ~skid_valid;
+      end
+
+      // header decode
+      assign part = data[253:251];
+      if (k == 3) begin : g_last
+        assign route = {1'b0, part[2], ~part[2]} & {3{accept}};
+        assign forward_ready = 1'b0;
+      end else begin : g_route
+        assign route[0] = accept & (part == k);
+        assign route[1] = accept & (part == k + 4);
+        assign route[2] = accept & (part != k) & (part != k + 4);
+        assign forward_ready = ~in_skid_full[k+1];
+      end
+
+      assign take = (main_route[0] & part_in_ready[k]) | (main_route[1] & part_in_ready[k+4]) | (main_route[2] & forward_ready);
+
+      always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+          main_route <= 3'b000;
+          skid_route <= 3'b000;
+        end else if (~main_valid | take) begin
+          main_route <= skid_valid ? skid_route : route;
+          skid_route <= 3'b000;
+        end else if (accept) begin
+          skid_route <= route;
+        end
+      end
+
+      always @(posedge core_clk) begin
+        if (~main_valid | take) begin
+          main_data <= skid_valid ? skid_data : data;
+        end
+        if (main_valid & ~take & accept) begin
+          skid_data <= data;
+        end
+      end
+
+      if (k < 3) begin : g_forward
+        assign in_main_bus[256*k +: 256] = main_data;
+        assign in_forward[k] = main_route[2];
+      end
+
+      assign in_skid_full[k] = skid_valid;
+      assign part_in_valid[k] = main_route[0];
+      assign part_in_valid[k+4] = main_route[1];
+      assign part_in_data[256*k +: 256] = main_data;
+      assign part_in_data[256*(k+4) +: 256] = main_data;
+    end
+  endgenerate
+
+  // out merge
+  // under full load node k grants its two partitions once each and then the stream from the east once for every
+  // partition east of it, so each partition gets one beat in eight (order 0 4 1 5 2 6 3 7)
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_out
+      reg  [255:0] main_data;
+      reg  [255:0] skid_data;
+      reg          main_valid;
+      reg          skid_valid;
+      wire         open;
+      wire         valid_lower;
+      wire         valid_upper;
+      wire         grant_lower;
+      wire         grant_upper;
+      wire         merge_valid;
+      wire [255:0] merge_data;
+      wire         take;
+
+      assign open = ~skid_valid;
+      assign valid_lower = part_out_valid[k];
+      assign valid_upper = part_out_valid[k+4];
+
+      if (k == 3) begin : g_end
+        reg turn;
+
+        assign grant_lower = open & valid_lower & (~turn | ~valid_upper);
+        assign grant_upper = open & valid_upper & (turn | ~valid_lower);
+        assign merge_valid = grant_lower | grant_upper;
+        assign merge_data = ({256{grant_lower}} & part_out_data[256*k +: 256]) | ({256{grant_upper}} & part_out_data[256*(k+4) +: 256]);
+
+        always @(posedge core_clk) begin
+          if (!core_rst_n) begin
+            turn <= 1'b0;
+          end else if (merge_valid) begin
+            turn <= grant_lower;
+          end
+        end
+      end else begin : g_node
+        localparam [2:0] LAST_RUN = 5 - 2 * k;
+        localparam [1:0] TURN_LOWER = 2'd0;
+        localparam [1:0] TURN_UPPER = 2'd1;
+        localparam [1:0] TURN_EAST = 2'd2;
+        reg  [1:0]   turn;
+        reg  [2:0]   east_run;
+        reg  [255:0] east_main_data;
+        reg  [255:0] east_skid_data;
+        reg          east_main_valid;
+        reg          east_skid_valid;
+        wire         east_accept;
+        wire         grant_east;
+
+        assign grant_lower = open & valid_lower & ((turn == TURN_LOWER) | ((turn == TURN_UPPER) & ~valid_upper & ~east_main_valid) | ((turn == TURN_EAST) & ~east_main_valid));
+        assign grant_upper = open & valid_upper & ((turn == TURN_UPPER) | ((turn == TURN_EAST) & ~east_main_valid & ~valid_lower) | ((turn == TURN_LOWER) & ~valid_lower));
+        assign grant_east = open & east_main_valid & ((turn == TURN_EAST) | ((turn == TURN_LOWER) & ~valid_lower & ~valid_upper) | ((turn == TURN_UPPER) & ~valid_upper));
+        assign merge_valid = grant_lower | grant_upper | grant_east;
+        assign merge_data = ({256{grant_lower}} & part_out_data[256*k +: 256]) | ({256{grant_upper}} & part_out_data[256*(k+4) +: 256]) | ({256{grant_east}} & east_main_data);
+
+        // a grant to the east stream off its turn fills an idle slot and does not count
+        always @(posedge core_clk) begin
+          if (!core_rst_n) begin
+            turn <= TURN_LOWER;
+            east_run <= 3'd0;
+          end else if (grant_lower) begin
+            turn <= TURN_UPPER;
+          end else if (grant_upper) begin
+            turn <= TURN_EAST;
+            east_run <= 3'd0;
+          end else if (grant_east & (turn == TURN_EAST)) begin
+            if (east_run == LAST_RUN) begin
+              turn <= TURN_LOWER;
+            end
+            east_run <= east_run + 3'd1;
+          end
+        end
+
+        // skid stage for the stream from node k+1
+        assign east_accept = out_main_full[k+1] & ~east_skid_valid;
+
+        always @(posedge core_clk) begin
+          if (!core_rst_n) begin
+            east_main_valid <= 1'b0;
+            east_skid_valid <= 1'b0;
+          end else if (~east_main_valid | grant_east) begin
+            east_main_valid <= east_skid_valid | east_accept;
+            east_skid_valid <= 1'b0;
+          end else if (east_accept) begin
+            east_skid_valid <= 1'b1;
+          end
+        end
+
+        always @(posedge core_clk) begin
+          if (~east_main_valid | grant_east) begin
+            east_main_data <= east_skid_valid ? east_skid_data : out_main_bus[256*(k+1) +: 256];
+          end
+          if (east_main_valid & ~grant_east & east_accept) begin
+            east_skid_data <= out_main_bus[256*(k+1) +: 256];
+          end
+        end
+
+        assign up_skid_full[k] = east_skid_valid;
+      end
+
+      assign part_out_ready[k] = grant_lower;
+      assign part_out_ready[k+4] = grant_upper;
+
+      // node output stage
+      if (k == 0) begin : g_port_take
+        assign take = main_valid & stream_out_ready;
+      end else begin : g_spine_take
+        assign take = main_valid & ~up_skid_full[k-1];
+      end
+
+      always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+          main_valid <= 1'b0;
+          skid_valid <= 1'b0;
+        end else if (~main_valid | take) begin
+          main_valid <= skid_valid | merge_valid;
+          skid_valid <= 1'b0;
+        end else if (merge_valid) begin
+          skid_valid <= 1'b1;
+        end
+      end
+
+      always @(posedge core_clk) begin
+        if (~main_valid | take) begin
+          main_data <= skid_valid ? skid_data : merge_data;
+        end
+        if (main_valid & ~take & merge_valid) begin
+          skid_data <= merge_data;
+        end
+      end
+
+      assign out_main_bus[256*k +: 256] = main_data;
+      assign out_main_full[k] = main_valid;
+    end
+  endgenerate
+
+  assign stream_out_valid = out_main_full[0];
+  assign stream_out_data = out_main_bus[255:0];
+
+  // drop counter
+  // drops from partitions at different distances can land in one cycle, so they are summed into a pending count
+  // and the Gray counter steps at most once a cycle. The pending count stays below the number of beats held in
+  // the spine and port registers, far below its limit of 31
+  assign drop_step_now = (drop_pending != 5'd0);
+  assign drop_next = drop_binary + 8'd1;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      drop_pulse <= 8'd0;
+      drop_sum <= 4'd0;
+      drop_pending <= 5'd0;
+      drop_binary <= 8'd0;
+      drop_gray <= 8'd0;
+      drop_step <= 1'b0;
+    end else begin
+      drop_pulse <= seq_drop;
+      drop_sum <= {3'd0, drop_pulse[0]} + {3'd0, drop_pulse[1]} + {3'd0, drop_pulse[2]} + {3'd0, drop_pulse[3]} + {3'd0, drop_pulse[4]} + {3'd0, drop_pulse[5]} + {3'd0, drop_pulse[6]} + {3'd0, drop_pulse[7]};
+      drop_pending <= drop_pending + {1'b0, drop_sum} - {4'd0, drop_step_now};
+      drop_step <= drop_step_now;
+      if (drop_step_now) begin
+        drop_binary <= drop_next;
+        drop_gray <= drop_next ^ {1'b0, drop_next[7:1]};
+      end
+    end
+  end
+
+endmodule
