@@ -6,6 +6,7 @@ from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from gfi.dataflow import elements, program_pcs, undefined_reads, seti_scalar_rewrites
 from gfi.engine import expand_momentum, pack_momentum
 from gfi.fixed import wrap, convert_18
 from gfi.isa import (MUL, SCL, RB3, ROW, DOT, SMAC, TAU, LDL, CLD, CST, MLD, MST, WB, SEED, LOOP, END,
@@ -23,65 +24,6 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
-def elements(ins):
-    """Element list of a lane instruction: (destination, mode, terms); a source is ('m', r, e), ('z', i) or
-    ('k', code) or ('l', e) for the link operand."""
-    out = []
-
-    def scalar(code):
-        return ("z", code) if code < SCALAR_REGISTERS else ("k", code)
-
-    op = ins.op
-    if op == MUL:
-        rows = 2 if ins.rows2 else 3
-        for i in range(rows):
-            for j in range(3):
-                terms = []
-                for k in range(3):
-                    a = ("m", ins.a, 3 * k + i) if ins.dag_a else ("m", ins.a, 3 * i + k)
-                    e = 3 * j + k if ins.dag_b else 3 * k + j
-                    b = ("l", e) if ins.bl else ("m", ins.b, e)
-                    terms.append((a, b, ins.dag_a, ins.dag_b, ins.neg, ins.s))
-                out.append((("m", ins.dst, 3 * i + j), ins.mode, terms))
-    elif op == SCL:
-        for e in range(6 if ins.rows2 else 9):
-            out.append((("m", ins.dst, e), ins.mode,
-                        [(("m", ins.a, e), scalar(ins.z), ins.dag_a, 0, ins.neg, ins.s)]))
-    elif op == RB3:
-        for j in range(3):
-            k = (j + 1) % 3
-            l = (j + 2) % 3
-            out.append((("m", ins.dst, 6 + j), 0,
-                        [(("m", ins.a, k), ("m", ins.a, 3 + l), 1, 1, 0, ins.s),
-                         (("m", ins.a, l), ("m", ins.a, 3 + k), 1, 1, 1, ins.s)]))
-    elif op == ROW:
-        for j in range(3):
-            out.append((("m", ins.dst, 3 * ins.rd + j), ins.mode,
-                        [(("m", ins.a, 3 * ins.ra + j), scalar(ins.z), ins.dag_a, 0, ins.neg, ins.s)]))
-    elif op == DOT:
-        out.append((("z", ins.dst), 0,
-                    [(("m", ins.a, 3 * ins.ra + j), ("m", ins.b, 3 * ins.rb + j), 1, 0, 0, ins.s) for j in range(3)]))
-    elif op == SMAC:
-        terms = [(scalar(ins.za), scalar(ins.zb), 0, 0, ins.neg1, ins.s1)]
-        if ins.two:
-            terms.append((scalar(ins.zc), scalar(ins.zd2), 0, 0, ins.neg2, ins.s2))
-        out.append((("z", ins.dst), 0, terms))
-    elif op == TAU:
-        e = scalar(ins.z)
-        e3 = scalar(ins.zi)
-        s = ins.s
-        x = ins.a
-        pattern = [(0, [(0, e3, 0, 1, s - 1), (4, e3, 0, 0, s), (8, e3, 0, 0, s)]),
-                   (4, [(4, e3, 0, 1, s - 1), (0, e3, 0, 0, s), (8, e3, 0, 0, s)]),
-                   (1, [(1, e, 0, 1, s + 1), (3, e, 1, 0, s + 1)]),
-                   (2, [(2, e, 0, 1, s + 1), (6, e, 1, 0, s + 1)]),
-                   (5, [(5, e, 0, 1, s + 1), (7, e, 1, 0, s + 1)])]
-        for element, terms in pattern:
-            out.append((("m", ins.dst, element), ADD,
-                        [(("m", x, xe), sc, conj, 0, neg, shift) for xe, sc, conj, neg, shift in terms]))
-    return out
-
-
 class Pipeline:
     """Executes one group with every read and write at its cycle, using the issue cycles of the timing rules."""
 
@@ -97,7 +39,7 @@ class Pipeline:
         m = [[(0, 0)] * 9 for _ in range(8)]
         z = [(0, 0)] * SCALAR_REGISTERS
         events = defaultdict(list)
-        timer = Timer(self.lanes, start=0, halo_flags=gfi.halo_flags(kind, par, group, self.partition))
+        timer = Timer(self.lanes, start=0, fetches=gfi.fetches(kind, par, group, self.partition))
         pc = UPDATE_BASE if kind else FORCE_BASE
         link_pointer = LINK_UPDATE_BASE if kind else LINK_FORCE_BASE
         link_base = link_pointer
@@ -186,7 +128,7 @@ class Pipeline:
                     at(busy[lane] - 1 + WRITE_LATENCY, 1, put)
                     last = max(last, busy[lane] - 1 + WRITE_LATENCY)
             elif ins.op == LDL:
-                at(t, 1, lambda d=ins.dst, v=link: m.__setitem__(d, list(v)))
+                at(t + 1, 1, lambda d=ins.dst, v=link: m.__setitem__(d, list(v)))
             elif ins.op == CLD:
                 address = (ins.addr + 4 * n) % 64 if ins.rel else ins.addr
                 at(t + 1, 1, lambda d=ins.dst, a=address: m.__setitem__(d, list(cache[a])))
@@ -208,7 +150,7 @@ class Pipeline:
                     rows = [tuple((convert_18(re, gfi.eco), convert_18(im, gfi.eco)) for re, im in captured[3 * r:3 * r + 3])
                             for r in range(2)]
                     gfi.store(self.partition, mu, site, rows[0], rows[1])
-                at(t + 4, 1, store)
+                at(t + 3, 1, store)
             elif ins.op == SEED:
                 at(t, 1, lambda d=ins.dst, a=ins.a: z.__setitem__(d, (seed_value(z[a][0]), 0)))
             elif ins.op == LOOP:
@@ -224,13 +166,51 @@ class Pipeline:
         return timer.done(t)
 
 
+def program_failures(rom):
+    """Register use the hazard logic does not cover: reads before the group wrote, SETI scalar rewrites."""
+    failures = 0
+    for kind, name in ((0, "force"), (1, "update")):
+        undefined = undefined_reads(rom.instructions, kind)
+        for pc, register in undefined[:5]:
+            print(f"{name} pc {pc}: reads {register} before the group wrote it")
+        print(f"{name} program: {len(undefined)} reads before write")
+        failures += len(undefined)
+        setis = [pc for pc in program_pcs(rom.instructions, kind)
+                 if rom.instructions[pc].op in (MUL, SCL) and rom.instructions[pc].mode == SETI
+                 and rom.instructions[pc].zi < SCALAR_REGISTERS]
+        rewrites = 0
+        schedules = 0
+        if setis:
+            gfi = GFI(rom, 0x45)
+            for lanes in (1, 2):
+                for par in (0, 1):
+                    for group in range(4):
+                        for partition in range(8):
+                            timer = Timer(lanes, fetches=gfi.fetches(kind, par, group, partition))
+                            found = seti_scalar_rewrites(rom.instructions, kind, timer)
+                            for seti_pc, pc, n in found[:5]:
+                                print(f"{name} pc {seti_pc}: SETI scalar rewritten by pc {pc} in iteration {n} "
+                                      f"(lanes {lanes}, parity {par}, group {group}, partition {partition})")
+                            rewrites += len(found)
+                            schedules += 1
+        print(f"{name} program: {len(setis)} SETI with a scalar register, {rewrites} rewrites before the last "
+              f"write stage in {schedules} group schedules")
+        failures += rewrites
+    return failures
+
+
 def main():
-    parser = argparse.ArgumentParser(description="check that the issue rules give the sequential result")
+    parser = argparse.ArgumentParser(description="check the register use of the ROM and that the issue rules give the "
+                                                 "sequential result")
     parser.add_argument("--rom", default=os.path.join(ROOT, "rtl", "microcode_rom.v"))
     parser.add_argument("--partition", type=int, default=3)
+    parser.add_argument("--program-only", action="store_true", help="only the register-use checks")
     args = parser.parse_args()
     rom = RomImage(args.rom)
-    failures = 0
+    failures = program_failures(rom)
+    if args.program_only:
+        print("PASS" if failures == 0 else f"FAIL ({failures})")
+        sys.exit(1 if failures else 0)
     for lanes in (1, 2):
         rng = np.random.default_rng(7)
         reference = GFI(rom, 0x45, 209715, 3495253, -174763)

@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gfi.rom import RomImage
 from gfi.system import GFI
-from gfi.timing import duration
+from gfi.timing import duration, HALO_LATENCY
 from gfi.isa import LANE_OPS, FORCE_BASE, UPDATE_BASE, LOOP
 from gfi.workload import run_case
 
@@ -60,7 +60,7 @@ def main():
                 force = worst_group(gfi, 0, lanes, halo)
                 update = worst_group(gfi, 1, lanes, halo)
                 link_cycles = (force + update) / 64
-                label = "11-cycle halo" if halo else "no halo wait"
+                label = f"{HALO_LATENCY}-cycle halo" if halo else "no halo wait"
                 print(f"  grid {name}, {label}: force group {force}, update group {update}, "
                       f"link_cycles {link_cycles:.1f}, x lanes {link_cycles * lanes:.1f}")
 

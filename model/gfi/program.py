@@ -50,6 +50,12 @@ def konst(index):
     return K(K_BASE + index)
 
 
+def seti_constant(zi):
+    # the lanes read zi at each write stage, after the hazard counters have released it
+    if zi is not None and not isinstance(zi, K):
+        raise ValueError("SETI scalar must be a constant")
+
+
 class Builder:
     def __init__(self):
         self.items = []
@@ -67,6 +73,7 @@ class Builder:
         return v
 
     def mul(self, a, b, s, dag_a=0, dag_b=0, rows2=0, neg=0, acc=None, zi=None, link=None):
+        seti_constant(zi)
         dst = acc if acc is not None else self.new()
         mode = ADD if acc is not None else (SETI if zi is not None else SET)
         ins = Instr(MUL, s=s, dag_a=dag_a, dag_b=dag_b, rows2=rows2, neg=neg, mode=mode, bl=1 if link else 0)
@@ -81,6 +88,7 @@ class Builder:
         return dst
 
     def scl(self, a, z, s, acc=None, zi=None, rows2=0, conj=0, neg=0):
+        seti_constant(zi)
         dst = acc if acc is not None else self.new()
         mode = ADD if acc is not None else (SETI if zi is not None else SET)
         refs = dict(dst=dst, a=a, z=z)
@@ -301,9 +309,11 @@ def schedule(program, lanes=1, window=48):
 def timer_earliest(timer, ins):
     if consumes_link(ins):
         # probing a consumption must not reserve prefetch state out of order
-        saved = (list(timer.requests), list(timer.ready_links), timer.rebuild_start, timer.last_request)
+        saved = (list(timer.requests), list(timer.ready_links), timer.rebuild_start, timer.last_request,
+                 dict(timer.local_requests))
         t = timer.earliest(ins)
-        timer.requests, timer.ready_links, timer.rebuild_start, timer.last_request = saved
+        (timer.requests, timer.ready_links, timer.rebuild_start, timer.last_request,
+         timer.local_requests) = saved
         return t
     return timer.earliest(ins)
 

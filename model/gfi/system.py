@@ -112,28 +112,29 @@ class GFI:
             out.append(group_out)
         return out
 
-    def halo_flags(self, kind, par, group, partition):
+    def fetches(self, kind, par, group, partition):
+        """(halo, bank) of every link the group consumes, in program order."""
         code = self.code
         base = LINK_UPDATE_BASE if kind else LINK_FORCE_BASE
-        flags = []
+        fetches = []
         for n in range(16):
             coords = group_rank_coords(code.order[(kind, n)], group, par)
             address = base
             while True:
                 ref = code.links[address]
-                owner, _, _ = self.grid.resolve(partition, coords, ref)
-                flags.append(owner != partition)
+                owner, mu, _ = self.grid.resolve(partition, coords, ref)
+                fetches.append((owner != partition, mu))
                 if ref.last:
                     break
                 address += 1
-        return flags
+        return fetches
 
     def group_cycles(self, kind, par, group, partition, lanes, halo=True):
         code = self.code
-        flags = self.halo_flags(kind, par, group, partition)
+        fetches = self.fetches(kind, par, group, partition)
         if not halo:
-            flags = [False] * len(flags)
-        timer = Timer(lanes, start=0, halo_flags=flags)
+            fetches = [(False, mu) for _, mu in fetches]
+        timer = Timer(lanes, start=0, fetches=fetches)
         pc = UPDATE_BASE if kind else FORCE_BASE
         n = 0
         while True:

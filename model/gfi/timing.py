@@ -2,11 +2,16 @@ from .isa import (MUL, SCL, RB3, ROW, DOT, SMAC, TAU, LDL, CLD, CST, MLD, MST, W
                   LANE_OPS, SETI, FIFO_DEPTH)
 
 WRITE_LATENCY = 5
+LOAD_LATENCY = 2
+FIRST_ISSUE = 2
+FIRST_REQUEST = 2
 LOCAL_LATENCY = 4
-HALO_LATENCY = 11
+HALO_LATENCY = 12
 REBUILD_SPACING = 6
 REBUILD_LATENCY = 10
 REQUEST_SPACING = 2
+WB_FIRST_WRITE = 2
+WB_BUSY = 5
 
 
 def lane_terms(ins):
@@ -99,31 +104,53 @@ def consumes_link(ins):
 class Timer:
     """Issue timing of the engine for one group, rules of the instruction set note."""
 
-    def __init__(self, lanes, start=0, halo_flags=None):
+    def __init__(self, lanes, start=0, fetches=None):
         self.lanes = lanes
         self.start = start
-        self.next_issue = start + 2
+        self.next_issue = start + FIRST_ISSUE
         self.lane_free = start
         self.ready = {}
         self.read_free = {}
         self.wb_done = start
         self.last_write = start
-        # prefetch
-        self.halo_flags = halo_flags
+        # prefetch, fetches[i] = (halo, bank) of the i-th link the program consumes
+        self.fetches = fetches
         self.requests = []
         self.ready_links = []
         self.slot_free = []
         self.rebuild_start = -10 ** 9
-        self.last_request = start - 1
+        self.last_request = start - REQUEST_SPACING
+        self.local_requests = {}
+        self.writebacks = []
         self.consumed = 0
 
+    def _bank_written(self, cycle, bank):
+        # a write-back's two bank writes have priority over a local read; the first one slips by a cycle
+        # when a local read of the same bank was granted in the cycle before it
+        for issue, wb_bank in self.writebacks:
+            if wb_bank != bank or not issue + WB_FIRST_WRITE <= cycle <= issue + WB_FIRST_WRITE + 2:
+                continue
+            first = issue + WB_FIRST_WRITE
+            if self.local_requests.get(first - 1) == bank:
+                first += 1
+            if first <= cycle <= first + 1:
+                return True
+        return False
+
     def _request(self, index):
-        # issue the prefetch request for consumption index
-        earliest = max(self.last_request + REQUEST_SPACING, self.start + 1)
+        earliest = max(self.last_request + REQUEST_SPACING, self.start + FIRST_REQUEST)
         if index >= FIFO_DEPTH:
+            # the slots are a ring, so a request waits for the slot four links back even when an LDL
+            # after a MUL with bl has freed a later one first
             earliest = max(earliest, self.slot_free[index - FIFO_DEPTH])
-        halo = self.halo_flags[index] if self.halo_flags is not None else False
-        arrival = earliest + (HALO_LATENCY if halo else LOCAL_LATENCY)
+        halo, bank = self.fetches[index] if self.fetches is not None else (False, None)
+        if halo:
+            arrival = earliest + HALO_LATENCY
+        else:
+            while self._bank_written(earliest, bank):
+                earliest += 1
+            self.local_requests[earliest] = bank
+            arrival = earliest + LOCAL_LATENCY
         start = max(arrival, self.rebuild_start + REBUILD_SPACING)
         self.rebuild_start = start
         self.last_request = earliest
@@ -176,22 +203,23 @@ class Timer:
                 self.consumed += 1
             self.last_write = max(self.last_write, t + d + WRITE_LATENCY)
             self.next_issue = t + 1
-        elif op in (LDL, SEED):
+        elif op == SEED:
             for r in writes:
                 self.ready[r] = t + 1
+            self.next_issue = t + 1
+        elif op in (LDL, CLD, MLD):
+            for r in writes:
+                self.ready[r] = t + LOAD_LATENCY
             if op == LDL:
                 self.slot_free.append(t + 1)
                 self.consumed += 1
-            self.next_issue = t + 1
-        elif op in (CLD, MLD):
-            for r in writes:
-                self.ready[r] = t + 2
             self.next_issue = t + 1
         elif op in (CST, MST):
             self.last_write = max(self.last_write, t + 1)
             self.next_issue = t + 1
         elif op == WB:
-            self.wb_done = t + 5
+            self.wb_done = t + WB_BUSY
+            self.writebacks.append((t, ins.mu))
             self.next_issue = t + 3
         elif op == LOOP:
             self.next_issue = t + 1
