@@ -29,7 +29,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stream",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset +seed=3",
+      "+test=halo +seed=3",
+      "+test=halo +case=halo_t +seed=4 +pid=2",
+      "+test=stall +seed=5",
+      "+test=latency +groups=1"
     ]
   },
   "spec": "doc/specification.rst",

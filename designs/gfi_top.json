@@ -41,7 +41,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=core_reset +seed=2",
+      "+test=core_reset +seed=5",
+      "+test=fabric_reset +seed=1",
+      "+test=fabric_reset +force +groups=1 +seed=2",
+      "+test=handshake",
+      "+test=random_reset +seed=3",
+      "+test=drops"
     ]
   },
   "spec": "doc/specification.rst",

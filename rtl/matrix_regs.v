@@ -1,0 +1,233 @@
+module matrix_regs #(
+    parameter LANES = 1
+) (
+    input                         clk,
+    input                         scan_enable,
+
+    input  [LANES-1:0]            a_scalar,
+    input  [3*LANES-1:0]          a_matrix,
+    input  [4*LANES-1:0]          a_element,
+    input  [4:0]                  a_code,
+    input  [2*LANES-1:0]          b_source,
+    input  [3*LANES-1:0]          b_matrix,
+    input  [4*LANES-1:0]          b_element,
+    input  [5*LANES-1:0]          b_code,
+    input  [431:0]                link,
+    output [48*LANES-1:0]         a_value,
+    output [48*LANES-1:0]         b_value,
+
+    input  [LANES-1:0]            write_enable,
+    input  [LANES-1:0]            write_scalar,
+    input  [3*LANES-1:0]          write_register,
+    input  [4*LANES-1:0]          write_element,
+    input  [2*LANES-1:0]          write_mode,
+    input  [5*LANES-1:0]          write_code,
+    input  [LANES-1:0]            next_scalar,
+    input  [3*LANES-1:0]          next_register,
+    input  [4*LANES-1:0]          next_element,
+    input  [48*LANES-1:0]         acc,
+
+    input                         load_enable,
+    input  [2:0]                  load_register,
+    input  [431:0]                load_data,
+
+    input                         seed_enable,
+    input  [2:0]                  seed_register,
+    input  [23:0]                 seed_value,
+    input  [2:0]                  seed_source,
+    output [23:0]                 seed_input,
+
+    input  [2:0]                  store_register,
+    output [431:0]                store_data,
+
+    input  [23:0]                 c0,
+    input  [23:0]                 c1,
+    input  [23:0]                 eps,
+    output [4*(1+2*LANES)-1:0]    constant_address,
+    input  [24*(1+2*LANES)-1:0]   constant_value
+);
+
+localparam B_SCALAR = 2'd1;
+localparam B_LINK = 2'd2;
+localparam MODE_ADD = 2'd1;
+localparam MODE_SETI = 2'd2;
+
+wire [48*128-1:0] flat;
+wire [48*6-1:0]   scalars;
+wire [48*LANES-1:0] result;
+reg  [72*LANES-1:0] target;
+
+// scalar select: Z0..Z5, C0, C1, EPS, zero, constants K0..K15
+function [47:0] scalar;
+    input [4:0]     code;
+    input [48*6-1:0] z;
+    input [23:0]    coef0;
+    input [23:0]    coef1;
+    input [23:0]    step;
+    input [23:0]    constant;
+    begin
+        if (code[4]) begin
+            scalar = {24'd0, constant};
+        end else if (code < 5'd6) begin
+            scalar = z[48*code +: 48];
+        end else if (code == 5'd6) begin
+            scalar = {24'd0, coef0};
+        end else if (code == 5'd7) begin
+            scalar = {24'd0, coef1};
+        end else if (code == 5'd8) begin
+            scalar = {24'd0, step};
+        end else begin
+            scalar = 48'd0;
+        end
+    end
+endfunction
+
+// matrix registers M0..M7
+genvar m;
+genvar e;
+genvar l;
+generate
+    for (m = 0; m < 8; m = m + 1) begin : g_matrix
+        for (e = 0; e < 16; e = e + 1) begin : g_element
+            if (e < 9) begin : g_store
+                reg  [47:0] value;
+                wire        load_hit = load_enable & (load_register == m);
+                wire [LANES-1:0] lane_hit;
+                wire        element_clk;
+                reg  [47:0] next;
+                integer     i;
+
+                for (l = 0; l < LANES; l = l + 1) begin : g_hit
+                    assign lane_hit[l] = write_enable[l] & target[72*l+9*m+e];
+                end
+
+                always @(*) begin
+                    next = result[47:0];
+                    for (i = 1; i < LANES; i = i + 1) begin
+                        if (lane_hit[i]) begin
+                            next = result[48*i +: 48];
+                        end
+                    end
+                    if (load_hit) begin
+                        next = load_data[48*e+47:48*e];
+                    end
+                end
+
+                clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (load_hit | (|lane_hit)),
+                    .test_enable (scan_enable),
+                    .gated_clk   (element_clk)
+                );
+
+                always @(posedge element_clk) begin
+                    value <= next;
+                end
+
+                assign flat[48*(16*m+e)+47:48*(16*m+e)] = value;
+            end else begin : g_empty
+                assign flat[48*(16*m+e)+47:48*(16*m+e)] = 48'd0;
+            end
+        end
+    end
+endgenerate
+
+// write-stage target, decoded one cycle ahead
+// The one-hot target selects both the destination read for ADD and the element written, which keeps the
+// index decode out of the write-stage adder path.
+integer t;
+
+always @(posedge clk) begin
+    for (t = 0; t < 72 * LANES; t = t + 1) begin
+        target[t] <= ~next_scalar[t / 72] & (next_register[3*(t/72) +: 3] == (t % 72) / 9)
+                     & (next_element[4*(t/72) +: 4] == (t % 72) % 9);
+    end
+end
+
+// scalar registers Z0..Z5, written by lane 0 and by SEED
+genvar r;
+generate
+    for (r = 0; r < 6; r = r + 1) begin : g_scalar
+        reg  [47:0] value;
+        wire        seed_hit = seed_enable & (seed_register == r);
+        wire        lane_hit = write_enable[0] & write_scalar[0] & (write_register[2:0] == r);
+        wire        scalar_clk;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (seed_hit | lane_hit),
+            .test_enable (scan_enable),
+            .gated_clk   (scalar_clk)
+        );
+
+        always @(posedge scalar_clk) begin
+            value <= seed_hit ? {24'd0, seed_value} : acc[47:0];
+        end
+
+        assign scalars[48*r+47:48*r] = value;
+    end
+endgenerate
+
+// operand ports
+// Only lane 0 takes a scalar as operand a (SMAC runs on lane 0 alone).
+assign constant_address[3:0] = a_code[3:0];
+
+generate
+    for (l = 0; l < LANES; l = l + 1) begin : g_port
+        wire [6:0]  a_index = {a_matrix[3*l+2:3*l], a_element[4*l+3:4*l]};
+        wire [6:0]  b_index = {b_matrix[3*l+2:3*l], b_element[4*l+3:4*l]};
+        wire [47:0] a_register = flat[48*a_index +: 48];
+        wire [47:0] b_register = flat[48*b_index +: 48];
+        wire [3:0]  link_element = b_element[4*l+3:4*l];
+        wire [47:0] b_link = link[48*link_element +: 48];
+        wire [4:0]  b_select = b_code[5*l+4:5*l];
+        wire [47:0] b_constant = scalar(b_select, scalars, c0, c1, eps, constant_value[24*(1+l)+23:24*(1+l)]);
+        wire [1:0]  source = b_source[2*l+1:2*l];
+
+        assign constant_address[4*(1+l)+3:4*(1+l)] = b_select[3:0];
+
+        if (l == 0) begin : g_scalar_a
+            wire [47:0] a_constant = scalar(a_code, scalars, c0, c1, eps, constant_value[23:0]);
+            assign a_value[47:0] = a_scalar[0] ? a_constant : a_register;
+        end else begin : g_matrix_a
+            assign a_value[48*l+47:48*l] = a_register;
+        end
+
+        assign b_value[48*l+47:48*l] = (source == B_SCALAR) ? b_constant :
+                                       (source == B_LINK) ? b_link : b_register;
+
+        // write stage: SET, ADD (destination read now) or SETI (scalar on the diagonal)
+        reg  [47:0] old_value;
+        integer     k;
+
+        always @(*) begin
+            old_value = 48'd0;
+            for (k = 0; k < 72; k = k + 1) begin
+                if (target[72*l+k]) begin
+                    old_value = old_value | flat[48*(16*(k/9)+k%9) +: 48];
+                end
+            end
+        end
+        wire [4:0]  write_select = write_code[5*l+4:5*l];
+        wire [47:0] write_constant = scalar(write_select, scalars, c0, c1, eps,
+                                            constant_value[24*(1+LANES+l)+23:24*(1+LANES+l)]);
+        wire [3:0]  element = write_element[4*l+3:4*l];
+        wire        diagonal = (element == 4'd0) | (element == 4'd4) | (element == 4'd8);
+        wire [1:0]  mode = write_mode[2*l+1:2*l];
+        wire [47:0] addend = (mode == MODE_ADD) ? old_value :
+                             ((mode == MODE_SETI) & diagonal) ? write_constant : 48'd0;
+        wire [23:0] sum_re = acc[48*l+23:48*l] + addend[23:0];
+        wire [23:0] sum_im = acc[48*l+47:48*l+24] + addend[47:24];
+
+        assign constant_address[4*(1+LANES+l)+3:4*(1+LANES+l)] = write_select[3:0];
+        assign result[48*l+47:48*l] = {sum_im, sum_re};
+    end
+endgenerate
+
+// whole-matrix read for CST, MST and WB
+wire [48*16-1:0] store_block = flat[48*16*store_register +: 48*16];
+assign store_data = store_block[431:0];
+
+assign seed_input = scalars[48*seed_source +: 24];
+
+endmodule
