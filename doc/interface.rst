@@ -569,7 +569,8 @@ of the link: word 2s (row 0) with ``_last`` = 0, then word 2s+1 (row 1) with ``_
 cycle after word 0 is taken. ``halo_rsp_out_data`` is the bank word as read, with bits [127:108] zero for words
 written by the design. The bank read waits while the response register is held by ``halo_rsp_out_ready``.
 
-With an idle server, word 0 is valid in the third cycle after the cycle in which the request was taken.
+With an idle server, word 0 is valid in the fourth cycle after the cycle in which the request was taken, because
+the link banks' read data is registered in ``link_read`` before the server's response register.
 
 Crossbar
 --------
@@ -601,17 +602,20 @@ response in these cycles:
    * - 4
      - link bank read of word 0
    * - 5
-     - server response register, word 0 (``halo_rsp_out_valid`` high)
+     - bank read data register in ``link_read``
    * - 6
-     - crossbar response input register
+     - server response register, word 0 (``halo_rsp_out_valid`` high)
    * - 7
-     - crossbar response output register (``halo_rsp_in_valid`` high at the client)
+     - crossbar response input register
    * - 8
-     - client port register, word 0
+     - crossbar response output register (``halo_rsp_in_valid`` high at the client)
    * - 9
+     - client port register, word 0
+   * - 10
      - client port register, word 1
 
-A repeater stage may be added on a hop that does not close, within the 11 cycles.
+Word 1 reaches the client in cycle 10, within the 11 cycles that the specification allows, so one repeater stage
+may still be added on a hop that does not close.
 
 
 Shared resources and ordering
