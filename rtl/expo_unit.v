@@ -30,15 +30,15 @@ reg [1:0] column;
 
 always @(*) begin
     case (element)
-        4'd0: begin row = 2'd0; column = 2'd0; end
-        4'd1: begin row = 2'd0; column = 2'd1; end
-        4'd2: begin row = 2'd0; column = 2'd2; end
-        4'd3: begin row = 2'd1; column = 2'd0; end
-        4'd4: begin row = 2'd1; column = 2'd1; end
-        4'd5: begin row = 2'd1; column = 2'd2; end
-        4'd6: begin row = 2'd2; column = 2'd0; end
-        4'd7: begin row = 2'd2; column = 2'd1; end
-        default: begin row = 2'd2; column = 2'd2; end
+        4'd0: {row, column} = {2'd0, 2'd0};
+        4'd1: {row, column} = {2'd0, 2'd1};
+        4'd2: {row, column} = {2'd0, 2'd2};
+        4'd3: {row, column} = {2'd1, 2'd0};
+        4'd4: {row, column} = {2'd1, 2'd1};
+        4'd5: {row, column} = {2'd1, 2'd2};
+        4'd6: {row, column} = {2'd2, 2'd0};
+        4'd7: {row, column} = {2'd2, 2'd1};
+        default: {row, column} = {2'd2, 2'd2};
     endcase
 end
 

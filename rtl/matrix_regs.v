@@ -55,7 +55,7 @@ localparam MODE_SETI = 2'd2;
 wire [48*128-1:0] flat;
 wire [48*6-1:0]   scalars;
 wire [48*LANES-1:0] result;
-reg  [72*LANES-1:0] target;
+wire [72*LANES-1:0] target;
 
 // scalar select: Z0..Z5, C0, C1, EPS, zero, constants K0..K15
 function [47:0] scalar;
@@ -132,18 +132,6 @@ generate
     end
 endgenerate
 
-// write-stage target, decoded one cycle ahead
-// The one-hot target selects both the destination read for ADD and the element written, which keeps the
-// index decode out of the write-stage adder path.
-integer t;
-
-always @(posedge clk) begin
-    for (t = 0; t < 72 * LANES; t = t + 1) begin
-        target[t] <= ~next_scalar[t / 72] & (next_register[3*(t/72) +: 3] == (t % 72) / 9)
-                     & (next_element[4*(t/72) +: 4] == (t % 72) % 9);
-    end
-end
-
 // scalar registers Z0..Z5, written by lane 0 and by SEED
 genvar r;
 generate
@@ -196,18 +184,38 @@ generate
         assign b_value[48*l+47:48*l] = (source == B_SCALAR) ? b_constant :
                                        (source == B_LINK) ? b_link : b_register;
 
-        // write stage: SET, ADD (destination read now) or SETI (scalar on the diagonal)
+        // write stage: SET, ADD or SETI (scalar on the diagonal)
+        // destination read one cycle early, bypassing a write to the same element in that cycle
+        reg  [71:0] next_target;
+        reg  [47:0] next_value;
         reg  [47:0] old_value;
-        integer     k;
+        integer     j;
 
         always @(*) begin
-            old_value = 48'd0;
-            for (k = 0; k < 72; k = k + 1) begin
-                if (target[72*l+k]) begin
-                    old_value = old_value | flat[48*(16*(k/9)+k%9) +: 48];
+            next_value = 48'd0;
+            for (j = 0; j < 72; j = j + 1) begin
+                next_target[j] = ~next_scalar[l] & ({29'd0, next_register[3*l+2:3*l]} == j / 9)
+                                 & ({28'd0, next_element[4*l+3:4*l]} == j % 9);
+                if (next_target[j]) begin
+                    next_value = next_value | flat[48*(16*(j/9)+j%9) +: 48];
+                end
+            end
+            for (j = 0; j < LANES; j = j + 1) begin
+                if (write_enable[j] & |(target[72*j +: 72] & next_target)) begin
+                    next_value = result[48*j +: 48];
                 end
             end
         end
+
+        reg  [71:0] current_target;
+
+        always @(posedge clk) begin
+            old_value <= next_value;
+            current_target <= next_target;
+        end
+
+        assign target[72*l+71:72*l] = current_target;
+
         wire [4:0]  write_select = write_code[5*l+4:5*l];
         wire [47:0] write_constant = scalar(write_select, scalars, c0, c1, eps,
                                             constant_value[24*(1+LANES+l)+23:24*(1+LANES+l)]);

@@ -39,19 +39,19 @@ wire [4:0] shift2 = instruction[5:1];
 wire       negate2 = instruction[0];
 
 // third row rebuild: column j from columns k = j+1 and l = j+2 of rows 0 and 1
-reg [1:0] next1;
-reg [1:0] next2;
+reg [1:0] column_k;
+reg [1:0] column_l;
 
 always @(*) begin
     case (element[1:0])
-        2'd0: begin next1 = 2'd1; next2 = 2'd2; end
-        2'd1: begin next1 = 2'd2; next2 = 2'd0; end
-        default: begin next1 = 2'd0; next2 = 2'd1; end
+        2'd0: {column_k, column_l} = {2'd1, 2'd2};
+        2'd1: {column_k, column_l} = {2'd2, 2'd0};
+        default: {column_k, column_l} = {2'd0, 2'd1};
     endcase
 end
 
-wire [3:0] rb3_a = {2'd0, step[0] ? next2 : next1};
-wire [3:0] rb3_b = 4'd3 + {2'd0, step[0] ? next1 : next2};
+wire [3:0] rb3_a = {2'd0, step[0] ? column_l : column_k};
+wire [3:0] rb3_b = 4'd3 + {2'd0, step[0] ? column_k : column_l};
 wire [3:0] rb3_d = 4'd6 + element;
 wire [50:0] rb3_term = {1'b0, a, rb3_a, 5'd0,
                         B_MATRIX, a, rb3_b, 5'd0,

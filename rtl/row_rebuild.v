@@ -56,19 +56,19 @@ wire [1:0] column = index[2:1];
 wire       second = index[0];
 wire [1:0] select_slot = start ? slot : current_slot;
 
-reg [1:0] next1;
-reg [1:0] next2;
+reg [1:0] column_k;
+reg [1:0] column_l;
 
 always @(*) begin
     case (column)
-        2'd0: begin next1 = 2'd1; next2 = 2'd2; end
-        2'd1: begin next1 = 2'd2; next2 = 2'd0; end
-        default: begin next1 = 2'd0; next2 = 2'd1; end
+        2'd0: {column_k, column_l} = {2'd1, 2'd2};
+        2'd1: {column_k, column_l} = {2'd2, 2'd0};
+        default: {column_k, column_l} = {2'd0, 2'd1};
     endcase
 end
 
-wire [1:0]  a_column = second ? next2 : next1;
-wire [1:0]  b_column = second ? next1 : next2;
+wire [1:0]  a_column = second ? column_l : column_k;
+wire [1:0]  b_column = second ? column_k : column_l;
 wire [35:0] a_value = row0[36*a_column +: 36];
 wire [35:0] b_value = row1[36*b_column +: 36];
 

@@ -104,7 +104,7 @@ reg          fetch_active;
 reg  [9:0]   fetch_pointer;
 reg  [3:0]   fetch_n;
 reg          entry_valid;
-reg  [12:0]  entry;
+reg  [11:0]  entry;
 reg  [3:0]   entry_rank;
 reg          request_valid;
 reg          request_local;
@@ -819,7 +819,7 @@ end
 
 always @(posedge clk) begin
     if (entry_load) begin
-        entry <= link_entry;
+        entry <= link_entry[11:0];
         entry_rank <= fetch_rank;
     end
 end

@@ -25,3 +25,21 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
+
+# partition port budgets, from the top's plan: every data port meets a spine register in the same cycle, and
+# the top keeps 500 ps of the cycle for its wire and register
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
