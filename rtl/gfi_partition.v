@@ -230,6 +230,21 @@ link_read u_link_read (
     .dr_done        (dr_done)
 );
 
+// configuration port registers
+// The shadow configuration is stable from the start of a sweep, long before the first group reaches the engine,
+// so one register stage here takes the spine wire out of the engine's operand paths.
+reg [7:0]  grid_port;
+reg [23:0] eps_port;
+reg [23:0] c0_port;
+reg [23:0] c1_port;
+
+always @(posedge core_clk) begin
+    grid_port <= seq_grid;
+    eps_port <= seq_eps;
+    c0_port <= seq_c0;
+    c1_port <= seq_c1;
+end
+
 staple_engine #(
     .LANES (LANES)
 ) u_engine (
@@ -242,10 +257,10 @@ staple_engine #(
     .group          (sweep_group),
     .done           (engine_done),
     .partition_id   (seq_partition_id),
-    .grid           (seq_grid),
-    .eps            (seq_eps),
-    .c0             (seq_c0),
-    .c1             (seq_c1),
+    .grid           (grid_port),
+    .eps            (eps_port),
+    .c0             (c0_port),
+    .c1             (c1_port),
     .mom_ce         (engine_mom_ce),
     .mom_we         (engine_mom_we),
     .mom_addr       (engine_mom_addr),

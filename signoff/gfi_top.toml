@@ -32,3 +32,44 @@ name = "gfi_partition"
 lef = "build/gfi_partition/$revision/views/gfi_partition.lef"
 gds = "build/gfi_partition/$revision/results/6_final.gds"
 lib = { slow = "build/gfi_partition/$revision/views/gfi_partition_slow.lib", fast = "build/gfi_partition/$revision/views/gfi_partition_fast.lib", typical = "build/gfi_partition/$revision/views/gfi_partition_typical.lib" }
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped and stitched into 8 chains in layout; chain 7 is the fabric-domain chain"
+
+# resets: raw pins reach only the two reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins into u_reset_sync.u_core_sync and u_reset_sync.u_fabric_sync"
+
+# in shift the reset synchronizers are bypassed by test_mode
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the reset pins straight to the domains so that the tester controls reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_to_core.command_request", "u_fabric_to_core.answer_accept", "u_fabric_to_core.answer_reject", "u_fabric_to_core.done_request", "u_fabric_to_core.drop_request", "u_fabric_to_core.done_ack", "u_fabric_to_core.drop_ack"]
+reason = "start handshake and event request/acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_to_core.drop_gray*"]
+reason = "drop count crosses Gray-coded through u_drop_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*sweep_active*", "*core_in_reset*"]
+to = ["u_fabric_to_core.u_status_sync*"]
+reason = "level status (busy, core in reset) through u_status_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_to_core.transfer_*"]
+reason = "configuration transfer registers, held stable from the START write until the core copies them on the synchronized request"

@@ -1,0 +1,117 @@
+REVISION ?= base
+NUM_CORES ?= 4
+PYTHON ?= python3
+
+# The platform sets DONT_USE_CELLS with '=', so the full list goes on the command line. DFFHQx4 has no scan
+# twin and is kept out of synthesis. Synthesis maps to LVT alone, and repair may then choose SLVT.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+BUILD_ROOT ?= $(CURDIR)/build
+build_dir = $(BUILD_ROOT)/$(1)/$(REVISION)
+stamps = $(call build_dir,$(1))/stamps
+orfs = mkdir -p $(call build_dir,$(1)) && cd $(call build_dir,$(1)) && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+    WORK_HOME=$(call build_dir,$(1)) \
+    RESULTS_DIR=$(call build_dir,$(1))/results \
+    LOG_DIR=$(call build_dir,$(1))/logs \
+    REPORTS_DIR=$(call build_dir,$(1))/reports \
+    OBJECTS_DIR=$(call build_dir,$(1))/objects \
+    NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS='$(DONT_USE)'
+
+# stage inputs
+rtl = $(sort $(wildcard rtl/*.v))
+synth_inputs = $(rtl) constraints/$(1)_func.sdc flow/$(1)/config.mk
+floorplan_inputs = flow/$(1)/config.mk constraints/$(1)_func.sdc $(wildcard flow/scripts/*.tcl)
+place_inputs = flow/$(1)/config.mk $(wildcard flow/scripts/*.tcl)
+cts_inputs = flow/$(1)/config.mk constraints/$(1)_func.sdc $(wildcard flow/scripts/*.tcl)
+route_inputs = flow/$(1)/config.mk
+final_inputs = flow/$(1)/config.mk
+
+# A stage runs again only when the content of its inputs, the key of the stage before it or the variables
+# given on the command line change. Its key is the hash of all three.
+# run_stage: level, stage, stage before, output, commands
+define run_stage
+	@mkdir -p $(call stamps,$(1))
+	@key=$$( { cat $(call stamps,$(1))/$(3).key 2>/dev/null; cat $($(2)_inputs); echo '$(MAKEOVERRIDES)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(call build_dir,$(1))/results/$(4) ] && [ "$$key" = "$$(cat $(call stamps,$(1))/$(2).key 2>/dev/null)" ]; then \
+	  echo "$(1) $(2): inputs unchanged"; \
+	else \
+	  rm -f $(call stamps,$(1))/$(2).key && \
+	  ( $(5) ) && \
+	  echo $$key > $(call stamps,$(1))/$(2).key; \
+	fi
+endef
+
+LEVELS = gfi_partition gfi_top
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-route $(level)-final)
+
+define level_targets
+$(1)-synth:
+	$$(call run_stage,$(1),synth,none,1_synth.odb,$$(call orfs,$(1)) ASAP7_USE_VT=LVT do-yosys-canonicalize do-yosys && $$(call orfs,$(1)) do-1_synth)
+	@cp $(call build_dir,$(1))/results/1_2_yosys.v $(call build_dir,$(1))/results/1_synth.v
+
+$(1)-floorplan: $(1)-synth
+	$$(call run_stage,$(1),floorplan,synth,2_floorplan.odb,$$(call orfs,$(1)) do-floorplan)
+
+$(1)-place: $(1)-floorplan
+	$$(call run_stage,$(1),place,floorplan,3_place.odb,$$(call orfs,$(1)) do-place)
+
+$(1)-cts: $(1)-place
+	$$(call run_stage,$(1),cts,place,4_cts.odb,$$(call orfs,$(1)) do-cts)
+
+$(1)-route: $(1)-cts
+	$$(call run_stage,$(1),route,cts,5_route.odb,$$(call orfs,$(1)) do-route)
+
+$(1)-final: $(1)-route
+	$$(call run_stage,$(1),final,route,6_final.odb,$$(call orfs,$(1)) do-finish do-gds)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+# partition views, one session a corner so that each view keeps its own corner's clock-to-output
+views_inputs = flow/gfi_partition/config.mk
+.PHONY: gfi_partition-views
+gfi_partition-views: gfi_partition-final
+	$(call run_stage,gfi_partition,views,final,../views/gfi_partition.lef,mkdir -p $(call build_dir,gfi_partition)/views && \
+	  for corner in slow fast typical; do \
+	    $(call orfs,gfi_partition) CORNERS=$$corner do-generate_abstract && \
+	    cp $(call build_dir,gfi_partition)/results/gfi_partition_$$corner.lib $(call build_dir,gfi_partition)/views/ || exit 1; \
+	  done && \
+	  cp $(call build_dir,gfi_partition)/results/gfi_partition.lef $(call build_dir,gfi_partition)/views/)
+
+# The top places each partition from its abstract.
+gfi_top-synth: gfi_partition-views
+
+# continuous integration: the partition through global placement, then its floorplan and scan check
+ci_place_inputs = $(place_inputs)
+.PHONY: ci-place
+ci-place: gfi_partition-floorplan
+	$(call run_stage,gfi_partition,ci_place,floorplan,3_3_place_gp.odb,$(call orfs,gfi_partition) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(MAKE) --no-print-directory check-floorplan
+
+# floorplan and scan check on the placed partition
+check_odb ?= $(call build_dir,gfi_partition)/results/3_3_place_gp.odb
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan:
+	cd $(call build_dir,gfi_partition) && \
+	  CHECK_DB=$(check_odb) FLOW_CONFIG=$(CURDIR)/flow/gfi_partition/config.mk \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/scripts/check_floorplan.tcl
+
+# The check must fail on a floorplan that breaks the plan. The case moves one macro and turns another, and
+# this target passes only when the check reports both.
+check-floorplan-bad:
+	cd $(call build_dir,gfi_partition) && \
+	  ! CHECK_DB=$(check_odb) FLOW_CONFIG=$(CURDIR)/flow/gfi_partition/config.mk \
+	    CHECK_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	    openroad -no_init -exit $(CURDIR)/tests/cases/floorplan_bad/break.tcl > check_floorplan_bad.log 2>&1
+	grep -q "macro .* not flush" $(call build_dir,gfi_partition)/check_floorplan_bad.log
+	grep -q "pin edge of .* faces" $(call build_dir,gfi_partition)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the check failed on the broken floorplan, as it must"
+
+# outline from the first synthesis
+.PHONY: size
+size: gfi_partition-synth
+	cd $(call build_dir,gfi_partition) && \
+	  SYNTH_DB=results/1_synth.odb openroad -no_init -exit $(CURDIR)/flow/scripts/size_core.tcl
+include flow/gfi_top/top.mk

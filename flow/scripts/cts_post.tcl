@@ -1,0 +1,49 @@
+# SRAM clock pins onto the register tree
+set block [ord::get_db_block]
+foreach entry $::sram_clock_pins {
+  lassign $entry clock_pin root_net
+  lassign [[$clock_pin getInst] getLocation] macro_x macro_y
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [string match clkbuf* [$inst getName]]} {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set leaf 0
+      foreach load [[$output getNet] getITerms] {
+        if {[string match SDFH* [[[$load getInst] getMaster] getName]] || [string match DFF* [[[$load getInst] getMaster] getName]]} {
+          set leaf 1
+          break
+        }
+      }
+      if {!$leaf} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $output
+      }
+    }
+  }
+  if {$best eq ""} {
+    $clock_pin connect $root_net
+    utl::warn FLW 140 "no register leaf found for [[$clock_pin getInst] getName], left on the root"
+  } else {
+    $clock_pin connect [$best getNet]
+  }
+}
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+
+# Every used SRAM input needs about five buffers of hold at the fast corner, more than the resizer's stock
+# limit allows. The platform bars the hold-buffer cells (*xp*), so they are freed for this step alone.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+detailed_placement
