@@ -27,22 +27,15 @@ reg               operand_clear;
 reg        [4:0]  operand_shift;
 
 reg               partial_valid;
-reg        [99:0] partial_rr;
-reg        [99:0] partial_ii;
-reg        [99:0] partial_ri;
-reg        [99:0] partial_ir;
-reg               partial_negate_ii;
-reg               partial_negate_ri;
-reg               partial_negate_ir;
 reg               partial_negate;
 reg               partial_clear;
 reg        [4:0]  partial_shift;
 
 reg               product_valid;
-reg        [47:0] product_rr;
-reg        [47:0] product_ii;
-reg        [47:0] product_ri;
-reg        [47:0] product_ir;
+reg        [48:0] product_re_sum;
+reg        [48:0] product_re_carry;
+reg        [48:0] product_im_sum;
+reg        [48:0] product_im_carry;
 reg               product_negate;
 reg               product_clear;
 reg        [4:0]  product_shift;
@@ -69,77 +62,66 @@ always @(posedge clk) begin
     operand_shift <= shift;
 end
 
-// partial products of 12-bit halves, signed high and unsigned low
-function [99:0] halves;
-    input [23:0] x;
-    input [23:0] y;
-    reg signed [12:0] x_low;
-    reg signed [11:0] x_high;
-    reg signed [12:0] y_low;
-    reg signed [11:0] y_high;
-    reg signed [23:0] high_high;
-    reg signed [24:0] high_low;
-    reg signed [24:0] low_high;
-    reg signed [25:0] low_low;
-    begin
-        x_low = {1'b0, x[11:0]};
-        x_high = x[23:12];
-        y_low = {1'b0, y[11:0]};
-        y_high = y[23:12];
-        high_high = x_high * y_high;
-        high_low = x_high * y_low;
-        low_high = x_low * y_high;
-        low_low = x_low * y_low;
-        halves = {high_high, high_low, low_high, low_low};
-    end
-endfunction
+// complex product in carry-save form, Booth multipliers registered inside after their first levels
+// Conjugation flips the sign of the imaginary products, so no operand is negated.
+wire [48:0] re_sum;
+wire [48:0] re_carry;
+wire [48:0] im_sum;
+wire [48:0] im_carry;
+
+product_pair #(
+    .WX  (24),
+    .WY  (24),
+    .WP  (49),
+    .CUT (4)
+) u_real (
+    .clk     (clk),
+    .x1      (ar),
+    .y1      (br),
+    .negate1 (1'b0),
+    .x2      (ai),
+    .y2      (bi),
+    .negate2 (~(operand_conj_a ^ operand_conj_b)),
+    .sum     (re_sum),
+    .carry   (re_carry)
+);
+
+product_pair #(
+    .WX  (24),
+    .WY  (24),
+    .WP  (49),
+    .CUT (4)
+) u_imaginary (
+    .clk     (clk),
+    .x1      (ar),
+    .y1      (bi),
+    .negate1 (operand_conj_b),
+    .x2      (ai),
+    .y2      (br),
+    .negate2 (operand_conj_a),
+    .sum     (im_sum),
+    .carry   (im_carry)
+);
 
 always @(posedge clk) begin
-    partial_rr <= halves(ar, br);
-    partial_ii <= halves(ai, bi);
-    partial_ri <= halves(ar, bi);
-    partial_ir <= halves(ai, br);
-    partial_negate_ii <= ~(operand_conj_a ^ operand_conj_b);
-    partial_negate_ri <= operand_conj_b;
-    partial_negate_ir <= operand_conj_a;
     partial_negate <= operand_negate;
     partial_clear <= operand_clear;
     partial_shift <= operand_shift;
 end
 
-// real products, negated where conjugation flips their sign
-// A negated product is summed as four inverted partials plus four.
-function [47:0] combine;
-    input [99:0] p;
-    input        invert;
-    reg   [47:0] high_high;
-    reg   [47:0] high_low;
-    reg   [47:0] low_high;
-    reg   [47:0] low_low;
-    reg   [47:0] mask;
-    begin
-        high_high = {p[99:76], 24'd0};
-        high_low = {{11{p[75]}}, p[75:51], 12'd0};
-        low_high = {{11{p[50]}}, p[50:26], 12'd0};
-        low_low = {{22{p[25]}}, p[25:0]};
-        mask = {48{invert}};
-        combine = (high_high ^ mask) + (high_low ^ mask) + (low_high ^ mask) + (low_low ^ mask) + {45'd0, invert, 2'd0};
-    end
-endfunction
-
 always @(posedge clk) begin
-    product_rr <= combine(partial_rr, 1'b0);
-    product_ii <= combine(partial_ii, partial_negate_ii);
-    product_ri <= combine(partial_ri, partial_negate_ri);
-    product_ir <= combine(partial_ir, partial_negate_ir);
+    product_re_sum <= re_sum;
+    product_re_carry <= re_carry;
+    product_im_sum <= im_sum;
+    product_im_carry <= im_carry;
     product_negate <= partial_negate;
     product_clear <= partial_clear;
     product_shift <= partial_shift;
 end
 
 // complex product and scaled term
-wire signed [48:0] product_re = {product_rr[47], product_rr} + {product_ii[47], product_ii};
-wire signed [48:0] product_im = {product_ri[47], product_ri} + {product_ir[47], product_ir};
+wire signed [48:0] product_re = product_re_sum + product_re_carry;
+wire signed [48:0] product_im = product_im_sum + product_im_carry;
 wire signed [48:0] shifted_re = product_re >>> product_shift;
 wire signed [48:0] shifted_im = product_im >>> product_shift;
 

@@ -52,7 +52,7 @@ localparam B_LINK = 2'd2;
 localparam MODE_ADD = 2'd1;
 localparam MODE_SETI = 2'd2;
 
-wire [48*128-1:0] flat;
+wire [48*72-1:0]  elements;
 wire [48*6-1:0]   scalars;
 wire [48*LANES-1:0] result;
 wire [72*LANES-1:0] target;
@@ -88,46 +88,42 @@ genvar e;
 genvar l;
 generate
     for (m = 0; m < 8; m = m + 1) begin : g_matrix
-        for (e = 0; e < 16; e = e + 1) begin : g_element
-            if (e < 9) begin : g_store
-                reg  [47:0] value;
-                wire        load_hit = load_enable & (load_register == m);
-                wire [LANES-1:0] lane_hit;
-                wire        element_clk;
-                reg  [47:0] next;
-                integer     i;
+        for (e = 0; e < 9; e = e + 1) begin : g_element
+            reg  [47:0] value;
+            wire        load_hit = load_enable & (load_register == m);
+            wire [LANES-1:0] lane_hit;
+            wire        element_clk;
+            reg  [47:0] next;
+            integer     i;
 
-                for (l = 0; l < LANES; l = l + 1) begin : g_hit
-                    assign lane_hit[l] = write_enable[l] & target[72*l+9*m+e];
-                end
-
-                always @(*) begin
-                    next = result[47:0];
-                    for (i = 1; i < LANES; i = i + 1) begin
-                        if (lane_hit[i]) begin
-                            next = result[48*i +: 48];
-                        end
-                    end
-                    if (load_hit) begin
-                        next = load_data[48*e+47:48*e];
-                    end
-                end
-
-                clock_gate u_gate (
-                    .clk         (clk),
-                    .enable      (load_hit | (|lane_hit)),
-                    .test_enable (scan_enable),
-                    .gated_clk   (element_clk)
-                );
-
-                always @(posedge element_clk) begin
-                    value <= next;
-                end
-
-                assign flat[48*(16*m+e)+47:48*(16*m+e)] = value;
-            end else begin : g_empty
-                assign flat[48*(16*m+e)+47:48*(16*m+e)] = 48'd0;
+            for (l = 0; l < LANES; l = l + 1) begin : g_hit
+                assign lane_hit[l] = write_enable[l] & target[72*l+9*m+e];
             end
+
+            always @(*) begin
+                next = result[47:0];
+                for (i = 1; i < LANES; i = i + 1) begin
+                    if (lane_hit[i]) begin
+                        next = result[48*i +: 48];
+                    end
+                end
+                if (load_hit) begin
+                    next = load_data[48*e+47:48*e];
+                end
+            end
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load_hit | (|lane_hit)),
+                .test_enable (scan_enable),
+                .gated_clk   (element_clk)
+            );
+
+            always @(posedge element_clk) begin
+                value <= next;
+            end
+
+            assign elements[48*(9*m+e)+47:48*(9*m+e)] = value;
         end
     end
 endgenerate
@@ -160,12 +156,41 @@ endgenerate
 // Only lane 0 takes a scalar as operand a (SMAC runs on lane 0 alone).
 assign constant_address[3:0] = a_code[3:0];
 
+// one-hot element selects
+function [71:0] decode;
+    input [2:0] register_index;
+    input [3:0] element_index;
+    integer     j;
+    begin
+        for (j = 0; j < 72; j = j + 1) begin
+            decode[j] = ({29'd0, register_index} == j / 9) & ({28'd0, element_index} == j % 9);
+        end
+    end
+endfunction
+
 generate
     for (l = 0; l < LANES; l = l + 1) begin : g_port
-        wire [6:0]  a_index = {a_matrix[3*l+2:3*l], a_element[4*l+3:4*l]};
-        wire [6:0]  b_index = {b_matrix[3*l+2:3*l], b_element[4*l+3:4*l]};
-        wire [47:0] a_register = flat[48*a_index +: 48];
-        wire [47:0] b_register = flat[48*b_index +: 48];
+        wire [47:0] a_register;
+        wire [47:0] b_register;
+
+        one_hot_select #(
+            .WIDTH (48),
+            .COUNT (72)
+        ) u_a_select (
+            .values (elements),
+            .select (decode(a_matrix[3*l+2:3*l], a_element[4*l+3:4*l])),
+            .value  (a_register)
+        );
+
+        one_hot_select #(
+            .WIDTH (48),
+            .COUNT (72)
+        ) u_b_select (
+            .values (elements),
+            .select (decode(b_matrix[3*l+2:3*l], b_element[4*l+3:4*l])),
+            .value  (b_register)
+        );
+
         wire [3:0]  link_element = b_element[4*l+3:4*l];
         wire [47:0] b_link = link[48*link_element +: 48];
         wire [4:0]  b_select = b_code[5*l+4:5*l];
@@ -186,20 +211,23 @@ generate
 
         // write stage: SET, ADD or SETI (scalar on the diagonal)
         // destination read one cycle early, bypassing a write to the same element in that cycle
-        reg  [71:0] next_target;
+        wire [71:0] next_target = {72{~next_scalar[l]}} & decode(next_register[3*l+2:3*l], next_element[4*l+3:4*l]);
+        wire [47:0] destination;
         reg  [47:0] next_value;
         reg  [47:0] old_value;
         integer     j;
 
+        one_hot_select #(
+            .WIDTH (48),
+            .COUNT (72)
+        ) u_destination_select (
+            .values (elements),
+            .select (next_target),
+            .value  (destination)
+        );
+
         always @(*) begin
-            next_value = 48'd0;
-            for (j = 0; j < 72; j = j + 1) begin
-                next_target[j] = ~next_scalar[l] & ({29'd0, next_register[3*l+2:3*l]} == j / 9)
-                                 & ({28'd0, next_element[4*l+3:4*l]} == j % 9);
-                if (next_target[j]) begin
-                    next_value = next_value | flat[48*(16*(j/9)+j%9) +: 48];
-                end
-            end
+            next_value = destination;
             for (j = 0; j < LANES; j = j + 1) begin
                 if (write_enable[j] & |(target[72*j +: 72] & next_target)) begin
                     next_value = result[48*j +: 48];
@@ -233,8 +261,23 @@ generate
 endgenerate
 
 // whole-matrix read for CST, MST and WB
-wire [48*16-1:0] store_block = flat[48*16*store_register +: 48*16];
-assign store_data = store_block[431:0];
+wire [7:0] store_select = 8'd1 << store_register;
+
+generate
+    for (e = 0; e < 9; e = e + 1) begin : g_store
+        reg [47:0] value;
+        integer    j;
+
+        always @(*) begin
+            value = 48'd0;
+            for (j = 0; j < 8; j = j + 1) begin
+                value = value | ({48{store_select[j]}} & elements[48*(9*j+e) +: 48]);
+            end
+        end
+
+        assign store_data[48*e+47:48*e] = value;
+    end
+endgenerate
 
 assign seed_input = scalars[48*seed_source +: 24];
 

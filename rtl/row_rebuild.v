@@ -18,8 +18,8 @@ reg               operand_valid;
 reg               operand_second;
 reg  [1:0]        operand_column;
 reg  [1:0]        operand_slot;
-reg signed [17:0] ar;
-reg signed [17:0] ai;
+reg        [17:0] ar;
+reg        [17:0] ai;
 reg        [17:0] br;
 reg        [17:0] bi;
 
@@ -27,27 +27,21 @@ reg               partial_valid;
 reg               partial_second;
 reg  [1:0]        partial_column;
 reg  [1:0]        partial_slot;
-reg signed [27:0] rr_low;
-reg signed [26:0] rr_high;
-reg signed [27:0] ii_low;
-reg signed [26:0] ii_high;
-reg signed [27:0] ri_low;
-reg signed [26:0] ri_high;
-reg signed [27:0] ir_low;
-reg signed [26:0] ir_high;
 
 reg               product_valid;
 reg               product_second;
 reg  [1:0]        product_column;
 reg  [1:0]        product_slot;
-reg signed [39:0] product_re;
-reg signed [39:0] product_im;
+reg        [33:0] product_re_sum;
+reg        [33:0] product_re_carry;
+reg        [33:0] product_im_sum;
+reg        [33:0] product_im_carry;
 
 reg               sum_valid;
 reg  [1:0]        sum_column;
 reg  [1:0]        sum_slot;
-reg signed [39:0] sum_re;
-reg signed [39:0] sum_im;
+reg        [33:0] sum_re;
+reg        [33:0] sum_im;
 
 // six products an entry: row0[k] row1[l], then row0[l] row1[k], for columns j = 0, 1, 2
 wire       active = start | (phase != 3'd0);
@@ -96,44 +90,71 @@ always @(posedge clk) begin
     operand_slot <= select_slot;
 end
 
-// partial products
-wire signed [9:0] br_low = {1'b0, br[8:0]};
-wire signed [8:0] br_high = br[17:9];
-wire signed [9:0] bi_low = {1'b0, bi[8:0]};
-wire signed [8:0] bi_high = bi[17:9];
+// complex products in carry-save form
+// The second product of a column is subtracted and the imaginary part is negated for the conjugate, both by
+// flipping product signs. Bits above 33 never reach the output, so the sums wrap at 34 bits.
+wire [33:0] re_sum;
+wire [33:0] re_carry;
+wire [33:0] im_sum;
+wire [33:0] im_carry;
+
+product_pair #(
+    .WX  (18),
+    .WY  (18),
+    .WP  (34),
+    .CUT (3)
+) u_real (
+    .clk     (clk),
+    .x1      (ar),
+    .y1      (br),
+    .negate1 (operand_second),
+    .x2      (ai),
+    .y2      (bi),
+    .negate2 (~operand_second),
+    .sum     (re_sum),
+    .carry   (re_carry)
+);
+
+product_pair #(
+    .WX  (18),
+    .WY  (18),
+    .WP  (34),
+    .CUT (3)
+) u_imaginary (
+    .clk     (clk),
+    .x1      (ar),
+    .y1      (bi),
+    .negate1 (~operand_second),
+    .x2      (ai),
+    .y2      (br),
+    .negate2 (~operand_second),
+    .sum     (im_sum),
+    .carry   (im_carry)
+);
 
 always @(posedge clk) begin
-    rr_low <= ar * br_low;
-    rr_high <= ar * br_high;
-    ii_low <= ai * bi_low;
-    ii_high <= ai * bi_high;
-    ri_low <= ar * bi_low;
-    ri_high <= ar * bi_high;
-    ir_low <= ai * br_low;
-    ir_high <= ai * br_high;
     partial_second <= operand_second;
     partial_column <= operand_column;
     partial_slot <= operand_slot;
 end
 
-// complex product
-wire signed [39:0] rr = {{4{rr_high[26]}}, rr_high, 9'd0} + {{12{rr_low[27]}}, rr_low};
-wire signed [39:0] ii = {{4{ii_high[26]}}, ii_high, 9'd0} + {{12{ii_low[27]}}, ii_low};
-wire signed [39:0] ri = {{4{ri_high[26]}}, ri_high, 9'd0} + {{12{ri_low[27]}}, ri_low};
-wire signed [39:0] ir = {{4{ir_high[26]}}, ir_high, 9'd0} + {{12{ir_low[27]}}, ir_low};
-
 always @(posedge clk) begin
-    product_re <= rr - ii;
-    product_im <= ri + ir;
+    product_re_sum <= re_sum;
+    product_re_carry <= re_carry;
+    product_im_sum <= im_sum;
+    product_im_carry <= im_carry;
     product_second <= partial_second;
     product_column <= partial_column;
     product_slot <= partial_slot;
 end
 
-// difference of the two products
+// sum of the two products of a column
+wire [33:0] base_re = product_second ? sum_re : 34'd0;
+wire [33:0] base_im = product_second ? sum_im : 34'd0;
+
 always @(posedge clk) begin
-    sum_re <= product_second ? sum_re - product_re : product_re;
-    sum_im <= product_second ? sum_im - product_im : product_im;
+    sum_re <= base_re + product_re_sum + product_re_carry;
+    sum_im <= base_im + product_im_sum + product_im_carry;
     sum_column <= product_column;
     sum_slot <= product_slot;
 end
@@ -153,13 +174,9 @@ always @(posedge clk) begin
 end
 
 // row 2 element, conjugated, 22 fraction bits
-wire signed [39:0] negated_im = 40'sd0 - sum_im;
-wire signed [39:0] scaled_re = sum_re >>> 10;
-wire signed [39:0] scaled_im = negated_im >>> 10;
-
 assign write_enable = sum_valid;
 assign write_slot = sum_slot;
 assign write_column = sum_column;
-assign write_value = {scaled_im[23:0], scaled_re[23:0]};
+assign write_value = {sum_im[33:10], sum_re[33:10]};
 
 endmodule
