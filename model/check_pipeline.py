@@ -6,7 +6,7 @@ from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gfi.dataflow import elements, program_pcs, undefined_reads, seti_scalar_rewrites
+from gfi.dataflow import elements, program_pcs, undefined_reads, cache_reads_before_write, seti_scalar_rewrites
 from gfi.engine import expand_momentum, pack_momentum
 from gfi.fixed import wrap, convert_18
 from gfi.isa import (MUL, SCL, RB3, ROW, DOT, SMAC, TAU, LDL, CLD, CST, MLD, MST, WB, SEED, LOOP, END,
@@ -97,8 +97,19 @@ class Pipeline:
                         at(cycle, 0, grab)
                     busy[lane] += len(terms)
                     zi = ins.zi if ins.mode == SETI else None
+                    addend = []
 
-                    def put(dest=dest, mode=mode, captured=captured, zi=zi):
+                    # ADD destination and SETI scalar, read after the writes of the cycle two before the write stage
+                    def fetch(dest=dest, mode=mode, zi=zi, addend=addend):
+                        if dest[0] == "z":
+                            return
+                        if mode == ADD:
+                            addend.append(m[dest[1]][dest[2]])
+                        elif mode == SETI and dest[2] in (0, 4, 8):
+                            addend.append(read(("z", zi) if zi < SCALAR_REGISTERS else ("k", zi), None))
+                    at(busy[lane] - 1 + WRITE_LATENCY - 2, 2, fetch)
+
+                    def put(dest=dest, captured=captured, addend=addend):
                         acc_r = 0
                         acc_i = 0
                         for a, b, ca, cb, neg, shift in captured:
@@ -116,12 +127,8 @@ class Pipeline:
                         if dest[0] == "z":
                             z[dest[1]] = acc
                             return
-                        old = m[dest[1]][dest[2]]
-                        if mode == ADD:
-                            acc = (wrap(old[0] + acc[0]), wrap(old[1] + acc[1]))
-                        elif mode == SETI and dest[2] in (0, 4, 8):
-                            zv = read(("z", zi) if zi < SCALAR_REGISTERS else ("k", zi), None)
-                            acc = (wrap(acc[0] + zv[0]), wrap(acc[1] + zv[1]))
+                        for value in addend:
+                            acc = (wrap(acc[0] + value[0]), wrap(acc[1] + value[1]))
                         row = list(m[dest[1]])
                         row[dest[2]] = acc
                         m[dest[1]] = row
@@ -167,7 +174,8 @@ class Pipeline:
 
 
 def program_failures(rom):
-    """Register use the hazard logic does not cover: reads before the group wrote, SETI scalar rewrites."""
+    """Register and cache use the hazard logic does not cover: reads before the group or the site iteration wrote,
+    SETI scalar rewrites."""
     failures = 0
     for kind, name in ((0, "force"), (1, "update")):
         undefined = undefined_reads(rom.instructions, kind)
@@ -175,6 +183,11 @@ def program_failures(rom):
             print(f"{name} pc {pc}: reads {register} before the group wrote it")
         print(f"{name} program: {len(undefined)} reads before write")
         failures += len(undefined)
+        stale = cache_reads_before_write(rom.instructions, kind)
+        for pc, n, address in stale[:5]:
+            print(f"{name} pc {pc}: reads cache word {address} in site iteration {n} before the iteration wrote it")
+        print(f"{name} program: {len(stale)} cache reads before write")
+        failures += len(stale)
         setis = [pc for pc in program_pcs(rom.instructions, kind)
                  if rom.instructions[pc].op in (MUL, SCL) and rom.instructions[pc].mode == SETI
                  and rom.instructions[pc].zi < SCALAR_REGISTERS]

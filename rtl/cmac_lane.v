@@ -11,6 +11,8 @@ module cmac_lane (
     input         negate,
     input         clear,
     input  [4:0]  shift,
+    input  [23:0] addend_re,
+    input  [23:0] addend_im,
     output [23:0] acc_re,
     output [23:0] acc_im
 );
@@ -132,16 +134,20 @@ always @(posedge clk) begin
     term_clear <= product_clear;
 end
 
-// accumulator
+// accumulator, with the write-stage addend on an element's last term
 wire [23:0] base_re = term_clear ? 24'd0 : sum_re;
 wire [23:0] base_im = term_clear ? 24'd0 : sum_im;
-wire [23:0] addend_re = term_re ^ {24{term_negate}};
-wire [23:0] addend_im = term_im ^ {24{term_negate}};
+wire [23:0] signed_re = term_re ^ {24{term_negate}};
+wire [23:0] signed_im = term_im ^ {24{term_negate}};
+wire [23:0] carry_re = (base_re & signed_re) | (base_re & addend_re) | (signed_re & addend_re);
+wire [23:0] carry_im = (base_im & signed_im) | (base_im & addend_im) | (signed_im & addend_im);
+wire [23:0] half_re = base_re ^ signed_re ^ addend_re;
+wire [23:0] half_im = base_im ^ signed_im ^ addend_im;
 
 always @(posedge clk) begin
     if (term_valid) begin
-        sum_re <= base_re + addend_re + {23'd0, term_negate};
-        sum_im <= base_im + addend_im + {23'd0, term_negate};
+        sum_re <= half_re + {carry_re[22:0], term_negate};
+        sum_im <= half_im + {carry_im[22:0], term_negate};
     end
 end
 

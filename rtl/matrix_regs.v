@@ -20,12 +20,17 @@ module matrix_regs #(
     input  [LANES-1:0]            write_scalar,
     input  [3*LANES-1:0]          write_register,
     input  [4*LANES-1:0]          write_element,
-    input  [2*LANES-1:0]          write_mode,
-    input  [5*LANES-1:0]          write_code,
     input  [LANES-1:0]            next_scalar,
     input  [3*LANES-1:0]          next_register,
     input  [4*LANES-1:0]          next_element,
     input  [48*LANES-1:0]         acc,
+    input  [LANES-1:0]            read_valid,
+    input  [LANES-1:0]            read_scalar,
+    input  [3*LANES-1:0]          read_register,
+    input  [4*LANES-1:0]          read_element,
+    input  [2*LANES-1:0]          read_mode,
+    input  [5*LANES-1:0]          read_code,
+    output [48*LANES-1:0]         addend,
 
     input                         load_enable,
     input  [2:0]                  load_register,
@@ -54,7 +59,6 @@ localparam MODE_SETI = 2'd2;
 
 wire [48*72-1:0]  elements;
 wire [48*6-1:0]   scalars;
-wire [48*LANES-1:0] result;
 wire [72*LANES-1:0] target;
 
 // scalar select: Z0..Z5, C0, C1, EPS, zero, constants K0..K15
@@ -89,7 +93,7 @@ genvar l;
 generate
     for (m = 0; m < 8; m = m + 1) begin : g_matrix
         for (e = 0; e < 9; e = e + 1) begin : g_element
-            reg  [47:0] value;
+            reg  [47:0] value_n;
             wire        load_hit = load_enable & (load_register == m);
             wire [LANES-1:0] lane_hit;
             wire        element_clk;
@@ -101,10 +105,10 @@ generate
             end
 
             always @(*) begin
-                next = result[47:0];
+                next = acc[47:0];
                 for (i = 1; i < LANES; i = i + 1) begin
                     if (lane_hit[i]) begin
-                        next = result[48*i +: 48];
+                        next = acc[48*i +: 48];
                     end
                 end
                 if (load_hit) begin
@@ -119,11 +123,12 @@ generate
                 .gated_clk   (element_clk)
             );
 
+            // stored inverted: the library's flops have only an inverted output, so this saves an inverter a bit
             always @(posedge element_clk) begin
-                value <= next;
+                value_n <= ~next;
             end
 
-            assign elements[48*(9*m+e)+47:48*(9*m+e)] = value;
+            assign elements[48*(9*m+e)+47:48*(9*m+e)] = ~value_n;
         end
     end
 endgenerate
@@ -209,11 +214,11 @@ generate
         assign b_value[48*l+47:48*l] = (source == B_SCALAR) ? b_constant :
                                        (source == B_LINK) ? b_link : b_register;
 
-        // write stage: SET, ADD or SETI (scalar on the diagonal)
-        // destination read one cycle early, bypassing a write to the same element in that cycle
-        wire [71:0] next_target = {72{~next_scalar[l]}} & decode(next_register[3*l+2:3*l], next_element[4*l+3:4*l]);
+        // addend of the element's last term: destination (ADD) or scalar on the diagonal (SETI)
+        // The destination is read two cycles before the write stage, and a write ending in that cycle comes
+        // from the bypass. The program never writes an ADD destination element in the cycle between.
+        wire [71:0] read_target = {72{~read_scalar[l]}} & decode(read_register[3*l+2:3*l], read_element[4*l+3:4*l]);
         wire [47:0] destination;
-        reg  [47:0] next_value;
         reg  [47:0] old_value;
         integer     j;
 
@@ -222,41 +227,49 @@ generate
             .COUNT (72)
         ) u_destination_select (
             .values (elements),
-            .select (next_target),
+            .select (read_target),
             .value  (destination)
         );
 
         always @(*) begin
-            next_value = destination;
+            old_value = destination;
             for (j = 0; j < LANES; j = j + 1) begin
-                if (write_enable[j] & |(target[72*j +: 72] & next_target)) begin
-                    next_value = result[48*j +: 48];
+                if (write_enable[j] & |(target[72*j +: 72] & read_target)) begin
+                    old_value = acc[48*j +: 48];
                 end
             end
         end
 
+        wire [4:0]  read_select = read_code[5*l+4:5*l];
+        wire [47:0] read_constant = scalar(read_select, scalars, c0, c1, eps,
+                                           constant_value[24*(1+LANES+l)+23:24*(1+LANES+l)]);
+        wire [3:0]  element = read_element[4*l+3:4*l];
+        wire        diagonal = (element == 4'd0) | (element == 4'd4) | (element == 4'd8);
+        wire [1:0]  mode = read_mode[2*l+1:2*l];
+        reg  [47:0] lane_addend;
+
+        always @(posedge clk) begin
+            if (~read_valid[l]) begin
+                lane_addend <= 48'd0;
+            end else if (mode == MODE_ADD) begin
+                lane_addend <= old_value;
+            end else if ((mode == MODE_SETI) & diagonal) begin
+                lane_addend <= read_constant;
+            end else begin
+                lane_addend <= 48'd0;
+            end
+        end
+
+        // write target, decoded one cycle ahead
         reg  [71:0] current_target;
 
         always @(posedge clk) begin
-            old_value <= next_value;
-            current_target <= next_target;
+            current_target <= {72{~next_scalar[l]}} & decode(next_register[3*l+2:3*l], next_element[4*l+3:4*l]);
         end
 
         assign target[72*l+71:72*l] = current_target;
-
-        wire [4:0]  write_select = write_code[5*l+4:5*l];
-        wire [47:0] write_constant = scalar(write_select, scalars, c0, c1, eps,
-                                            constant_value[24*(1+LANES+l)+23:24*(1+LANES+l)]);
-        wire [3:0]  element = write_element[4*l+3:4*l];
-        wire        diagonal = (element == 4'd0) | (element == 4'd4) | (element == 4'd8);
-        wire [1:0]  mode = write_mode[2*l+1:2*l];
-        wire [47:0] addend = (mode == MODE_ADD) ? old_value :
-                             ((mode == MODE_SETI) & diagonal) ? write_constant : 48'd0;
-        wire [23:0] sum_re = acc[48*l+23:48*l] + addend[23:0];
-        wire [23:0] sum_im = acc[48*l+47:48*l+24] + addend[47:24];
-
-        assign constant_address[4*(1+LANES+l)+3:4*(1+LANES+l)] = write_select[3:0];
-        assign result[48*l+47:48*l] = {sum_im, sum_re};
+        assign constant_address[4*(1+LANES+l)+3:4*(1+LANES+l)] = read_select[3:0];
+        assign addend[48*l+47:48*l] = lane_addend;
     end
 endgenerate
 

@@ -438,8 +438,9 @@ end
 wire [LANES-1:0] lane_valid;
 wire [LANES-1:0] lane_clear;
 wire [51*LANES-1:0] lane_term;
-wire [16*LANES-1:0] lane_write;
+wire [9*LANES-1:0]  lane_write;
 wire [8*LANES-1:0]  lane_write_next;
+wire [16*LANES-1:0] lane_read;
 
 wire [23:0]  seed_input;
 wire [23:0]  seed_value;
@@ -520,13 +521,13 @@ generate
             end
         end
 
-        // write-stage tag, five stages behind the operand select
+        // element tags: destination read in stage 3, write in stage 5
         reg  [4:0]  tag_valid;
         reg  [14:0] tag1;
         reg  [14:0] tag2;
         reg  [14:0] tag3;
-        reg  [14:0] tag4;
-        reg  [14:0] tag5;
+        reg  [14:7] tag4;
+        reg  [14:7] tag5;
 
         always @(posedge clk) begin
             if (!rst_n) begin
@@ -540,15 +541,16 @@ generate
             tag1 <= selected[14:0];
             tag2 <= tag1;
             tag3 <= tag2;
-            tag4 <= tag3;
+            tag4 <= tag3[14:7];
             tag5 <= tag4;
         end
 
         assign lane_valid[g] = valid;
         assign lane_clear[g] = (step == 2'd0);
         assign lane_term[51*g+50:51*g] = selected;
-        assign lane_write[16*g+15:16*g] = {tag_valid[4], tag5};
-        assign lane_write_next[8*g+7:8*g] = tag4[14:7];
+        assign lane_write[9*g+8:9*g] = {tag_valid[4], tag5};
+        assign lane_write_next[8*g+7:8*g] = tag4;
+        assign lane_read[16*g+15:16*g] = {tag_valid[2], tag3};
     end
 endgenerate
 
@@ -567,8 +569,13 @@ wire [LANES-1:0]    write_enable;
 wire [LANES-1:0]    write_scalar;
 wire [3*LANES-1:0]  write_register;
 wire [4*LANES-1:0]  write_element;
-wire [2*LANES-1:0]  write_mode;
-wire [5*LANES-1:0]  write_code;
+wire [48*LANES-1:0] addend;
+wire [LANES-1:0]    read_valid;
+wire [LANES-1:0]    read_scalar;
+wire [3*LANES-1:0]  read_register;
+wire [4*LANES-1:0]  read_element;
+wire [2*LANES-1:0]  read_mode;
+wire [5*LANES-1:0]  read_code;
 wire [LANES-1:0]    next_scalar;
 wire [3*LANES-1:0]  next_register;
 wire [4*LANES-1:0]  next_element;
@@ -578,7 +585,7 @@ wire [431:0]        load_data;
 generate
     for (g = 0; g < LANES; g = g + 1) begin : g_cmac
         wire [50:0] t = lane_term[51*g+50:51*g];
-        wire [15:0] w = lane_write[16*g+15:16*g];
+        wire [8:0]  w = lane_write[9*g+8:9*g];
 
         assign a_scalar[g] = t[50];
         assign a_matrix[3*g+2:3*g] = t[49:47];
@@ -587,31 +594,37 @@ generate
         assign b_matrix[3*g+2:3*g] = t[35:33];
         assign b_element[4*g+3:4*g] = t[32:29];
         assign b_code[5*g+4:5*g] = t[28:24];
-        assign write_enable[g] = w[15];
-        assign write_scalar[g] = w[14];
-        assign write_register[3*g+2:3*g] = w[13:11];
-        assign write_element[4*g+3:4*g] = w[10:7];
-        assign write_mode[2*g+1:2*g] = w[6:5];
-        assign write_code[5*g+4:5*g] = w[4:0];
+        assign write_enable[g] = w[8];
+        assign write_scalar[g] = w[7];
+        assign write_register[3*g+2:3*g] = w[6:4];
+        assign write_element[4*g+3:4*g] = w[3:0];
+        assign read_valid[g] = lane_read[16*g+15];
+        assign read_scalar[g] = lane_read[16*g+14];
+        assign read_register[3*g+2:3*g] = lane_read[16*g+13:16*g+11];
+        assign read_element[4*g+3:4*g] = lane_read[16*g+10:16*g+7];
+        assign read_mode[2*g+1:2*g] = lane_read[16*g+6:16*g+5];
+        assign read_code[5*g+4:5*g] = lane_read[16*g+4:16*g];
         assign next_scalar[g] = lane_write_next[8*g+7];
         assign next_register[3*g+2:3*g] = lane_write_next[8*g+6:8*g+4];
         assign next_element[4*g+3:4*g] = lane_write_next[8*g+3:8*g];
 
         cmac_lane u_lane (
-            .clk    (clk),
-            .rst_n  (rst_n),
-            .issue  (lane_valid[g]),
-            .a_re   (a_value[48*g+23:48*g]),
-            .a_im   (a_value[48*g+47:48*g+24]),
-            .b_re   (b_value[48*g+23:48*g]),
-            .b_im   (b_value[48*g+47:48*g+24]),
-            .conj_a (t[23]),
-            .conj_b (t[22]),
-            .negate (t[21]),
-            .clear  (lane_clear[g]),
-            .shift  (t[20:16]),
-            .acc_re (acc[48*g+23:48*g]),
-            .acc_im (acc[48*g+47:48*g+24])
+            .clk       (clk),
+            .rst_n     (rst_n),
+            .issue     (lane_valid[g]),
+            .a_re      (a_value[48*g+23:48*g]),
+            .a_im      (a_value[48*g+47:48*g+24]),
+            .b_re      (b_value[48*g+23:48*g]),
+            .b_im      (b_value[48*g+47:48*g+24]),
+            .conj_a    (t[23]),
+            .conj_b    (t[22]),
+            .negate    (t[21]),
+            .clear     (lane_clear[g]),
+            .shift     (t[20:16]),
+            .addend_re (addend[48*g+23:48*g]),
+            .addend_im (addend[48*g+47:48*g+24]),
+            .acc_re    (acc[48*g+23:48*g]),
+            .acc_im    (acc[48*g+47:48*g+24])
         );
     end
 endgenerate
@@ -636,8 +649,13 @@ matrix_regs #(
     .write_scalar     (write_scalar),
     .write_register   (write_register),
     .write_element    (write_element),
-    .write_mode       (write_mode),
-    .write_code       (write_code),
+    .read_valid       (read_valid),
+    .read_scalar      (read_scalar),
+    .read_register    (read_register),
+    .read_element     (read_element),
+    .read_mode        (read_mode),
+    .read_code        (read_code),
+    .addend           (addend),
     .next_scalar      (next_scalar),
     .next_register    (next_register),
     .next_element     (next_element),

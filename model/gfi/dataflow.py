@@ -119,6 +119,33 @@ def undefined_reads(instructions, kind):
     return found
 
 
+def cache_reads_before_write(instructions, kind, loop_count=16):
+    """CLD instructions whose cache word the same site iteration has not yet written with CST.
+
+    Every site iteration starts with the cache treated as empty, so a word left by the previous site, the previous
+    group or the previous sweep counts as unwritten. Runs all iterations of a group, since an address with rel
+    moves by 4 per iteration."""
+    found = []
+    written = set()
+    pc = UPDATE_BASE if kind else FORCE_BASE
+    n = 0
+    while True:
+        ins = instructions[pc]
+        if ins.op in (CLD, CST):
+            address = (ins.addr + 4 * n) % 64 if ins.rel else ins.addr
+            if ins.op == CST:
+                written.add(address)
+            elif address not in written:
+                found.append((pc, n, address))
+        pc += 1
+        if ins.op == LOOP and n < loop_count - 1:
+            n += 1
+            pc = ins.target
+            written = set()
+        elif ins.op == END:
+            return found
+
+
 def seti_scalar_rewrites(instructions, kind, timer, loop_count=16):
     """SETI instructions whose scalar register zi is written again before their last write stage.
 
