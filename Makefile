@@ -115,3 +115,20 @@ size: gfi_partition-synth
 	cd $(call build_dir,gfi_partition) && \
 	  SYNTH_DB=results/1_synth.odb openroad -no_init -exit $(CURDIR)/flow/scripts/size_core.tcl
 include flow/gfi_top/top.mk
+
+# top synthesis on the early partition views, for CI
+.PHONY: gfi_top-ci-synth
+gfi_top-ci-synth: ci-place
+	$(MAKE) --no-print-directory gfi_partition-early-views
+	$(call orfs,gfi_top) PARTITION_VIEWS=$(view_dir) ASAP7_USE_VT=LVT do-yosys-canonicalize do-yosys
+	$(call orfs,gfi_top) PARTITION_VIEWS=$(view_dir) do-1_synth
+	cp $(call build_dir,gfi_top)/results/1_2_yosys.v $(call build_dir,gfi_top)/results/1_synth.v
+
+# the project's test command
+.PHONY: ci model
+ci:
+	bash scripts/ci.sh
+
+# protocol model check, outside CI
+model:
+	bash model/murphi/run.sh

@@ -5,6 +5,7 @@ patience = 4
 
 [vars]
 revision = "base"
+partition_views = "build/gfi_partition/$revision/views"
 
 [files]
 synth = "build/gfi_top/$revision/results/1_synth.v"
@@ -29,9 +30,9 @@ model = ["sim/fakeram7_64x256.v"]
 
 [[macro]]
 name = "gfi_partition"
-lef = "build/gfi_partition/$revision/views/gfi_partition.lef"
+lef = "$partition_views/gfi_partition.lef"
 gds = "build/gfi_partition/$revision/results/6_final.gds"
-lib = { slow = "build/gfi_partition/$revision/views/gfi_partition_slow.lib", fast = "build/gfi_partition/$revision/views/gfi_partition_fast.lib", typical = "build/gfi_partition/$revision/views/gfi_partition_typical.lib" }
+lib = { slow = "$partition_views/gfi_partition_slow.lib", fast = "$partition_views/gfi_partition_fast.lib", typical = "$partition_views/gfi_partition_typical.lib" }
 
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
