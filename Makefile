@@ -118,7 +118,7 @@ include flow/gfi_top/top.mk
 
 # top synthesis on the early partition views, for CI
 .PHONY: gfi_top-ci-synth
-gfi_top-ci-synth: ci-place
+gfi_top-ci-synth:
 	$(MAKE) --no-print-directory gfi_partition-early-views
 	$(call orfs,gfi_top) PARTITION_VIEWS=$(view_dir) ASAP7_USE_VT=LVT do-yosys-canonicalize do-yosys
 	$(call orfs,gfi_top) PARTITION_VIEWS=$(view_dir) do-1_synth

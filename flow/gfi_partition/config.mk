@@ -36,8 +36,8 @@ export SYNTH_MEMORY_MAX_BITS = 65536
 # floorplan
 # The outline is fixed at 1.4:1 from the first synthesis of the full RTL at 52% utilization, scan flops
 # counted; flow/scripts/size_core.tcl derives it.
-export DIE_AREA ?= 0 0 245.916 176.580
-export CORE_AREA ?= 1.350 1.350 244.566 175.230
+export DIE_AREA ?= 0 0 237.978 170.910
+export CORE_AREA ?= 1.350 1.350 236.628 169.560
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
