@@ -101,6 +101,7 @@ generate
 endgenerate
 
 // two's complement increments of both products, and the constant
+// The increments of product 1 sit below bit WX + 1, the lowest bit the constant sets, so they share its row.
 assign level_rows[2*DIGITS] = negate_bits[2*WP-1:WP];
 assign level_rows[2*DIGITS+1] = negate_bits[WP-1:0] | CORRECTION;
 

@@ -995,7 +995,8 @@ end
 genvar c;
 generate
     for (g = 0; g < 4; g = g + 1) begin : g_slot
-        reg  [215:0] rows;
+        // slot words stored inverted, as the matrix registers, to save the flops' output inverters
+        reg  [215:0] rows_n;
         wire [143:0] third;
         wire         rows_clk;
 
@@ -1007,11 +1008,11 @@ generate
         );
 
         always @(posedge rows_clk) begin
-            rows <= {fill_row1, fill_row0};
+            rows_n <= ~{fill_row1, fill_row0};
         end
 
         for (c = 0; c < 3; c = c + 1) begin : g_third
-            reg  [47:0] value;
+            reg  [47:0] value_n;
             wire        third_clk;
 
             clock_gate u_third_gate (
@@ -1022,13 +1023,13 @@ generate
             );
 
             always @(posedge third_clk) begin
-                value <= rebuild_value;
+                value_n <= ~rebuild_value;
             end
 
-            assign third[48*c+47:48*c] = value;
+            assign third[48*c+47:48*c] = ~value_n;
         end
 
-        assign slot_rows[216*g+215:216*g] = rows;
+        assign slot_rows[216*g+215:216*g] = ~rows_n;
         assign slot_third[144*g+143:144*g] = third;
     end
 endgenerate
