@@ -28,8 +28,8 @@ Plan
        together, the server read stalled behind a request queue, at most one request every two cycles, and a
        reorder slot reserved before each request. The 11-cycle latency holds only without contention.
      - * Murphi models ``halo_msg`` and ``halo_pipe`` (``model/murphi/run.sh``)
-       * partition bench, run halo
-       * top bench, run halo
+       * partition bench, runs halo and stall
+       * top bench, run workload (all eight partitions exchange halo links)
    * - R2
      - The straightforward schedule needs 144 cycles for staple third rows and at least 9.75 product builds a
        link, and the 64-entry cache holds a tenth of a group's products. This gives 1,640 to 1,800 cycles a link
@@ -49,8 +49,8 @@ Plan
      - medium
      - The configuration is copied into core-domain shadow registers when the synchronized START is accepted.
        Later writes and a fabric reset change only the fabric copy.
-     - * top bench, run config
-       * top bench, run resets
+     - * top bench, run registers (a configuration write during a sweep changes only the fabric copy)
+       * top bench, run fabric_reset (the sweep's results equal the model's)
        * gfi_top sign-off, crossings
    * - R4
      - ``core_rst_n`` falls and a START write 2 ns later gets OKAY, because the fabric side sees the reset three
@@ -60,7 +60,7 @@ Plan
      - START held with wait states until the core acknowledges, ERROR if the synchronized core-reset flag rises
        first, and the flag clears the pending request. The flag and ``stream_in_ready`` come from the last stage
        of the partition reset pipeline.
-     - * top bench, run resets
+     - * top bench, runs core_reset, handshake and random_reset
        * partition bench, run reset
    * - R5
      - A momentum beat names a wrong parity, group or slot and waits for a slot that never frees, so the shared
@@ -70,7 +70,7 @@ Plan
      - The header is checked at the partition. A beat that fits nothing is taken, dropped, counted and flagged
        with a sticky bit and an interrupt. Link beats are written only while no sweep runs.
      - * partition bench, run stream
-       * top bench, run stream
+       * top bench, run drops
    * - R6
      - Top chains stitched by location hop from a fabric flop to a core flop. In shift the core flop is clocked
        several hundred ps later and hold fails by about 300 ps, while a zero-delay shift simulation passes. A chain
@@ -134,7 +134,7 @@ Revised sweep and control
      - Host order rule (every beat of group g before any beat of group g+1). A partition holds only a beat that
        fits the next group and drops every other beat that does not fit, link beats during a sweep included.
      - * partition bench, run stream
-       * top bench, run stream
+       * top bench, run drops
    * - S3
      - A two-link product cached during one sweep is read after an update sweep has moved its links, and a stale
        product enters a staple.
@@ -142,8 +142,8 @@ Revised sweep and control
      - No fault. The cache is valid only within one force sweep, each sweep starts with it treated as empty, the
        program writes each cache word before it reads it in the same sweep, and no link is written during a force
        sweep.
-     - * model, ``run_model.py`` and ``gen_cases.py`` (a cache read before a write in the same sweep stops
-         the model)
+     - * model, ``check_pipeline.py`` (proves that no cache word is read in a site iteration before that
+         iteration wrote it)
        * partition bench, run workload
    * - S4
      - ``fabric_rst_n`` falls while a START is in its handshake. The configuration registers are reset while the
@@ -151,11 +151,11 @@ Revised sweep and control
      - high
      - Transfer registers without reset that change only at a START, and a minimum fabric reset of 16
        ``fabric_clk`` cycles, longer than the handshake.
-     - * top bench, run resets
+     - * top bench, runs handshake and fabric_reset
        * gfi_top sign-off, crossings
    * - S5
      - A START arrives while a sweep runs. Held until the sweep ends it stalls the AHB-Lite bus for a whole sweep,
        and taken at once it would change the shadow configuration in the middle of the sweep.
      - medium
      - Rejected within the handshake with ERROR, without copying.
-     - * top bench, run start
+     - * top bench, run registers

@@ -7,7 +7,7 @@ sixth-order Taylor exponential followed by reunitarization. Eight copies of one 
 the sweep sequencer, an eight-port halo crossbar and the stream distribution. The target is ASAP7 at 1.1 GHz
 (0.909 ns at SS, 0.63 V, 100 C).
 
-![gfi_partition after global placement, run P1](doc/gfi_partition_layout.png)
+![gfi_partition after global placement, run P2](doc/gfi_partition_layout.png)
 
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
 that pass against it, and both are placed; neither is routed yet, and placed timing misses the clock. Open
@@ -22,13 +22,16 @@ items stand in `signoff/pending` with their figures.
 | engine cycles per link before halo waits (schedule gate) | at most 1,550 | 1,493 | reference model, `model/run_model.py` |
 | lanes | 1 to 2 | 1 | two lanes reach only 1,730 cycles times lanes in the model |
 | halo link round trip without contention | at most 11 cycles | word 1 at the client in cycle 10 | interface timing table; partition bench `+test=latency` |
-| partition size, synthesized logic cells | at most 72,000 (planned 48,000) | 83,972 (P1); about 68,800 after the multiplier and read-port rework | P1; own Yosys estimate |
-| partition outline | 1.4:1 at 52% | core 243.2 x 173.9 um, 52.9% after placement | P1 |
-| setup at SS, placed partition | 0 ps | -370 ps | P1 |
-| hold at FF, placed partition | 0 ps | +5.6 ps | P1 |
-| global-route overflow, partition | 0 | 0 | P1 |
-| SLVT share of cells | at most 25% | 0.7% | P1 floorplan check |
-| scan chains, partition | 16 in one clock domain | 16 of 599 flops | P1 floorplan check |
+| partition size, synthesized logic cells | at most 72,000 (planned 48,000) | 68,033 | flow synthesis at commit 1f96096, sign-off's size check |
+| partition outline | 1.4:1 at 52% | core 235.3 x 168.2 um, 53.3% after global placement | P2 |
+| setup at SS, globally placed partition | 0 ps | -213 ps (TNS -129 ns) | P2 |
+| hold at FF, placed partition | 0 ps | +5.6 ps | P1 (older RTL) |
+| global-route overflow, partition | 0 | 0 | P1 (older RTL) |
+| top size, synthesized cells | at most 48,000 (planned 32,000) | 58,340, buffers included | T1 |
+| top setup at SS, globally placed on a stand-in partition view | 0 ps | -25 ps | T1 |
+| top outline | two rows of four, spine about 85 um | 1057.6 x 442.3 um, spine 86.4 um, channels 10.26 um | T1 |
+| SLVT share of cells | at most 25% | 0.0% after global placement | P2 floorplan check |
+| scan chains, partition | 16 in one clock domain | 16 of 629 or 630 flops | P2 floorplan check |
 | clock insertion | at most 595 ps | not measured (no routed tree) | |
 | static IR drop | 0.5% partition, 1.5% top | not measured (estimate only once routed; SRAM power is an estimate) | |
 
