@@ -46,10 +46,10 @@
       "+test=core_reset +seed=2",
       "+test=core_reset +seed=5",
       "+test=fabric_reset +seed=1",
-      "+test=fabric_reset +force +groups=1 +seed=2",
       "+test=handshake",
       "+test=random_reset +seed=3",
-      "+test=drops"
+      "+test=drops",
+      "+test=periodic"
     ]
   },
   "spec": "doc/specification.rst",

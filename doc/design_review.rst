@@ -124,8 +124,7 @@ Revised sweep and control
      - high
      - Separate force and update sweeps. The host runs the force sweeps of both parities before any update sweep,
        so every momentum of a step is computed from one set of links.
-     - * partition bench, run workload
-       * top bench, run workload
+     - * partition bench, run workload (force sweeps of both parities, then update sweeps of both, bit for bit)
    * - S2
      - A momentum beat of group g+1, or a link beat, reaches a partition that is still on group g and waits. It
        blocks the shared stream input, the other partitions never receive the rest of group g, and the barrier

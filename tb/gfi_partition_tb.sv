@@ -18,6 +18,12 @@ module gfi_partition_tb;
   // server request handshake to response word 0 seen at the port, idle server
   localparam int SERVER_BUDGET = 4;
 
+  // engine cycles of an update group at one lane, from the reference model (Yachats-GFI Specification, Cycle
+  // budget per link); the bench sees them from the last momentum taken to the first result valid, which adds
+  // the engine start and the drain's first bank read
+  localparam int UPDATE_ENGINE_CYCLES = 15010;
+  localparam int UPDATE_PORT_CYCLES = 16;
+
   localparam int LEGAL = 0;
   localparam int DROP = 1;
 
@@ -191,6 +197,7 @@ module gfi_partition_tb;
   int drops_seen = 0;
   int moms_taken_group = 0;
   longint load_done_cycle = 0;
+  longint first_out_cycle = 0;
 
   // stream out
   bit out_open = 1'b0;
@@ -408,6 +415,8 @@ module gfi_partition_tb;
         drops_seen++;
       if (stream_out_valid && stream_out_ready)
         check_out_beat();
+      if (stream_out_valid && group_running && first_out_cycle == 0)
+        first_out_cycle = cycle;
       if (halo_req_out_valid && halo_req_out_ready)
         take_client_request();
       if (halo_rsp_out_valid && !word0_last_edge)
@@ -568,6 +577,7 @@ module gfi_partition_tb;
       out_open = 1'b1;
       out_n = 0;
       moms_taken_group = 0;
+      first_out_cycle = 0;
       client_requests_group = 0;
     end else begin
       seq_cmd_valid <= 1'b0;
@@ -816,6 +826,11 @@ module gfi_partition_tb;
       end
       $display("sweep %0d %s parity %0d group %0d: %0d cycles, %0d halo requests, %0d server requests so far", k,
                kind ? "update" : "force", parity, g, done_cycle - cmd_cycle, client_requests_group, server_requests);
+      $display("  %0d cycles from the last momentum to the first result", first_out_cycle - load_done_cycle);
+      if (kind && `GFI_LANES == 1 && (first_out_cycle - load_done_cycle < UPDATE_ENGINE_CYCLES ||
+                                      first_out_cycle - load_done_cycle > UPDATE_ENGINE_CYCLES + UPDATE_PORT_CYCLES))
+        bench_fail($sformatf("update group takes %0d cycles from the last momentum to the first result, model %0d",
+                             first_out_cycle - load_done_cycle, UPDATE_ENGINE_CYCLES));
     end
     if (sweep_abort)
       return;
@@ -824,6 +839,14 @@ module gfi_partition_tb;
     sweep_on = 1'b0;
     wait_cycles(2);
     check_drops($sformatf("sweep %0d", k));
+
+    // a force sweep leaves the links as they were, so the next force sweep reads the same links, which the
+    // server reads of this sweep compared with the banks
+    if (groups == 4 && !kind)
+      for (int mu = 0; mu < 4; mu++)
+        for (int w = 0; w < 256; w++)
+          if (links_after[k*LINK_WORDS + word_index(pid, mu, w)] !== lattice[word_index(pid, mu, w)])
+            bench_fail($sformatf("case %s: force sweep %0d moves link word %0d of bank %0d", case_name, k, w, mu));
     if (groups == 4) begin
       lattice_after(k);
     end else if (kind) begin

@@ -156,6 +156,11 @@ module gfi_top_tb;
   int core_resets = 0;
   int fabric_resets = 0;
 
+  // periodic lattice: every window holds the links and momenta of partition 0
+  bit periodic = 1'b0;
+  logic [255:0] periodic_out [0:255];
+  bit periodic_seen [0:255];
+
   task automatic check_out_beat();
     int p;
     int n;
@@ -172,7 +177,16 @@ module gfi_top_tb;
           bench_fail($sformatf("partition %0d sends group %0d while partition %0d has %0d beats of group %0d out", p,
                                g, q, out_count[q] - 64*(g-1), g - 1));
     idx = beat_index(cur_k, g, p, n % 64);
-    if (stream_out_data !== expect_out[idx])
+    if (periodic) begin
+      // every partition returns the results of the first one to send that slot, with its own number
+      if (!periodic_seen[n]) begin
+        periodic_out[n] = stream_out_data;
+        periodic_seen[n] = 1'b1;
+      end
+      if ({stream_out_data[255:254], stream_out_data[250:0]} !== {periodic_out[n][255:254], periodic_out[n][250:0]})
+        bench_fail($sformatf("periodic lattice, partition %0d out beat %0d differs\n  got      %s\n  other    %s", p, n,
+                             beat_text(stream_out_data), beat_text(periodic_out[n])));
+    end else if (stream_out_data !== expect_out[idx])
       bench_fail($sformatf("sweep %0d group %0d partition %0d out beat %0d\n  got      %s\n  expected %s", cur_k, g, p,
                            n % 64, beat_text(stream_out_data), beat_text(expect_out[idx])));
     out_count[p]++;
@@ -204,9 +218,10 @@ module gfi_top_tb;
     if (core_low_edges == 1)
       out_open = 1'b0;
 
-    // the partitions are in reset from the second edge until the fourth edge after release; the output
-    // stage of the spine is given a few edges more, since only its state in reset is specified
-    if (core_low_edges >= 3 || core_high_edges >= 1 && core_high_edges <= 3 && core_resets > 0) begin
+    // the partitions are in reset from the second edge until the fourth edge after release, so the fourth
+    // edge still samples stream_in_ready low; the output stage of the spine is given a few edges more, since
+    // only its state in reset is specified
+    if (core_low_edges >= 3 || core_high_edges >= 1 && core_high_edges <= 4 && core_resets > 0) begin
       if (stream_in_ready)
         bench_fail($sformatf("stream_in_ready high in core reset (%0d edges low, %0d high)", core_low_edges,
                              core_high_edges));
@@ -308,6 +323,7 @@ module gfi_top_tb;
 
   always @(posedge fabric_clk) begin
     bit rst_next;
+    bit foreign;
     ahb_res_t r;
     fcycle = fcycle + 1;
     if (!fabric_rst_n) begin
@@ -388,6 +404,8 @@ module gfi_top_tb;
         ahb_hwdata <= dp.write ? dp.wdata : 32'(rand_below(1 << 30));
         if (dp.write && dp.addr == CONTROL && dp.size == 3'd2 && dp.wdata[0])
           start_dp_cycle = fcycle;
+      end else begin
+        ahb_hwdata <= 32'(rand_below(1 << 30)) | 32'h1;
       end
     end else begin
       if (dp_valid)
@@ -396,14 +414,15 @@ module gfi_top_tb;
         ap_held++;
     end
 
-    // next address phase
+    // next address phase; an idle bus carries transfers to other slaves, which must leave no trace here
     if (!ap_valid && ahb_q.size() > 0 && rst_next && (ahb_pipeline || !dp_valid)) begin
       ap = ahb_q.pop_front();
       ap_valid = 1'b1;
       ap_held = 0;
     end
-    ahb_hsel <= ap_valid || chance(10);
-    ahb_htrans <= ap_valid ? 2'b10 : 2'b00;
+    foreign = !ap_valid && !dp_valid && fabric_rst_n && rst_next && fabric_high_edges > 3 && chance(20);
+    ahb_hsel <= ap_valid || !foreign && chance(10);
+    ahb_htrans <= (ap_valid || foreign) ? 2'b10 : 2'b00;
     ahb_haddr <= ap_valid ? ap.addr : 8'(rand_below(256));
     ahb_hwrite <= ap_valid ? ap.write : chance(50);
     ahb_hsize <= ap_valid ? ap.size : 3'd2;
@@ -646,8 +665,10 @@ module gfi_top_tb;
     int t;
     logic [255:0] b;
     for (int g = 0; g < groups; g++) begin
+      // each group starts with another partition, so that the first held beat of the next group waits at
+      // another stage of the spine
       for (int i = 0; i < 512; i++)
-        order[i] = (i % 8) * 64 + i / 8;
+        order[i] = ((i + g) % 8) * 64 + i / 8;
       if (shuffle)
         for (int i = 511; i > 0; i--) begin
           j = rand_below(i + 1);
@@ -656,7 +677,8 @@ module gfi_top_tb;
           order[j] = t;
         end
       for (int i = 0; i < 512; i++) begin
-        b = moms_in[beat_index(k, g, order[i] / 64, order[i] % 64)];
+        b = moms_in[beat_index(k, g, periodic ? 0 : order[i] / 64, order[i] % 64)];
+        b[253:251] = 3'(order[i] / 64);
         push(b, LEGAL);
         if (illegal_per_group > 0 && rand_below(512) < illegal_per_group)
           push(illegal_beat(b, rand_below(5)), DROP);
@@ -992,6 +1014,23 @@ module gfi_top_tb;
     illegal_per_group = 24;
   endtask
 
+  // a force group on a lattice made of copies of window 0, with the complements of the case's coefficients;
+  // with periodic boundaries every partition must return the same results, and together with the workload
+  // every bit of C0 and C1 is used at both levels
+  task automatic periodic_sweep(int k);
+    for (int p = 0; p < 8; p++)
+      for (int mu = 0; mu < 4; mu++)
+        for (int w = 0; w < 256; w++)
+          lattice[word_index(p, mu, w)] = links_in[word_index(0, mu, w)];
+    load_links();
+    write_config(case_params[1][23:0], ~case_params[2][23:0], ~case_params[3][23:0], case_params[0][7:0]);
+    periodic = 1'b1;
+    foreach (periodic_seen[n])
+      periodic_seen[n] = 1'b0;
+    run_sweep(k, 1, DURING_NONE, 1'b1);
+    periodic = 1'b0;
+  endtask
+
   // resets in each cycle of a START handshake; kind 0 core alone, 1 fabric alone, 2 both
   int handshake_taken = 0;
   int handshake_error = 0;
@@ -1155,7 +1194,8 @@ module gfi_top_tb;
     STEP_HANDSHAKE,
     STEP_RANDOM_RESET,
     STEP_FIRST_CYCLE,
-    STEP_DROP_COUNT
+    STEP_DROP_COUNT,
+    STEP_PERIODIC
   } step_op_t;
 
   typedef struct packed {
@@ -1240,14 +1280,15 @@ module gfi_top_tb;
         add(STEP_SWEEP, k, (k == want_sweeps - 1) ? want_groups : 4, DURING_NONE, 0);
 
     end else if (test == "workload") begin
-      // the first groups of the first force and the first update sweep, each ended by a core reset
+      // the first groups of the first force and the first update sweep, each ended by a core reset, with a
+      // fabric reset while the force group runs
       int kf;
       int ku;
       kf = first_sweep(1'b0);
       ku = first_sweep(1'b1);
       add(STEP_LATTICE, kf, 0, 0, 0);
       add(STEP_LOAD, 0, 0, 0, 0);
-      add(STEP_SWEEP, kf, want_groups, DURING_NONE, 0);
+      add(STEP_SWEEP, kf, want_groups, DURING_FABRIC_RESET, 0);
       if (!same_links(kf, ku)) begin
         add(STEP_LATTICE, ku, 0, 0, 0);
         add(STEP_LOAD, 0, 0, 0, 0);
@@ -1326,6 +1367,9 @@ module gfi_top_tb;
       add(STEP_SWEEP, k, 1, DURING_NONE, 0);
       add(STEP_DROP_COUNT, 0, 0, 0, 0);
 
+    end else if (test == "periodic") begin
+      add(STEP_PERIODIC, first_sweep(1'b0), 0, 0, 0);
+
     end else begin
       bench_fail({"unknown test ", test});
     end
@@ -1356,6 +1400,7 @@ module gfi_top_tb;
         STEP_HANDSHAKE: start_with_reset(plan[i].a, plan[i].b, plan[i].c);
         STEP_RANDOM_RESET: random_reset(plan[i].a);
         STEP_FIRST_CYCLE: first_cycle_accesses();
+        STEP_PERIODIC: periodic_sweep(plan[i].a);
         STEP_DROP_COUNT: begin
           repeat (DROP_SYNC_CYCLES + 2) @(posedge fabric_clk);
           reg_expect(DROP_COUNT, 32'(drops_counted % 256), "DROP_COUNT after a core reset");

@@ -78,3 +78,8 @@ crossing checks have not run at either level. The own scripts for the scan shift
 reset simulation, flat timing across the hierarchy, and insertion and skew do not exist yet. The functional ECO
 (round to nearest, ties to even, in the write-back conversion) has its expected results in
 `tests/cases/smoke_eco` but no ECO script.
+
+Mutants that survive the benches, with the reason no port shows them, are listed in
+`runs/b2_mutant_survivors.rst`; one of them, an overwrite of a held request in the crossbar, is a gap in the
+tests. The top bench's nine runs take about 36 s together, close to the 40 s that keeps gate simulation and
+mutant runs quick.
