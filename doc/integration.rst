@@ -70,7 +70,8 @@ Pins
    * - east
      - ``scan_enable``, ``test_mode``, ``scan_in[135:0]``, ``scan_out[135:0]``
 
-The outline is about 850 x 365 um. Signals inside the block use M2 to M7, and M8 and M9 carry its supply straps.
+The outline is 1057.644 x 442.260 um in the current top flow (run T1), to shrink to about 1,023 x 430 um for the
+derived partition outline. Signals inside the block use M2 to M7, and M8 and M9 carry its supply straps.
 
 
 Clocks and timing

@@ -612,9 +612,12 @@ counted as standard-cell area (scan flops included) plus macro area over the cor
      -
      - 10,286.2
 
-The planned 24,000 synthesized cells take 3,000 to 4,500 um2. With about 3,700 um2 of cells the core area is
-(10,286 + 3,700) / 0.52 = 26,900 um2, and at 1.4:1 the sides are sqrt(1.4 · 26,900) = 194 um and 194 / 1.4 = 139 um.
-The outline is fixed at first synthesis from the measured cell area.
+The outline is derived from the synthesized netlist (``flow/scripts/size_core.tcl``), counting every flop at the
+size of its scan twin. The plan's 24,000 cells would have taken about 3,700 um2 and a core of about 194 x 139 um.
+The full engine synthesizes to about 68,000 logic cells (68,033 at commit 1f96096), and the synthesis from which
+run P2's outline was derived gave 10,269 um2 of cells, so the core area is
+(10,286 + 10,269) / 0.52 = 39,530 um2, and at 1.4:1 the core is 235.3 x 168.2 um inside a die of
+237.978 x 170.910 um. The outline joins the locked limits when the RTL is frozen.
 
 The long north edge faces the spine in the lower row (orientation R0) and carries every port, on M5. The clock pin
 is at the middle of the edge. The stream, sequencer and reset ports lie west of it, near the momentum stage, and
@@ -699,8 +702,8 @@ slave and the clock-domain crossing at its west end. Its height is set by the wi
      - 1,942
 
 The long horizontal wires use M4 (pitch 0.048 um) and M6 (pitch 0.064 um), 36.4 tracks per um together. At 65%
-track use the spine needs 1,942 / (0.65 · 36.4) = 82 um, and it is made about 85 um high. The outline is then
-about 850 x 365 um:
+track use the spine needs 1,942 / (0.65 · 36.4) = 82 um, and it is made 86.4 um high. With the plan's partition of
+194 x 139 um the outline would be about 850 x 365 um:
 
 .. list-table::
    :header-rows: 1
@@ -719,8 +722,10 @@ about 850 x 365 um:
    * - total
      - 850
 
-The height is two partitions and the spine, 2 · 139 + 85 = 363 um, about 365 um with the boundary margins. Top
-signals use M2 to M7, and M8 and M9 carry supplies.
+The height is two partitions and the spine, 2 · 139 + 85 = 363 um, about 365 um with the boundary margins. With
+the derived partition die of 237.978 x 170.910 um, 10.26 um channels and 20.25 um columns, the same sums give about
+1,023 x 430 um. The top flow currently uses 1057.644 x 442.260 um, derived for an earlier partition outline
+(run T1). Top signals use M2 to M7, and M8 and M9 carry supplies.
 
 .. list-table::
    :header-rows: 1
