@@ -11,6 +11,9 @@ beats start with another partition) and a configuration port bit (the new top ru
 the reason that no bench at the ports sees it, which rests on reading the RTL and the programs, not on a proof.
 Only the crossbar's held-request overwrite is a real gap in the tests.
 
+In ``make ci`` on a clean clone of commit e7344b4 the mutant checks of both levels pass (partition in 346 s,
+top in 997 s), with coverage and all 18 bench runs passing.
+
 
 Partition (mutant runs on three successive RTL versions; the bank_ce mutant is now set aside by rule)
 

@@ -53,3 +53,12 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 5 (trial global route)
      - not run
      - 467,765 (1057.6 x 442.3 die)
+   * - B2 (b2_mutant_survivors.rst)
+     - both levels, e7344b4
+     - bench, coverage, mutants (all pass)
+     -
+     -
+     -
+     -
+     -
+     -
