@@ -23,11 +23,17 @@ orfs = mkdir -p $(call build_dir,$(1)) && cd $(call build_dir,$(1)) && \
 # stage inputs
 rtl = $(sort $(wildcard rtl/*.v))
 synth_inputs = $(rtl) constraints/$(1)_func.sdc flow/$(1)/config.mk
-floorplan_inputs = flow/$(1)/config.mk constraints/$(1)_func.sdc $(wildcard flow/scripts/*.tcl)
-place_inputs = flow/$(1)/config.mk $(wildcard flow/scripts/*.tcl)
-cts_inputs = flow/$(1)/config.mk constraints/$(1)_func.sdc $(wildcard flow/scripts/*.tcl)
-route_inputs = flow/$(1)/config.mk
-final_inputs = flow/$(1)/config.mk
+floorplan_scripts = macro_place partition_pins keepouts partition_pdn scan_swap
+place_scripts = scan_stitch place_pre_detail
+cts_scripts = cts_pre cts_post
+route_scripts = route_pre_global route_post_global route_pre_detail
+final_scripts = final_pre_report
+stage_scripts = $(wildcard $(foreach script,$($(1)_scripts),flow/scripts/$(script).tcl))
+floorplan_inputs = flow/$(1)/config.mk constraints/$(1)_func.sdc $(call stage_scripts,floorplan)
+place_inputs = flow/$(1)/config.mk $(call stage_scripts,place)
+cts_inputs = $(wildcard flow/$(1)/cts.mk) constraints/$(1)_func.sdc $(call stage_scripts,cts)
+route_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,route)
+final_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,final)
 
 # A stage runs again only when the content of its inputs, the key of the stage before it or the variables
 # given on the command line change. Its key is the hash of all three.

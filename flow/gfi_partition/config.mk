@@ -52,15 +52,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre_detail.tcl
 
-# clock tree
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
-
-# routing
+# routing layers (read from the floorplan on)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+
+# clock tree, routing and finishing settings live in their own files, so that a change there reruns only
+# the stages that read it
+include $(PROJECT_ROOT)/flow/gfi_partition/cts.mk
+include $(PROJECT_ROOT)/flow/gfi_partition/route.mk
