@@ -75,16 +75,20 @@ $(1)-final: $(1)-route
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
-# partition views, one session a corner so that each view keeps its own corner's clock-to-output
-views_inputs = flow/gfi_partition/config.mk
+# partition views, one session a corner so that each view keeps its own corner's clock-to-output, written from
+# the routed database and its extracted parasitics with the SDC's driving cells left out
+views_inputs = flow/gfi_partition/config.mk flow/gfi_top/partition_views.tcl
 .PHONY: gfi_partition-views
 gfi_partition-views: gfi_partition-final
-	$(call run_stage,gfi_partition,views,final,../views/gfi_partition.lef,mkdir -p $(call build_dir,gfi_partition)/views && \
+	$(call run_stage,gfi_partition,views,final,../views/gfi_partition_typical.lib,\
 	  for corner in slow fast typical; do \
-	    $(call orfs,gfi_partition) CORNERS=$$corner do-generate_abstract && \
-	    cp $(call build_dir,gfi_partition)/results/gfi_partition_$$corner.lib $(call build_dir,gfi_partition)/views/ || exit 1; \
-	  done && \
-	  cp $(call build_dir,gfi_partition)/results/gfi_partition.lef $(call build_dir,gfi_partition)/views/)
+	    $(call orfs,gfi_partition) run RUN_SCRIPT=$(CURDIR)/flow/gfi_top/partition_views.tcl \
+	      RUN_LOG_NAME_STEM=final_views_$$corner VIEW_CORNER=$$corner \
+	      VIEW_DB=$(call build_dir,gfi_partition)/results/6_final.odb \
+	      VIEW_SPEF=$(call build_dir,gfi_partition)/results/6_final.spef \
+	      VIEW_DIR=$(call build_dir,gfi_partition)/views \
+	      VIEW_SDC=$(CURDIR)/constraints/gfi_partition_func.sdc || exit 1; \
+	  done)
 
 # The top places each partition from its abstract.
 gfi_top-synth: gfi_partition-views
@@ -130,6 +134,14 @@ gfi_top-ci-synth:
 	$(call orfs,gfi_top) PARTITION_VIEWS=$(view_dir) do-1_synth
 	cp $(call build_dir,gfi_top)/results/1_2_yosys.v $(call build_dir,gfi_top)/results/1_synth.v
 
+# every level from its sources to GDS, then the whole sign-off of each and the project's own checks; the
+# top's sign-off needs the partition's views and GDS, so the partition goes first
+.PHONY: signoff
+signoff: gfi_partition-views gfi_top-final
+	signoff run signoff/gfi_partition.toml
+	signoff run signoff/gfi_top.toml
+	$(MAKE) --no-print-directory checks
+
 # the project's test command
 .PHONY: ci model
 ci:
@@ -138,3 +150,19 @@ ci:
 # protocol model check, outside CI
 model:
 	bash model/murphi/run.sh
+
+# timing summary of one saved stage of a level: make report-stage LEVEL=gfi_partition STAGE=4_cts
+LEVEL ?= gfi_partition
+STAGE ?= 4_cts
+.PHONY: report-stage
+report-stage:
+	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
+	  REPORT_DB=$(call build_dir,$(LEVEL))/results/$(STAGE).odb REPORT_SDC=$(CURDIR)/constraints/$(LEVEL)_func.sdc
+
+# layout picture of one saved stage: make picture LEVEL=gfi_partition STAGE=4_cts PICTURE=runs/pictures/x.png
+PICTURE ?= $(call build_dir,$(LEVEL))/$(STAGE).png
+picture_lefs = $(if $(filter gfi_top,$(LEVEL)),$(lastword $(wildcard $(call build_dir,gfi_partition)/views/gfi_partition.lef $(call build_dir,gfi_partition)/early_views/gfi_partition.lef)))
+.PHONY: picture
+picture:
+	cd $(call build_dir,$(LEVEL)) && echo 'read_db results/$(STAGE).odb; write_def results/$(STAGE).def' | openroad -no_init -exit
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(call build_dir,$(LEVEL))/results/$(STAGE).def $(PICTURE) $(picture_lefs)

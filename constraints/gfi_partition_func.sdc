@@ -8,6 +8,10 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # free, so that shift paths are repaired for hold together with the functional ones.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports {scan_enable test_mode}]
+} else {
+  # Setup from the free test controls belongs to shift mode, whose 10 ns cycle the shift constraints time.
+  # Timed here at the functional period, their 9,000 scan-enable pins would send repair after false paths.
+  set_false_path -setup -from [get_ports {scan_enable test_mode}]
 }
 
 # on-chip variation

@@ -17,8 +17,13 @@ rename set_driving_cell {}
 rename set_driving_cell_unused set_driving_cell
 
 # parasitics and clocks
-# A partition with a built tree is timed with its propagated clock, so its latency enters the model.
-estimate_parasitics -placement
+# A routed partition is timed from its extracted parasitics, an earlier one from placement estimates. A
+# partition with a built tree is timed with its propagated clock, so its latency enters the model.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 regexp {(\d)_[^/]*\.odb$} $::env(VIEW_DB) -> stage
 if {$stage >= 4} {
   set_propagated_clock [all_clocks]
