@@ -523,7 +523,8 @@ The sequencer drives the same ``seq_*`` inputs to all eight partitions.
      - loaded from the transfer registers when a START is accepted, and stable while ``seq_sweep_active`` is high
    * - ``seq_sweep_active``
      - rises no later than the command for group 0 and falls after all eight partitions show ``seq_group_done`` for
-       group 3
+       group 3. A beat held at the port follows it in the same cycle, and the stream port decides whether to write
+       or drop the beat in its input register from its value in the cycle before
    * - ``seq_cmd_valid``
      - high for one cycle, in the same cycle at all partitions, with kind, parity and group valid. The groups of
        a sweep come in the order 0 to 3 with the kind and parity of the sweep

@@ -116,6 +116,25 @@ wire         halo_rsp_ready;
 wire [107:0] halo_row0;
 wire [107:0] halo_row1;
 
+// sequencer port registers
+// The stream port decides on the beat in its input register from the sweep state of the cycle before, so the
+// bank write decision starts from a register. The hold at the port still follows the input, because a momentum
+// beat presented with the sweep start must see ready low. The partition number is a static tie.
+reg          sweep_active_port;
+reg  [2:0]   partition_id_port;
+
+always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+        sweep_active_port <= 1'b0;
+    end else begin
+        sweep_active_port <= seq_sweep_active;
+    end
+end
+
+always @(posedge core_clk) begin
+    partition_id_port <= seq_partition_id;
+end
+
 partition_ctrl u_ctrl (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
@@ -147,8 +166,9 @@ stream_port u_stream (
     .stream_out_valid (stream_out_valid),
     .stream_out_ready (stream_out_ready),
     .stream_out_data  (stream_out_data),
-    .partition_id     (seq_partition_id),
+    .partition_id     (partition_id_port),
     .sweep_active     (seq_sweep_active),
+    .beat_sweep       (sweep_active_port),
     .beat_drop        (seq_drop),
     .group_start      (seq_cmd_valid),
     .sweep_started    (sweep_started),
@@ -256,7 +276,7 @@ staple_engine #(
     .parity         (sweep_parity),
     .group          (sweep_group),
     .done           (engine_done),
-    .partition_id   (seq_partition_id),
+    .partition_id   (partition_id_port),
     .grid           (grid_port),
     .eps            (eps_port),
     .c0             (c0_port),

@@ -12,6 +12,7 @@ module stream_port (
 
     input  [2:0]   partition_id,
     input          sweep_active,
+    input          beat_sweep,
     output         beat_drop,
 
     input          group_start,
@@ -84,9 +85,9 @@ wire [1:0] beat_group = {beat_site[3], beat_site[1]};
 wire beat_parity = beat_site[6] ^ beat_site[4] ^ beat_site[2] ^ beat_site[0];
 
 // write or drop
-wire momentum_write = main_valid & (beat_kind == 2'd0) & sweep_active & sweep_started & (beat_parity == sweep_parity)
+wire momentum_write = main_valid & (beat_kind == 2'd0) & beat_sweep & sweep_started & (beat_parity == sweep_parity)
                     & (beat_group == sweep_group) & ~slot_filled[beat_slot];
-wire link_write = main_valid & (beat_kind == 2'd1) & ~sweep_active;
+wire link_write = main_valid & (beat_kind == 2'd1) & ~beat_sweep;
 wire drop = main_valid & ~momentum_write & ~link_write;
 wire consume = drop | momentum_write | (link_write & ld_ready);
 
