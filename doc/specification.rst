@@ -291,8 +291,10 @@ optional conjugation of each, a negate flag, a clear flag and a shift s from 0 t
 
     p = a' · b' (exact), term = p >>> s (floor, low 24 bits), acc = (clear ? 0 : acc) ± term (24-bit wrap).
 
-A term passes operand select, three multiply stages and the accumulator, and is written one cycle later. An
-element whose last term issues in cycle t can be read by an instruction that issues in cycle t + 6. The write stage
+A term passes two operand stages, three multiply stages and the accumulator, and is written one cycle later. The
+first operand stage registers the element selects, the scalar or constant and the link element, and the second
+reads the register file. An element whose last term issues in cycle t can be read by an instruction that issues in
+cycle t + 7. The write stage
 either sets the destination, adds to it, or sets it and adds a scalar on the diagonal.
 
 Instructions
@@ -518,43 +520,43 @@ Cycles of the slowest group over all partitions, groups and both parities, from 
      - times LANES
    * - 1
      - 0x45, no halo wait
-     - 80,516
-     - 15,010
-     - 1,492.6
-     - 1,492.6
+     - 80,708
+     - 15,618
+     - 1,505.1
+     - 1,505.1
    * - 1
      - 0x45, 11-cycle halo
-     - 80,547
-     - 15,010
-     - 1,493.1
-     - 1,493.1
+     - 80,748
+     - 15,618
+     - 1,505.7
+     - 1,505.7
    * - 1
      - 0xc0, 11-cycle halo
-     - 80,540
-     - 15,010
-     - 1,493.0
-     - 1,493.0
+     - 80,740
+     - 15,618
+     - 1,505.6
+     - 1,505.6
    * - 2
      - 0x45, no halo wait
-     - 44,695
-     - 10,146
-     - 856.9
-     - 1,713.8
+     - 45,335
+     - 10,850
+     - 877.9
+     - 1,755.8
    * - 2
      - 0x45, 11-cycle halo
-     - 45,101
-     - 10,146
-     - 863.2
-     - 1,726.5
+     - 45,812
+     - 10,850
+     - 885.3
+     - 1,770.7
 
-At one lane the engine needs 1,493 cycles a link, and the four-entry prefetch hides the halo latency almost
-completely (31 cycles per force group). Two lanes miss the scaled requirement of 800 cycles, because the
+At one lane the engine needs 1,506 cycles a link, and the four-entry prefetch hides the halo latency almost
+completely (40 cycles per force group). Two lanes miss the scaled requirement of 800 cycles, because the
 exponential and Newton chains are bound by latency and a full product takes 15 cycles instead of 13.5. LANES is
 therefore 1.
 
 The figure that the testbenches report (``FIGURE link_cycles``) also contains the stream phases, which do not
 overlap the computation. Loading and draining a group through the shared stream takes about 512 cycles each, about
-32 cycles a link for a force and an update group, so the measured figure is estimated near 1,525 cycles.
+32 cycles a link for a force and an update group, so the measured figure is estimated near 1,538 cycles.
 
 Accuracy
 --------

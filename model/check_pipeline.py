@@ -91,10 +91,19 @@ class Pipeline:
                     captured = []
                     for k, term in enumerate(terms):
                         cycle = busy[lane] + k
+                        held = {}
 
-                        def grab(term=term, captured=captured, link=link):
-                            captured.append((read(term[0], link), read(term[1], link)) + term[2:])
-                        at(cycle, 0, grab)
+                        # scalars, constants and the link are taken in the term's cycle, matrix elements one later
+                        def select(term=term, held=held, link=link):
+                            for side in (0, 1):
+                                if term[side][0] != "m":
+                                    held[side] = read(term[side], link)
+
+                        def grab(term=term, held=held, captured=captured):
+                            values = [held[side] if side in held else read(term[side], None) for side in (0, 1)]
+                            captured.append(tuple(values) + term[2:])
+                        at(cycle, 0, select)
+                        at(cycle + 1, 0, grab)
                     busy[lane] += len(terms)
                     zi = ins.zi if ins.mode == SETI else None
                     addend = []

@@ -17,6 +17,13 @@ module cmac_lane (
     output [23:0] acc_im
 );
 
+reg               select_valid;
+reg               select_conj_a;
+reg               select_conj_b;
+reg               select_negate;
+reg               select_clear;
+reg        [4:0]  select_shift;
+
 reg               operand_valid;
 reg        [23:0] ar;
 reg        [23:0] ai;
@@ -51,17 +58,26 @@ reg               term_clear;
 reg        [23:0] sum_re;
 reg        [23:0] sum_im;
 
+// term controls wait while the register file reads the operands
+always @(posedge clk) begin
+    select_conj_a <= conj_a;
+    select_conj_b <= conj_b;
+    select_negate <= negate;
+    select_clear <= clear;
+    select_shift <= shift;
+end
+
 // operand register
 always @(posedge clk) begin
     ar <= a_re;
     ai <= a_im;
     br <= b_re;
     bi <= b_im;
-    operand_conj_a <= conj_a;
-    operand_conj_b <= conj_b;
-    operand_negate <= negate;
-    operand_clear <= clear;
-    operand_shift <= shift;
+    operand_conj_a <= select_conj_a;
+    operand_conj_b <= select_conj_b;
+    operand_negate <= select_negate;
+    operand_clear <= select_clear;
+    operand_shift <= select_shift;
 end
 
 // complex product in carry-save form, Booth multipliers registered inside after their first levels
@@ -153,12 +169,14 @@ end
 
 always @(posedge clk) begin
     if (!rst_n) begin
+        select_valid <= 1'b0;
         operand_valid <= 1'b0;
         partial_valid <= 1'b0;
         product_valid <= 1'b0;
         term_valid <= 1'b0;
     end else begin
-        operand_valid <= issue;
+        select_valid <= issue;
+        operand_valid <= select_valid;
         partial_valid <= operand_valid;
         product_valid <= partial_valid;
         term_valid <= product_valid;

@@ -175,15 +175,57 @@ endfunction
 
 generate
     for (l = 0; l < LANES; l = l + 1) begin : g_port
+        wire [3:0]  link_element = b_element[4*l+3:4*l];
+        wire [47:0] b_link = link[48*link_element +: 48];
+        wire [4:0]  b_select = b_code[5*l+4:5*l];
+        wire [47:0] b_constant = scalar(b_select, scalars, c0, c1, eps, constant_value[24*(1+l)+23:24*(1+l)]);
+        wire [1:0]  source = b_source[2*l+1:2*l];
+        wire        b_from_register = (source != B_SCALAR) & (source != B_LINK);
+        wire [47:0] a_fixed;
         wire [47:0] a_register;
         wire [47:0] b_register;
 
+        assign constant_address[4*(1+l)+3:4*(1+l)] = b_select[3:0];
+
+        // operand selects, registered in the term's first cycle
+        // A scalar, constant or link operand is registered beside an all-zero element select, so the register
+        // read of the next cycle merges it with a plain OR.
+        reg  [71:0] a_element_select;
+        reg  [71:0] b_element_select;
+        reg  [47:0] b_fixed;
+
+        if (l == 0) begin : g_scalar_a
+            wire [47:0] a_constant = scalar(a_code, scalars, c0, c1, eps, constant_value[23:0]);
+            reg  [47:0] a_scalar_value;
+
+            always @(posedge clk) begin
+                a_scalar_value <= a_scalar[0] ? a_constant : 48'd0;
+            end
+
+            assign a_fixed = a_scalar_value;
+        end else begin : g_matrix_a
+            assign a_fixed = 48'd0;
+        end
+
+        always @(posedge clk) begin
+            a_element_select <= {72{~a_scalar[l]}} & decode(a_matrix[3*l+2:3*l], a_element[4*l+3:4*l]);
+            b_element_select <= {72{b_from_register}} & decode(b_matrix[3*l+2:3*l], b_element[4*l+3:4*l]);
+            if (source == B_SCALAR) begin
+                b_fixed <= b_constant;
+            end else if (source == B_LINK) begin
+                b_fixed <= b_link;
+            end else begin
+                b_fixed <= 48'd0;
+            end
+        end
+
+        // register read in the second cycle
         one_hot_select #(
             .WIDTH (48),
             .COUNT (72)
         ) u_a_select (
             .values (elements),
-            .select (decode(a_matrix[3*l+2:3*l], a_element[4*l+3:4*l])),
+            .select (a_element_select),
             .value  (a_register)
         );
 
@@ -192,27 +234,12 @@ generate
             .COUNT (72)
         ) u_b_select (
             .values (elements),
-            .select (decode(b_matrix[3*l+2:3*l], b_element[4*l+3:4*l])),
+            .select (b_element_select),
             .value  (b_register)
         );
 
-        wire [3:0]  link_element = b_element[4*l+3:4*l];
-        wire [47:0] b_link = link[48*link_element +: 48];
-        wire [4:0]  b_select = b_code[5*l+4:5*l];
-        wire [47:0] b_constant = scalar(b_select, scalars, c0, c1, eps, constant_value[24*(1+l)+23:24*(1+l)]);
-        wire [1:0]  source = b_source[2*l+1:2*l];
-
-        assign constant_address[4*(1+l)+3:4*(1+l)] = b_select[3:0];
-
-        if (l == 0) begin : g_scalar_a
-            wire [47:0] a_constant = scalar(a_code, scalars, c0, c1, eps, constant_value[23:0]);
-            assign a_value[47:0] = a_scalar[0] ? a_constant : a_register;
-        end else begin : g_matrix_a
-            assign a_value[48*l+47:48*l] = a_register;
-        end
-
-        assign b_value[48*l+47:48*l] = (source == B_SCALAR) ? b_constant :
-                                       (source == B_LINK) ? b_link : b_register;
+        assign a_value[48*l+47:48*l] = a_register | a_fixed;
+        assign b_value[48*l+47:48*l] = b_register | b_fixed;
 
         // addend of the element's last term: destination (ADD) or scalar on the diagonal (SETI)
         // The destination is read two cycles before the write stage, and a write ending in that cycle comes

@@ -120,10 +120,10 @@ always @(*) begin
     10'd105: instruction = 40'h3245800000;
     10'd106: instruction = 40'h8e00000000;
     10'd107: instruction = 40'h3d85800000;
-    10'd108: instruction = 40'ha200000010;
-    10'd109: instruction = 40'h36c5800000;
-    10'd110: instruction = 40'hac0000000a;
-    10'd111: instruction = 40'h2186c83000;
+    10'd108: instruction = 40'h36c5800000;
+    10'd109: instruction = 40'ha200000010;
+    10'd110: instruction = 40'h2186c83000;
+    10'd111: instruction = 40'hac0000000a;
     10'd112: instruction = 40'ha60000000d;
     10'd113: instruction = 40'h1285870020;
     10'd114: instruction = 40'h8c00000000;
@@ -145,8 +145,8 @@ always @(*) begin
     10'd130: instruction = 40'h3005800000;
     10'd131: instruction = 40'h8400000000;
     10'd132: instruction = 40'h3905800000;
-    10'd133: instruction = 40'ha00000000f;
-    10'd134: instruction = 40'h1745870020;
+    10'd133: instruction = 40'h1745870020;
+    10'd134: instruction = 40'ha00000000f;
     10'd135: instruction = 40'ha800000012;
     10'd136: instruction = 40'h1185870020;
     10'd137: instruction = 40'h9a00000003;

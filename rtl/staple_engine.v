@@ -81,8 +81,8 @@ reg  [3:0]   n;
 reg  [3:0]   rank;
 
 // hazard counters
-reg  [4:0]   ready_m [0:7];
-reg  [4:0]   ready_z [0:5];
+reg  [5:0]   ready_m [0:7];
+reg  [5:0]   ready_z [0:5];
 reg  [4:0]   read_m [0:7];
 reg  [4:0]   read_z [0:5];
 reg  [4:0]   lane_free;
@@ -276,12 +276,12 @@ integer   j;
 always @(*) begin
     counters_clear = (wb_busy == 3'd0);
     for (i = 0; i < 8; i = i + 1) begin
-        busy_m[i] = (ready_m[i] != 5'd0);
+        busy_m[i] = (ready_m[i] != 6'd0);
         reading_m[i] = (read_m[i] != 5'd0);
         counters_clear = counters_clear & ~busy_m[i];
     end
     for (i = 0; i < 6; i = i + 1) begin
-        busy_z[i] = (ready_z[i] != 5'd0);
+        busy_z[i] = (ready_z[i] != 6'd0);
         reading_z[i] = (read_z[i] != 5'd0);
         counters_clear = counters_clear & ~busy_z[i];
     end
@@ -371,13 +371,13 @@ generate
     for (g = 0; g < 8; g = g + 1) begin : g_matrix_counter
         always @(posedge clk) begin
             if (!rst_n | start) begin
-                ready_m[g] <= 5'd0;
+                ready_m[g] <= 6'd0;
                 read_m[g] <= 5'd0;
             end else begin
                 if (issue & writes_m[g]) begin
-                    ready_m[g] <= lane_op ? duration + 5'd4 : 5'd1;
-                end else if (ready_m[g] != 5'd0) begin
-                    ready_m[g] <= ready_m[g] - 5'd1;
+                    ready_m[g] <= lane_op ? {1'b0, duration} + 6'd5 : 6'd1;
+                end else if (ready_m[g] != 6'd0) begin
+                    ready_m[g] <= ready_m[g] - 6'd1;
                 end
                 if (issue_lane & reads_m[g]) begin
                     read_m[g] <= duration - 5'd1;
@@ -390,13 +390,13 @@ generate
     for (g = 0; g < 6; g = g + 1) begin : g_scalar_counter
         always @(posedge clk) begin
             if (!rst_n | start) begin
-                ready_z[g] <= 5'd0;
+                ready_z[g] <= 6'd0;
                 read_z[g] <= 5'd0;
             end else begin
                 if (issue_lane & writes_z[g]) begin
-                    ready_z[g] <= duration + 5'd4;
-                end else if (ready_z[g] != 5'd0) begin
-                    ready_z[g] <= ready_z[g] - 5'd1;
+                    ready_z[g] <= {1'b0, duration} + 6'd5;
+                end else if (ready_z[g] != 6'd0) begin
+                    ready_z[g] <= ready_z[g] - 6'd1;
                 end
                 if (issue_lane & reads_z[g]) begin
                     read_z[g] <= duration - 5'd1;
@@ -521,19 +521,20 @@ generate
             end
         end
 
-        // element tags: destination read in stage 3, write in stage 5
-        reg  [4:0]  tag_valid;
+        // element tags: destination read in stage 4, write in stage 6
+        reg  [5:0]  tag_valid;
         reg  [14:0] tag1;
         reg  [14:0] tag2;
         reg  [14:0] tag3;
-        reg  [14:7] tag4;
+        reg  [14:0] tag4;
         reg  [14:7] tag5;
+        reg  [14:7] tag6;
 
         always @(posedge clk) begin
             if (!rst_n) begin
-                tag_valid <= 5'd0;
+                tag_valid <= 6'd0;
             end else begin
-                tag_valid <= {tag_valid[3:0], valid & last};
+                tag_valid <= {tag_valid[4:0], valid & last};
             end
         end
 
@@ -541,16 +542,17 @@ generate
             tag1 <= selected[14:0];
             tag2 <= tag1;
             tag3 <= tag2;
-            tag4 <= tag3[14:7];
-            tag5 <= tag4;
+            tag4 <= tag3;
+            tag5 <= tag4[14:7];
+            tag6 <= tag5;
         end
 
         assign lane_valid[g] = valid;
         assign lane_clear[g] = (step == 2'd0);
         assign lane_term[51*g+50:51*g] = selected;
-        assign lane_write[9*g+8:9*g] = {tag_valid[4], tag5};
-        assign lane_write_next[8*g+7:8*g] = tag4;
-        assign lane_read[16*g+15:16*g] = {tag_valid[2], tag3};
+        assign lane_write[9*g+8:9*g] = {tag_valid[5], tag6};
+        assign lane_write_next[8*g+7:8*g] = tag5;
+        assign lane_read[16*g+15:16*g] = {tag_valid[3], tag4};
     end
 endgenerate
 

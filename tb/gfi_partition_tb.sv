@@ -21,7 +21,7 @@ module gfi_partition_tb;
   // engine cycles of an update group at one lane, from the reference model (Yachats-GFI Specification, Cycle
   // budget per link); the bench sees them from the last momentum taken to the first result valid, which adds
   // the engine start and the drain's first bank read
-  localparam int UPDATE_ENGINE_CYCLES = 15010;
+  localparam int UPDATE_ENGINE_CYCLES = 15618;
   localparam int UPDATE_PORT_CYCLES = 16;
 
   localparam int LEGAL = 0;
