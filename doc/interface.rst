@@ -230,6 +230,10 @@ partition is on group g from the command for group g until the command for group
    * - reserved kind (2 or 3)
      - taken and dropped
 
+A momentum beat presented before the first command of a sweep, or with no sweep active, sees ``stream_in_ready`` low
+in its first cycle, because the partition reads the sweep state a cycle late. From the next cycle it is held if a
+sweep is active and taken and dropped if not.
+
 Each dropped beat pulses ``seq_drop`` of its partition for one cycle, is counted in DROP_COUNT and sets the DROP
 bit of STATUS. The site index of a link beat is not checked against the parity, and any site from 0 to 127 is
 valid. The partition does not check the partition field, because the stream distribution delivers only beats that
@@ -523,8 +527,7 @@ The sequencer drives the same ``seq_*`` inputs to all eight partitions.
      - loaded from the transfer registers when a START is accepted, and stable while ``seq_sweep_active`` is high
    * - ``seq_sweep_active``
      - rises no later than the command for group 0 and falls after all eight partitions show ``seq_group_done`` for
-       group 3. A beat held at the port follows it in the same cycle, and the stream port decides whether to write
-       or drop the beat in its input register from its value in the cycle before
+       group 3. The partition registers it at its edge, and its stream port acts on the value of the cycle before
    * - ``seq_cmd_valid``
      - high for one cycle, in the same cycle at all partitions, with kind, parity and group valid. The groups of
        a sweep come in the order 0 to 3 with the kind and parity of the sweep

@@ -117,9 +117,8 @@ wire [107:0] halo_row0;
 wire [107:0] halo_row1;
 
 // sequencer port registers
-// The stream port decides on the beat in its input register from the sweep state of the cycle before, so the
-// bank write decision starts from a register. The hold at the port still follows the input, because a momentum
-// beat presented with the sweep start must see ready low. The partition number is a static tie.
+// The stream port sees the sweep state a cycle late, so neither its bank write decision nor stream_in_ready
+// depends on the sequencer's wire. The partition number is a static tie.
 reg          sweep_active_port;
 reg  [2:0]   partition_id_port;
 
@@ -167,8 +166,7 @@ stream_port u_stream (
     .stream_out_ready (stream_out_ready),
     .stream_out_data  (stream_out_data),
     .partition_id     (partition_id_port),
-    .sweep_active     (seq_sweep_active),
-    .beat_sweep       (sweep_active_port),
+    .sweep_active     (sweep_active_port),
     .beat_drop        (seq_drop),
     .group_start      (seq_cmd_valid),
     .sweep_started    (sweep_started),

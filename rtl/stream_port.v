@@ -12,7 +12,6 @@ module stream_port (
 
     input  [2:0]   partition_id,
     input          sweep_active,
-    input          beat_sweep,
     output         beat_drop,
 
     input          group_start,
@@ -47,6 +46,7 @@ module stream_port (
 );
 
 reg         in_ready;
+reg         in_wait;
 reg         main_valid;
 reg [226:0] main_beat;
 reg         skid_valid;
@@ -68,12 +68,15 @@ wire out_clk;
 
 // hold at the port
 // A momentum beat that fits the next group, or arrives before the first command of a sweep, is refused at the
-// port so that it never blocks a register that later beats of the current group need.
+// port so that it never blocks a register that later beats of the current group need. The sweep state comes
+// from the edge register, a cycle late, so a momentum beat before the first command is refused in its first
+// cycle whatever the state: one presented with the sweep start stays held, and one with no sweep active is
+// taken and dropped a cycle later.
 wire [6:0] in_site = stream_in_data[248:242];
 wire in_parity = in_site[6] ^ in_site[4] ^ in_site[2] ^ in_site[0];
 wire [1:0] in_group = {in_site[3], in_site[1]};
 wire in_next = (in_parity == sweep_parity) & (sweep_group != 2'd3) & (in_group == sweep_group + 2'd1);
-wire in_hold = (stream_in_data[255:254] == 2'd0) & sweep_active & (~sweep_started | in_next);
+wire in_hold = (stream_in_data[255:254] == 2'd0) & (sweep_active | ~in_wait) & (~sweep_started | in_next);
 
 // beat fields kept: kind, mu, site, payload
 wire [226:0] in_beat = {stream_in_data[255:254], stream_in_data[250:242], stream_in_data[215:0]};
@@ -85,9 +88,9 @@ wire [1:0] beat_group = {beat_site[3], beat_site[1]};
 wire beat_parity = beat_site[6] ^ beat_site[4] ^ beat_site[2] ^ beat_site[0];
 
 // write or drop
-wire momentum_write = main_valid & (beat_kind == 2'd0) & beat_sweep & sweep_started & (beat_parity == sweep_parity)
+wire momentum_write = main_valid & (beat_kind == 2'd0) & sweep_active & sweep_started & (beat_parity == sweep_parity)
                     & (beat_group == sweep_group) & ~slot_filled[beat_slot];
-wire link_write = main_valid & (beat_kind == 2'd1) & ~beat_sweep;
+wire link_write = main_valid & (beat_kind == 2'd1) & ~sweep_active;
 wire drop = main_valid & ~momentum_write & ~link_write;
 wire consume = drop | momentum_write | (link_write & ld_ready);
 
@@ -101,11 +104,13 @@ wire skid_next = skid_load | (skid_valid & ~main_free);
 always @(posedge clk) begin
     if (!rst_n) begin
         in_ready <= 1'b0;
+        in_wait <= 1'b0;
         main_valid <= 1'b0;
         skid_valid <= 1'b0;
         drop_pulse <= 1'b0;
     end else begin
         in_ready <= ~skid_next;
+        in_wait <= stream_in_valid & ~stream_in_ready;
         main_valid <= ~main_free | skid_valid | accept;
         skid_valid <= skid_next;
         drop_pulse <= drop;
