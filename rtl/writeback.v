@@ -29,8 +29,9 @@ wire         third_clk;
 wire         address_clk;
 
 // four reals a cycle: elements 2p and 2p+1 of rows 0 and 1
-wire [1:0]  read_phase = start ? 2'd0 : phase;
-wire [95:0] pair = matrix[96*read_phase +: 96];
+// A WB issues only after the previous one has finished, so phase is 0 in its issue cycle and the select does
+// not wait for the issue decision.
+wire [95:0] pair = matrix[96*phase +: 96];
 
 always @(posedge clk) begin
     if (!rst_n) begin
