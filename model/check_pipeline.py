@@ -93,14 +93,14 @@ class Pipeline:
                         cycle = busy[lane] + k
                         held = {}
 
-                        # scalars, constants and the link are taken in the term's cycle, matrix elements one later
-                        def select(term=term, held=held, link=link):
+                        # scalars and constants are taken in the term's cycle, register and link elements one later
+                        def select(term=term, held=held):
                             for side in (0, 1):
-                                if term[side][0] != "m":
-                                    held[side] = read(term[side], link)
+                                if term[side][0] in ("z", "k"):
+                                    held[side] = read(term[side], None)
 
-                        def grab(term=term, held=held, captured=captured):
-                            values = [held[side] if side in held else read(term[side], None) for side in (0, 1)]
+                        def grab(term=term, held=held, captured=captured, link=link):
+                            values = [held[side] if side in held else read(term[side], link) for side in (0, 1)]
                             captured.append(tuple(values) + term[2:])
                         at(cycle, 0, select)
                         at(cycle + 1, 0, grab)

@@ -176,7 +176,6 @@ endfunction
 generate
     for (l = 0; l < LANES; l = l + 1) begin : g_port
         wire [3:0]  link_element = b_element[4*l+3:4*l];
-        wire [47:0] b_link = link[48*link_element +: 48];
         wire [4:0]  b_select = b_code[5*l+4:5*l];
         wire [47:0] b_constant = scalar(b_select, scalars, c0, c1, eps, constant_value[24*(1+l)+23:24*(1+l)]);
         wire [1:0]  source = b_source[2*l+1:2*l];
@@ -184,14 +183,18 @@ generate
         wire [47:0] a_fixed;
         wire [47:0] a_register;
         wire [47:0] b_register;
+        wire [47:0] b_link;
+        wire [71:0] link_decode = decode(3'd0, link_element);
 
         assign constant_address[4*(1+l)+3:4*(1+l)] = b_select[3:0];
 
         // operand selects, registered in the term's first cycle
-        // A scalar, constant or link operand is registered beside an all-zero element select, so the register
-        // read of the next cycle merges it with a plain OR.
+        // A scalar or constant operand is registered beside an all-zero element select, so the register read of
+        // the next cycle merges it with a plain OR. The link element is read in the next cycle too, from the
+        // slot that the engine registered with the term.
         reg  [71:0] a_element_select;
         reg  [71:0] b_element_select;
+        reg  [8:0]  b_link_select;
         reg  [47:0] b_fixed;
 
         if (l == 0) begin : g_scalar_a
@@ -210,13 +213,8 @@ generate
         always @(posedge clk) begin
             a_element_select <= {72{~a_scalar[l]}} & decode(a_matrix[3*l+2:3*l], a_element[4*l+3:4*l]);
             b_element_select <= {72{b_from_register}} & decode(b_matrix[3*l+2:3*l], b_element[4*l+3:4*l]);
-            if (source == B_SCALAR) begin
-                b_fixed <= b_constant;
-            end else if (source == B_LINK) begin
-                b_fixed <= b_link;
-            end else begin
-                b_fixed <= 48'd0;
-            end
+            b_link_select <= {9{source == B_LINK}} & link_decode[8:0];
+            b_fixed <= (source == B_SCALAR) ? b_constant : 48'd0;
         end
 
         // register read in the second cycle
@@ -238,8 +236,17 @@ generate
             .value  (b_register)
         );
 
+        one_hot_select #(
+            .WIDTH (48),
+            .COUNT (9)
+        ) u_link_select (
+            .values (link),
+            .select (b_link_select),
+            .value  (b_link)
+        );
+
         assign a_value[48*l+47:48*l] = a_register | a_fixed;
-        assign b_value[48*l+47:48*l] = b_register | b_fixed;
+        assign b_value[48*l+47:48*l] = b_register | b_link | b_fixed;
 
         // addend of the element's last term: destination (ADD) or scalar on the diagonal (SETI)
         // The destination is read two cycles before the write stage, and a write ending in that cycle comes

@@ -1070,9 +1070,16 @@ function [431:0] link_matrix;
     end
 endfunction
 
+// The lane reads the link element a cycle after the term, so the slot is registered with the term. A slot
+// released by the last term is written again three cycles later at the earliest, so its words are still there.
 wire [1:0] operand_slot = (lane_free != 5'd0) ? bl_slot : head;
+reg  [1:0] operand_slot_held;
 
-assign link_operand = link_matrix(slot_rows[216*operand_slot +: 216], slot_third[144*operand_slot +: 144]);
+always @(posedge clk) begin
+    operand_slot_held <= operand_slot;
+end
+
+assign link_operand = link_matrix(slot_rows[216*operand_slot_held +: 216], slot_third[144*operand_slot_held +: 144]);
 
 wire [431:0] link_load = link_matrix(slot_rows[216*load_slot +: 216], slot_third[144*load_slot +: 144]);
 
