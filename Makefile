@@ -27,12 +27,14 @@ floorplan_scripts = macro_place partition_pins keepouts partition_pdn scan_swap
 place_scripts = scan_stitch place_pre_detail
 cts_scripts = cts_pre cts_post
 route_scripts = route_pre_global route_post_global route_pre_detail
+eco_scripts = eco
 final_scripts = final_pre_report
 stage_scripts = $(wildcard $(foreach script,$($(1)_scripts),flow/scripts/$(script).tcl))
 floorplan_inputs = flow/$(1)/config.mk constraints/$(1)_func.sdc $(call stage_scripts,floorplan)
 place_inputs = flow/$(1)/config.mk $(call stage_scripts,place)
 cts_inputs = $(wildcard flow/$(1)/cts.mk) constraints/$(1)_func.sdc $(call stage_scripts,cts)
 route_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,route)
+eco_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,eco)
 final_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,final)
 
 # A stage runs again only when the content of its inputs, the key of the stage before it or the variables
@@ -51,7 +53,7 @@ define run_stage
 endef
 
 LEVELS = gfi_partition gfi_top
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-route $(level)-final)
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-route $(level)-eco $(level)-final)
 
 define level_targets
 $(1)-synth:
@@ -68,10 +70,15 @@ $(1)-cts: $(1)-place
 	$$(call run_stage,$(1),cts,place,4_cts.odb,$$(call orfs,$(1)) do-cts)
 
 $(1)-route: $(1)-cts
-	$$(call run_stage,$(1),route,cts,5_route.odb,$$(call orfs,$(1)) do-route)
+	$$(call run_stage,$(1),route,cts,5_route_routed.odb,$$(call orfs,$(1)) do-route && \
+	  cp $(call build_dir,$(1))/results/5_route.odb $(call build_dir,$(1))/results/5_route_routed.odb)
 
-$(1)-final: $(1)-route
-	$$(call run_stage,$(1),final,route,6_final.odb,$$(call orfs,$(1)) do-finish do-gds)
+# timing repair on the routed database, which leaves its result as 5_route.odb for the final stage
+$(1)-eco: $(1)-route
+	$$(call run_stage,$(1),eco,route,5_route_eco.spef,$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
+$(1)-final: $(1)-eco
+	$$(call run_stage,$(1),final,eco,6_final.odb,$$(call orfs,$(1)) do-finish do-gds)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 

@@ -39,7 +39,7 @@ Plan
        Staples are summed before the multiplication by their shared last link, up quadrants are shared between
        the two directions of a plane, and a row-rebuild unit beside the link FIFO takes the link rebuilds off the
        lane. Grouping by one direction is dropped. LANES is 1.
-     - * model, ``run_model.py`` (1,493 cycles a link at one lane)
+     - * model, ``run_model.py`` (1,506 cycles a link at one lane)
        * partition bench, run workload (``FIGURE link_cycles``)
        * top bench, run workload
    * - R3
