@@ -575,9 +575,17 @@ the link banks' read data is registered in ``link_read`` before the server's res
 Crossbar
 --------
 
-Each crossbar input has a two-word skid buffer, and inputs and outputs are registered. Each output arbitrates
-round-robin among the inputs that address it. On the request side a grant passes one request. On the response side a
-grant passes both words of one response, so no other response comes between them at the client.
+Each crossbar input has a two-word skid buffer. On the request side each output arbitrates round-robin among the
+inputs that address it, and the granted request enters the output's two-word skid buffer in the same cycle.
+
+On the response side the arbitration runs one cycle ahead of the transfer. Each output grants one of the inputs
+whose registered word addresses it, round-robin, and holds the grant in a register. In the next cycle the
+registered grant selects that input's word into the output register and takes it from the input, so the grant's
+fanout to the 131-bit multiplexer and to the input stages never shares a cycle with the arbitration. A grant stays
+with its input from word 0 until the last word has passed, so both words of one response reach the client back to
+back and no other response comes between them. The input whose last word passes is left out of the arbitration in
+that cycle, because its next word is not yet in its register. The response output has a single register, which is
+loaded while it is empty or while the client takes its word.
 
 Timing
 ------
@@ -608,14 +616,16 @@ response in these cycles:
    * - 7
      - crossbar response input register
    * - 8
-     - crossbar response output register (``halo_rsp_in_valid`` high at the client)
+     - crossbar response grant register
    * - 9
-     - client port register, word 0
+     - crossbar response output register (``halo_rsp_in_valid`` high at the client)
    * - 10
+     - client port register, word 0
+   * - 11
      - client port register, word 1
 
-Word 1 reaches the client in cycle 10, within the 11 cycles that the specification allows, so one repeater stage
-may still be added on a hop that does not close.
+Word 1 reaches the client in cycle 11, which is the limit that the specification allows, so a register added on
+any hop of the halo path needs a cycle removed elsewhere.
 
 
 Shared resources and ordering

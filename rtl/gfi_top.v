@@ -191,6 +191,7 @@ module gfi_top (
   halo_xbar u_halo_xbar (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_sync_n),
+    .scan_enable   (scan_enable),
     .req_in_valid  (req_out_valid),
     .req_in_ready  (req_out_ready),
     .req_in_dest   (req_out_dest),

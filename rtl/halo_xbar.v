@@ -1,6 +1,7 @@
 module halo_xbar (
   input  wire          core_clk,
   input  wire          core_rst_n,
+  input  wire          scan_enable,
   input  wire [7:0]    req_in_valid,
   output wire [7:0]    req_in_ready,
   input  wire [23:0]   req_in_dest,
@@ -24,15 +25,16 @@ module halo_xbar (
   output wire [1023:0] rsp_out_data
 );
 
-  // request bus per input: {tag, addr}, response bus per input: {tag, last, data}
+  // request bus per input: {tag, addr}, response bus per input: {dest, tag, last, data}
   localparam REQ_WIDTH = 11;
   localparam RSP_WIDTH = 131;
+  localparam RSP_ENTRY = 139;
 
   wire [63:0]             req_request;
   wire [63:0]             req_grant;
   wire [8*REQ_WIDTH-1:0]  req_head;
   wire [63:0]             rsp_request;
-  wire [63:0]             rsp_grant;
+  wire [63:0]             rsp_pass;
   wire [8*RSP_WIDTH-1:0]  rsp_head;
 
   function [7:0] lowest_one;
@@ -88,16 +90,18 @@ module halo_xbar (
       wire                 req_take;
       wire [REQ_WIDTH-1:0] req_word;
       wire [7:0]           req_dest;
-      reg  [7:0]           rsp_main_dest;
-      reg  [7:0]           rsp_skid_dest;
-      reg  [RSP_WIDTH-1:0] rsp_main;
-      reg  [RSP_WIDTH-1:0] rsp_skid;
+      reg  [RSP_ENTRY-1:0] rsp_main;
+      reg  [RSP_ENTRY-1:0] rsp_skid;
       reg                  rsp_main_valid;
       reg                  rsp_skid_valid;
+      wire                 rsp_main_clk;
+      wire                 rsp_skid_clk;
       wire                 rsp_accept;
       wire                 rsp_take;
-      wire [RSP_WIDTH-1:0] rsp_word;
-      wire [7:0]           rsp_dest;
+      wire                 rsp_main_free;
+      wire                 rsp_main_load;
+      wire                 rsp_skid_load;
+      wire [RSP_ENTRY-1:0] rsp_word;
 
       // request
       assign req_in_ready[i] = ~req_skid_valid;
@@ -132,41 +136,54 @@ module halo_xbar (
       assign req_head[REQ_WIDTH*i +: REQ_WIDTH] = req_main;
 
       // response
+      // Only a registered grant takes a word, so the take is a few gates from registers and reaches just the
+      // valid flags and two clock gates.
       assign rsp_in_ready[i] = ~rsp_skid_valid;
       assign rsp_accept = rsp_in_valid[i] & ~rsp_skid_valid;
-      assign rsp_word = {rsp_in_tag[2*i +: 2], rsp_in_last[i], rsp_in_data[128*i +: 128]};
-      assign rsp_dest = one_hot(rsp_in_dest[3*i +: 3]);
-      assign rsp_take = rsp_grant[i] | rsp_grant[8+i] | rsp_grant[16+i] | rsp_grant[24+i] | rsp_grant[32+i] | rsp_grant[40+i] | rsp_grant[48+i] | rsp_grant[56+i];
+      assign rsp_word = {one_hot(rsp_in_dest[3*i +: 3]), rsp_in_tag[2*i +: 2], rsp_in_last[i], rsp_in_data[128*i +: 128]};
+      assign rsp_take = rsp_pass[i] | rsp_pass[8+i] | rsp_pass[16+i] | rsp_pass[24+i] | rsp_pass[32+i] | rsp_pass[40+i] | rsp_pass[48+i] | rsp_pass[56+i];
+      assign rsp_main_free = ~rsp_main_valid | rsp_take;
+      assign rsp_main_load = rsp_main_free & (rsp_skid_valid | rsp_accept);
+      assign rsp_skid_load = rsp_accept & ~rsp_main_free;
 
       always @(posedge core_clk) begin
         if (!core_rst_n) begin
           rsp_main_valid <= 1'b0;
           rsp_skid_valid <= 1'b0;
-        end else if (~rsp_main_valid | rsp_take) begin
-          rsp_main_valid <= rsp_skid_valid | rsp_accept;
-          rsp_skid_valid <= 1'b0;
-        end else if (rsp_accept) begin
-          rsp_skid_valid <= 1'b1;
+        end else begin
+          rsp_main_valid <= ~rsp_main_free | rsp_skid_valid | rsp_accept;
+          rsp_skid_valid <= rsp_skid_load | (rsp_skid_valid & ~rsp_main_free);
         end
       end
 
-      always @(posedge core_clk) begin
-        if (~rsp_main_valid | rsp_take) begin
-          rsp_main_dest <= rsp_skid_valid ? rsp_skid_dest : rsp_dest;
-          rsp_main <= rsp_skid_valid ? rsp_skid : rsp_word;
-        end
-        if (rsp_main_valid & ~rsp_take & rsp_accept) begin
-          rsp_skid_dest <= rsp_dest;
-          rsp_skid <= rsp_word;
-        end
+      clock_gate u_rsp_main_gate (
+        .clk         (core_clk),
+        .enable      (rsp_main_load),
+        .test_enable (scan_enable),
+        .gated_clk   (rsp_main_clk)
+      );
+
+      clock_gate u_rsp_skid_gate (
+        .clk         (core_clk),
+        .enable      (rsp_skid_load),
+        .test_enable (scan_enable),
+        .gated_clk   (rsp_skid_clk)
+      );
+
+      always @(posedge rsp_main_clk) begin
+        rsp_main <= rsp_skid_valid ? rsp_skid : rsp_word;
       end
 
-      assign rsp_head[RSP_WIDTH*i +: RSP_WIDTH] = rsp_main;
+      always @(posedge rsp_skid_clk) begin
+        rsp_skid <= rsp_word;
+      end
+
+      assign rsp_head[RSP_WIDTH*i +: RSP_WIDTH] = rsp_main[RSP_WIDTH-1:0];
 
       // requests as seen by each output
       for (o = 0; o < 8; o = o + 1) begin : g_request
         assign req_request[8*o+i] = req_main_valid & req_main_dest[o];
-        assign rsp_request[8*o+i] = rsp_main_valid & rsp_main_dest[o];
+        assign rsp_request[8*o+i] = rsp_main_valid & rsp_main[RSP_WIDTH+o];
       end
     end
   endgenerate
@@ -187,18 +204,16 @@ module halo_xbar (
       wire [REQ_WIDTH-1:0] req_selected;
       wire [13:0]          req_word;
       reg  [7:0]           rsp_mask;
-      reg                  rsp_locked;
-      reg  [7:0]           rsp_lock_source;
-      reg  [RSP_WIDTH-1:0] rsp_main;
-      reg  [RSP_WIDTH-1:0] rsp_skid;
-      reg                  rsp_main_valid;
-      reg                  rsp_skid_valid;
+      reg  [7:0]           rsp_owner;
+      reg  [RSP_WIDTH-1:0] rsp_port;
+      reg                  rsp_port_valid;
+      wire                 rsp_port_clk;
+      wire                 rsp_open;
+      wire                 rsp_move;
+      wire                 rsp_free;
       wire [7:0]           rsp_candidates;
       wire [7:0]           rsp_masked;
       wire [7:0]           rsp_pick;
-      wire                 rsp_load;
-      wire [7:0]           rsp_above;
-      wire                 rsp_take;
       wire [RSP_WIDTH-1:0] rsp_selected;
 
       // request arbitration, round-robin from the input after the last grant
@@ -246,55 +261,52 @@ module halo_xbar (
       assign req_out_addr[9*o +: 9] = req_main[8:0];
 
       // response arbitration
-      // after word 0 of a link the output stays locked to that server until the last word has passed, so the
-      // two words of a link reach the requester back to back and never interleave with another link
-      assign rsp_candidates = rsp_locked ? (rsp_request[8*o +: 8] & rsp_lock_source) : rsp_request[8*o +: 8];
+      // The grant is decided a cycle ahead and held in rsp_owner, which selects the word and takes it from the
+      // input. An owner keeps the output from word 0 until the last word has passed, so the two words of a link
+      // reach the requester back to back and never interleave with another link. The input whose last word
+      // passes in this cycle is left out of the next decision, because its next word is not yet in place.
+      assign rsp_open = ~rsp_port_valid | rsp_out_ready[o];
+      assign rsp_pass[8*o +: 8] = rsp_owner & rsp_request[8*o +: 8] & {8{rsp_open}};
+      assign rsp_move = |rsp_pass[8*o +: 8];
+
+      assign rsp_selected = (rsp_head[RSP_WIDTH*0 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[0]}}) | (rsp_head[RSP_WIDTH*1 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[1]}}) | (rsp_head[RSP_WIDTH*2 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[2]}}) | (rsp_head[RSP_WIDTH*3 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[3]}}) | (rsp_head[RSP_WIDTH*4 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[4]}}) | (rsp_head[RSP_WIDTH*5 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[5]}}) | (rsp_head[RSP_WIDTH*6 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[6]}}) | (rsp_head[RSP_WIDTH*7 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[7]}});
+
+      assign rsp_free = ~|rsp_owner | (rsp_move & rsp_selected[128]);
+      assign rsp_candidates = rsp_request[8*o +: 8] & ~rsp_owner;
       assign rsp_masked = rsp_candidates & rsp_mask;
       assign rsp_pick = |rsp_masked ? lowest_one(rsp_masked) : lowest_one(rsp_candidates);
-      assign rsp_grant[8*o +: 8] = rsp_pick & {8{~rsp_skid_valid}};
-      assign rsp_load = |rsp_grant[8*o +: 8];
-      assign rsp_above = above_one(rsp_grant[8*o +: 8]);
-
-      assign rsp_selected = (rsp_head[RSP_WIDTH*0 +: RSP_WIDTH] & {RSP_WIDTH{rsp_grant[8*o+0]}}) | (rsp_head[RSP_WIDTH*1 +: RSP_WIDTH] & {RSP_WIDTH{rsp_grant[8*o+1]}}) | (rsp_head[RSP_WIDTH*2 +: RSP_WIDTH] & {RSP_WIDTH{rsp_grant[8*o+2]}}) | (rsp_head[RSP_WIDTH*3 +: RSP_WIDTH] & {RSP_WIDTH{rsp_grant[8*o+3]}}) | (rsp_head[RSP_WIDTH*4 +: RSP_WIDTH] & {RSP_WIDTH{rsp_grant[8*o+4]}}) | (rsp_head[RSP_WIDTH*5 +: RSP_WIDTH] & {RSP_WIDTH{rsp_grant[8*o+5]}}) | (rsp_head[RSP_WIDTH*6 +: RSP_WIDTH] & {RSP_WIDTH{rsp_grant[8*o+6]}}) | (rsp_head[RSP_WIDTH*7 +: RSP_WIDTH] & {RSP_WIDTH{rsp_grant[8*o+7]}});
-
-      assign rsp_take = rsp_main_valid & rsp_out_ready[o];
 
       always @(posedge core_clk) begin
         if (!core_rst_n) begin
           rsp_mask <= 8'd0;
-          rsp_locked <= 1'b0;
-          rsp_main_valid <= 1'b0;
-          rsp_skid_valid <= 1'b0;
+          rsp_owner <= 8'd0;
+          rsp_port_valid <= 1'b0;
         end else begin
-          if (rsp_load) begin
-            rsp_mask <= rsp_above;
-            rsp_locked <= ~rsp_selected[128];
+          if (rsp_free) begin
+            rsp_owner <= rsp_pick;
+            if (|rsp_pick) begin
+              rsp_mask <= above_one(rsp_pick);
+            end
           end
-          if (~rsp_main_valid | rsp_take) begin
-            rsp_main_valid <= rsp_skid_valid | rsp_load;
-            rsp_skid_valid <= 1'b0;
-          end else if (rsp_load) begin
-            rsp_skid_valid <= 1'b1;
-          end
+          rsp_port_valid <= rsp_move | ~rsp_open;
         end
       end
 
-      always @(posedge core_clk) begin
-        if (rsp_load) begin
-          rsp_lock_source <= rsp_grant[8*o +: 8];
-        end
-        if (~rsp_main_valid | rsp_take) begin
-          rsp_main <= rsp_skid_valid ? rsp_skid : rsp_selected;
-        end
-        if (rsp_main_valid & ~rsp_take & rsp_load) begin
-          rsp_skid <= rsp_selected;
-        end
+      clock_gate u_rsp_port_gate (
+        .clk         (core_clk),
+        .enable      (rsp_move),
+        .test_enable (scan_enable),
+        .gated_clk   (rsp_port_clk)
+      );
+
+      always @(posedge rsp_port_clk) begin
+        rsp_port <= rsp_selected;
       end
 
-      assign rsp_out_valid[o] = rsp_main_valid;
-      assign rsp_out_tag[2*o +: 2] = rsp_main[130:129];
-      assign rsp_out_last[o] = rsp_main[128];
-      assign rsp_out_data[128*o +: 128] = rsp_main[127:0];
+      assign rsp_out_valid[o] = rsp_port_valid;
+      assign rsp_out_tag[2*o +: 2] = rsp_port[130:129];
+      assign rsp_out_last[o] = rsp_port[128];
+      assign rsp_out_data[128*o +: 128] = rsp_port[127:0];
     end
   endgenerate
 
