@@ -247,6 +247,9 @@ In DRAIN each partition sends its 64 results in slot order (slot n = 4k + mu). T
 partitions round-robin, one beat at a time, among those with a beat ready, so beats of different partitions
 interleave freely while the order within a partition is kept.
 
+With the spine empty, a beat that partition k or k+4 hands over in cycle 0 is valid on ``stream_out`` in cycle
+k + 1. On the input side a beat taken from ``stream_in`` in cycle 0 is offered to partition k or k+4 in cycle k + 1.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80

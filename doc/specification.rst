@@ -673,6 +673,41 @@ outside the 1.08 um macro halo, is held at 30% placement density for these buffe
 middle of each write-back bay beside the write-data registers is held at 40% so that the rounding ECO (about 140
 gates) can be placed there.
 
+Stream distribution
+===================
+
+The stream distribution (``stream_dist``) carries the 256-bit beats between the west port and the partitions
+along the spine, with one input stage and one output node in each column k, which serve partitions k and k+4.
+Every stage and node is a two-entry skid buffer: a main register that drives the next hop and a skid register that
+takes a beat arriving while the main register is held. The ready that a stage returns to the hop before it is its
+registered skid state, so no ready path spans more than one hop, and each hop passes one beat a cycle for as long as
+the hop after it takes beats. The data registers load through clock gates.
+
+Input stage k decodes the partition field of the beat it receives. It offers a beat for partition k or k+4 to that
+partition and passes every other beat to stage k+1. Output node k merges partitions k and k+4 with the main
+register of node k+1, and node k-1 (the port, for node 0) reads its main register directly. Under full load node k
+grants each of its partitions once and then node k+1 once for every partition east of it, so every partition gets
+one beat in eight, in the order 0 4 1 5 2 6 3 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path, with every hop empty
+     - registers
+     - latency in core cycles
+   * - ``stream_in`` to partition k or k+4
+     - input stages 0 to k
+     - k + 1
+   * - partition k or k+4 to ``stream_out``
+     - output nodes k to 0
+     - k + 1
+
+The spine holds 16 beat registers (4,096 data flops). ``stream_in_ready`` is the inverse of the skid state of input
+stage 0, held low while the core domain is in reset. ``stream_out_valid`` and ``stream_out_data`` come from the main
+register of output node 0.
+
+
 Top floorplan
 =============
 

@@ -219,6 +219,7 @@ module gfi_top (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_sync_n),
     .core_in_reset    (core_in_reset),
+    .scan_enable      (scan_enable),
     .stream_in_valid  (stream_in_valid),
     .stream_in_ready  (stream_in_ready),
     .stream_in_data   (stream_in_data),

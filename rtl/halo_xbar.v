@@ -136,8 +136,8 @@ module halo_xbar (
       assign req_head[REQ_WIDTH*i +: REQ_WIDTH] = req_main;
 
       // response
-      // Only a registered grant takes a word, so the take is a few gates from registers and reaches just the
-      // valid flags and two clock gates.
+      // only a registered grant takes a word, so the take is a few gates from registers and drives just the
+      // valid flags and two clock gates
       assign rsp_in_ready[i] = ~rsp_skid_valid;
       assign rsp_accept = rsp_in_valid[i] & ~rsp_skid_valid;
       assign rsp_word = {one_hot(rsp_in_dest[3*i +: 3]), rsp_in_tag[2*i +: 2], rsp_in_last[i], rsp_in_data[128*i +: 128]};
@@ -261,10 +261,10 @@ module halo_xbar (
       assign req_out_addr[9*o +: 9] = req_main[8:0];
 
       // response arbitration
-      // The grant is decided a cycle ahead and held in rsp_owner, which selects the word and takes it from the
+      // the grant is decided a cycle ahead and held in rsp_owner, which selects the word and takes it from the
       // input. An owner keeps the output from word 0 until the last word has passed, so the two words of a link
       // reach the requester back to back and never interleave with another link. The input whose last word
-      // passes in this cycle is left out of the next decision, because its next word is not yet in place.
+      // passes in this cycle is left out of the next decision, because its next word is not yet in place
       assign rsp_open = ~rsp_port_valid | rsp_out_ready[o];
       assign rsp_pass[8*o +: 8] = rsp_owner & rsp_request[8*o +: 8] & {8{rsp_open}};
       assign rsp_move = |rsp_pass[8*o +: 8];

@@ -2,6 +2,7 @@ module stream_dist (
   input  wire          core_clk,
   input  wire          core_rst_n,
   input  wire          core_in_reset,
+  input  wire          scan_enable,
   input  wire          stream_in_valid,
   output wire          stream_in_ready,
   input  wire [255:0]  stream_in_data,
@@ -27,7 +28,7 @@ module stream_dist (
   // out stages
   wire [1023:0] out_main_bus;
   wire [3:0]    out_main_full;
-  wire [2:0]    up_skid_full;
+  wire [3:0]    out_take;
 
   reg  [7:0]    drop_pulse;
   reg  [3:0]    drop_sum;
@@ -47,6 +48,8 @@ module stream_dist (
       reg  [255:0] skid_data;
       reg  [2:0]   main_route;
       reg  [2:0]   skid_route;
+      wire         main_clk;
+      wire         skid_clk;
       wire [255:0] data;
       wire         accept;
       wire [2:0]   part;
@@ -54,6 +57,7 @@ module stream_dist (
       wire         forward_ready;
       wire         main_valid;
       wire         skid_valid;
+      wire         main_free;
       wire         take;
 
       assign main_valid = |main_route;
@@ -82,11 +86,13 @@ module stream_dist (
 
       assign take = (main_route[0] & part_in_ready[k]) | (main_route[1] & part_in_ready[k+4]) | (main_route[2] & forward_ready);
 
+      assign main_free = ~main_valid | take;
+
       always @(posedge core_clk) begin
         if (!core_rst_n) begin
           main_route <= 3'b000;
           skid_route <= 3'b000;
-        end else if (~main_valid | take) begin
+        end else if (main_free) begin
           main_route <= skid_valid ? skid_route : route;
           skid_route <= 3'b000;
         end else if (accept) begin
@@ -94,13 +100,26 @@ module stream_dist (
         end
       end
 
-      always @(posedge core_clk) begin
-        if (~main_valid | take) begin
-          main_data <= skid_valid ? skid_data : data;
-        end
-        if (main_valid & ~take & accept) begin
-          skid_data <= data;
-        end
+      clock_gate u_main_gate (
+        .clk         (core_clk),
+        .enable      (main_free & (skid_valid | accept)),
+        .test_enable (scan_enable),
+        .gated_clk   (main_clk)
+      );
+
+      clock_gate u_skid_gate (
+        .clk         (core_clk),
+        .enable      (accept & ~main_free),
+        .test_enable (scan_enable),
+        .gated_clk   (skid_clk)
+      );
+
+      always @(posedge main_clk) begin
+        main_data <= skid_valid ? skid_data : data;
+      end
+
+      always @(posedge skid_clk) begin
+        skid_data <= data;
       end
 
       if (k < 3) begin : g_forward
@@ -117,14 +136,17 @@ module stream_dist (
   endgenerate
 
   // out merge
-  // under full load node k grants its two partitions once each and then the stream from the east once for every
-  // partition east of it, so each partition gets one beat in eight (order 0 4 1 5 2 6 3 7)
+  // node k merges partitions k and k+4 with the main register of node k+1, which it reads directly. Under full
+  // load node k grants its two partitions once each and then the stream from the east once for every partition
+  // east of it, so each partition gets one beat in eight (order 0 4 1 5 2 6 3 7)
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_out
       reg  [255:0] main_data;
       reg  [255:0] skid_data;
       reg          main_valid;
       reg          skid_valid;
+      wire         main_clk;
+      wire         skid_clk;
       wire         open;
       wire         valid_lower;
       wire         valid_upper;
@@ -132,7 +154,7 @@ module stream_dist (
       wire         grant_upper;
       wire         merge_valid;
       wire [255:0] merge_data;
-      wire         take;
+      wire         main_free;
 
       assign open = ~skid_valid;
       assign valid_lower = part_out_valid[k];
@@ -160,18 +182,16 @@ module stream_dist (
         localparam [1:0] TURN_EAST = 2'd2;
         reg  [1:0]   turn;
         reg  [2:0]   east_run;
-        reg  [255:0] east_main_data;
-        reg  [255:0] east_skid_data;
-        reg          east_main_valid;
-        reg          east_skid_valid;
-        wire         east_accept;
+        wire         valid_east;
         wire         grant_east;
 
-        assign grant_lower = open & valid_lower & ((turn == TURN_LOWER) | ((turn == TURN_UPPER) & ~valid_upper & ~east_main_valid) | ((turn == TURN_EAST) & ~east_main_valid));
-        assign grant_upper = open & valid_upper & ((turn == TURN_UPPER) | ((turn == TURN_EAST) & ~east_main_valid & ~valid_lower) | ((turn == TURN_LOWER) & ~valid_lower));
-        assign grant_east = open & east_main_valid & ((turn == TURN_EAST) | ((turn == TURN_LOWER) & ~valid_lower & ~valid_upper) | ((turn == TURN_UPPER) & ~valid_upper));
+        assign valid_east = out_main_full[k+1];
+        assign grant_lower = open & valid_lower & ((turn == TURN_LOWER) | ((turn == TURN_UPPER) & ~valid_upper & ~valid_east) | ((turn == TURN_EAST) & ~valid_east));
+        assign grant_upper = open & valid_upper & ((turn == TURN_UPPER) | ((turn == TURN_EAST) & ~valid_east & ~valid_lower) | ((turn == TURN_LOWER) & ~valid_lower));
+        assign grant_east = open & valid_east & ((turn == TURN_EAST) | ((turn == TURN_LOWER) & ~valid_lower & ~valid_upper) | ((turn == TURN_UPPER) & ~valid_upper));
         assign merge_valid = grant_lower | grant_upper | grant_east;
-        assign merge_data = ({256{grant_lower}} & part_out_data[256*k +: 256]) | ({256{grant_upper}} & part_out_data[256*(k+4) +: 256]) | ({256{grant_east}} & east_main_data);
+        assign merge_data = ({256{grant_lower}} & part_out_data[256*k +: 256]) | ({256{grant_upper}} & part_out_data[256*(k+4) +: 256]) | ({256{grant_east}} & out_main_bus[256*(k+1) +: 256]);
+        assign out_take[k+1] = grant_east;
 
         // a grant to the east stream off its turn fills an idle slot and does not count
         always @(posedge core_clk) begin
@@ -190,49 +210,23 @@ module stream_dist (
             east_run <= east_run + 3'd1;
           end
         end
-
-        // skid stage for the stream from node k+1
-        assign east_accept = out_main_full[k+1] & ~east_skid_valid;
-
-        always @(posedge core_clk) begin
-          if (!core_rst_n) begin
-            east_main_valid <= 1'b0;
-            east_skid_valid <= 1'b0;
-          end else if (~east_main_valid | grant_east) begin
-            east_main_valid <= east_skid_valid | east_accept;
-            east_skid_valid <= 1'b0;
-          end else if (east_accept) begin
-            east_skid_valid <= 1'b1;
-          end
-        end
-
-        always @(posedge core_clk) begin
-          if (~east_main_valid | grant_east) begin
-            east_main_data <= east_skid_valid ? east_skid_data : out_main_bus[256*(k+1) +: 256];
-          end
-          if (east_main_valid & ~grant_east & east_accept) begin
-            east_skid_data <= out_main_bus[256*(k+1) +: 256];
-          end
-        end
-
-        assign up_skid_full[k] = east_skid_valid;
       end
 
       assign part_out_ready[k] = grant_lower;
       assign part_out_ready[k+4] = grant_upper;
 
-      // node output stage
+      // node skid stage
       if (k == 0) begin : g_port_take
-        assign take = main_valid & stream_out_ready;
-      end else begin : g_spine_take
-        assign take = main_valid & ~up_skid_full[k-1];
+        assign out_take[0] = main_valid & stream_out_ready;
       end
+
+      assign main_free = ~main_valid | out_take[k];
 
       always @(posedge core_clk) begin
         if (!core_rst_n) begin
           main_valid <= 1'b0;
           skid_valid <= 1'b0;
-        end else if (~main_valid | take) begin
+        end else if (main_free) begin
           main_valid <= skid_valid | merge_valid;
           skid_valid <= 1'b0;
         end else if (merge_valid) begin
@@ -240,13 +234,26 @@ module stream_dist (
         end
       end
 
-      always @(posedge core_clk) begin
-        if (~main_valid | take) begin
-          main_data <= skid_valid ? skid_data : merge_data;
-        end
-        if (main_valid & ~take & merge_valid) begin
-          skid_data <= merge_data;
-        end
+      clock_gate u_main_gate (
+        .clk         (core_clk),
+        .enable      (main_free & (skid_valid | merge_valid)),
+        .test_enable (scan_enable),
+        .gated_clk   (main_clk)
+      );
+
+      clock_gate u_skid_gate (
+        .clk         (core_clk),
+        .enable      (merge_valid & ~main_free),
+        .test_enable (scan_enable),
+        .gated_clk   (skid_clk)
+      );
+
+      always @(posedge main_clk) begin
+        main_data <= skid_valid ? skid_data : merge_data;
+      end
+
+      always @(posedge skid_clk) begin
+        skid_data <= merge_data;
       end
 
       assign out_main_bus[256*k +: 256] = main_data;
