@@ -679,9 +679,11 @@ Stream distribution
 The stream distribution (``stream_dist``) carries the 256-bit beats between the west port and the partitions
 along the spine, with one input stage and one output node in each column k, which serve partitions k and k+4.
 Every stage and node is a two-entry skid buffer: a main register that drives the next hop and a skid register that
-takes a beat arriving while the main register is held. The ready that a stage returns to the hop before it is its
-registered skid state, so no ready path spans more than one hop, and each hop passes one beat a cycle for as long as
-the hop after it takes beats. The data registers load through clock gates.
+takes a beat arriving while the main register is held, so each hop passes one beat a cycle for as long as the hop
+after it takes beats. An input stage returns its registered skid state as the ready to the stage before it. An
+output node takes the beat of node k+1 by its own grant, which it forms from registered valid flags and its
+registered skid state. No ready or grant path therefore spans more than one hop. The data registers load through
+clock gates.
 
 Input stage k decodes the partition field of the beat it receives. It offers a beat for partition k or k+4 to that
 partition and passes every other beat to stage k+1. Output node k merges partitions k and k+4 with the main
