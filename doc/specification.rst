@@ -675,6 +675,43 @@ outside the 1.08 um macro halo, is held at 30% placement density for these buffe
 middle of each write-back bay beside the write-data registers is held at 40% so that the rounding ECO (about 140
 gates) can be placed there.
 
+Stream distribution
+===================
+
+The stream distribution (``stream_dist``) carries the 256-bit beats between the west port and the partitions
+along the spine, with one input stage and one output node in each column k, which serve partitions k and k+4.
+Every stage and node is a two-entry skid buffer: a main register that drives the next hop and a skid register that
+takes a beat arriving while the main register is held, so each hop passes one beat a cycle for as long as the hop
+after it takes beats. An input stage returns its registered skid state as the ready to the stage before it. An
+output node takes the beat of node k+1 by its own grant, which it forms from registered valid flags and its
+registered skid state. No ready or grant path therefore spans more than one hop. The data registers load through
+clock gates.
+
+Input stage k decodes the partition field of the beat it receives. It offers a beat for partition k or k+4 to that
+partition and passes every other beat to stage k+1. Output node k merges partitions k and k+4 with the main
+register of node k+1, and node k-1 (the port, for node 0) reads its main register directly. Under full load node k
+grants each of its partitions once and then node k+1 once for every partition east of it, so every partition gets
+one beat in eight, in the order 0 4 1 5 2 6 3 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path, with every hop empty
+     - registers
+     - latency in core cycles
+   * - ``stream_in`` to partition k or k+4
+     - input stages 0 to k
+     - k + 1
+   * - partition k or k+4 to ``stream_out``
+     - output nodes k to 0
+     - k + 1
+
+The spine holds 16 beat registers (4,096 data flops). ``stream_in_ready`` is the inverse of the skid state of input
+stage 0, held low while the core domain is in reset. ``stream_out_valid`` and ``stream_out_data`` come from the main
+register of output node 0.
+
+
 Top floorplan
 =============
 
@@ -772,7 +809,8 @@ the west edge this saves about 400 um of trunk.
 The spine registers (crossbar, stream stages and sequencer) sit at the root of the H-tree. Their leaf tree is
 balanced to the clock latency of the partition, taken from its abstract, so that they are clocked together with
 the partition port registers. Clocked from the root they would be 200 to 350 ps early, and every crossbar and
-stream hop into a near partition would need hold buffers on about 1,200 bits.
+stream hop into a near partition would need hold buffers on about 1,200 bits. The beat registers of the stream
+stages and the response registers of the crossbar are clocked through 40 clock gates on that leaf tree.
 
 Inside a partition the macro clock pins hang on the register tree, not on a separate macro tree. The
 ``fabric_clk`` tree serves only the register slave and the fabric side of the crossing in the west of the spine.
