@@ -159,13 +159,13 @@ class Chains:
             if "SI" in pins:
                 scan_flops.add(instance)
                 output = "QN" if "QN" in pins else "Q"
-                steps.append(("SI", output, output == "QN", 1))
+                steps.append(("SI", output, int(output == "QN"), 1, instance))
             elif re.match(r"(BUF|HB|CKBUF)", master):
-                steps.append(("A", "Y", False, 0))
+                steps.append(("A", "Y", 0, 0, instance))
             elif re.match(r"(INV|CKINV)", master):
-                steps.append(("A", "Y", True, 0))
+                steps.append(("A", "Y", 1, 0, instance))
             elif re.match(r"(DLL|DHL)", master):
-                steps.append(("D", "Q", False, 0))
+                steps.append(("D", "Q", 0, 0, instance))
             elif master in self.modules:
                 inner = self.trace(master)
                 inner_module = self.modules[master]
@@ -179,8 +179,8 @@ class Chains:
                     if len(nets_in) != len(inputs) or len(nets_out) != len(outputs):
                         fail(f"{instance} in {name} does not connect every scan port of {master}")
                     steps.append((("scan_in", inputs.index(bit_in)), ("scan_out", outputs.index(bit_out)),
-                                  inversions % 2 == 1, length))
-            for pin_in, pin_out, inverting, stages in steps:
+                                  inversions, length, f"{instance} chain {index}"))
+            for pin_in, pin_out, inverting, stages, element in steps:
                 if isinstance(pin_in, tuple):
                     net_in = pins[pin_in[0]][pin_in[1]]
                     net_out = pins[pin_out[0]][pin_out[1]]
@@ -189,7 +189,7 @@ class Chains:
                         continue
                     net_in = pins[pin_in][0]
                     net_out = pins[pin_out][0]
-                loads.setdefault(find(net_in), []).append((instance, net_out, inverting, stages))
+                loads.setdefault(find(net_in), []).append((element, net_out, inverting, stages))
 
         inputs = port_bits(module, "scan_in")
         outputs = {find(net): net for net in port_bits(module, "scan_out")}
@@ -210,25 +210,25 @@ class Chains:
                 found = []
                 visited = set()
                 while frontier:
-                    current, parity, depth = frontier.pop(0)
+                    current, count, depth = frontier.pop(0)
                     if current in visited or depth > 64:
                         continue
                     visited.add(current)
                     if current in outputs and current != net:
-                        found.append(("port", current, parity, 0))
+                        found.append(("port", current, count, 0))
                         continue
                     for instance, net_out, inverting, stages in loads.get(current, []):
                         if stages:
-                            found.append((instance, find(net_out), parity ^ inverting, stages))
+                            found.append((instance, find(net_out), count + inverting, stages))
                         else:
-                            frontier.append((find(net_out), parity ^ inverting, depth + 1))
+                            frontier.append((find(net_out), count + inverting, depth + 1))
                 if not found:
                     fail(f"{name} chain {index} breaks after {length} flops at net {net}")
                 if len(found) > 1:
                     names = ", ".join(item[0] for item in found[:4])
                     fail(f"{name} chain {index} forks after {length} flops: {names}")
-                instance, net, parity, stages = found[0]
-                inversions += parity
+                instance, net, count, stages = found[0]
+                inversions += count
                 if instance == "port":
                     if outputs[net] != f"scan_out[{index}]":
                         fail(f"{name} chain {index} ends at {outputs[net]}")

@@ -58,7 +58,7 @@ yosys -q -s "$out/cells.ys" > "$out/cells.log" 2>&1 || fail "cell models not wri
 
 python3 "$root/scripts/scan_chains.py" "$top" "$out" "${netlists[@]}"
 
-# Verilator keeps only the logic that reaches the scan outputs, so the shift runs in a second even at the top.
+# Verilator keeps only the logic that reaches the scan outputs, so the shift itself takes well under a second.
 cd "$out"
 rm -rf obj
 verilator --binary --timing -j "${CHECK_THREADS:-2}" -Wno-fatal -Wno-lint -Wno-style -Wno-LATCH \
