@@ -2,6 +2,8 @@
 // client's port register holds a request, and the round trip ends in the cycle after word 1 is taken at
 // the client's port, when the client's port register holds it. A request is without contention when no
 // other request to the same server or from the same client was in flight at any time during its own.
+// The ports are sampled on the falling edge, since registers behind clock gates update later in the
+// rising edge's time step than the ungated ones.
 module halo_round_trip_monitor (
     input        core_clk,
     input        core_rst_sync_n,
@@ -42,7 +44,7 @@ function automatic int max_of(int a, int b);
     return a > b ? a : b;
 endfunction
 
-always @(posedge core_clk) begin
+always @(negedge core_clk) begin
     cycle <= cycle + 1;
     if (!core_rst_sync_n) begin
         for (int k = 0; k < 32; k++)
