@@ -10,9 +10,10 @@ top_results = $(CHECK_ROOT)/gfi_top/$(REVISION)/results
 
 # Until the partition is final, its netlist is written from the placed database, whose chains are stitched.
 partition_scan_db ?= $(firstword $(wildcard $(partition_results)/6_final.odb) $(partition_results)/3_3_place_gp.odb)
+partition_scan_netlist ?= $(firstword $(wildcard $(partition_results)/6_final.v) $(partition_scan_db))
 top_scan_netlist ?= $(top_results)/6_final.v
 
-CHECKS = scan_shift reset_unknowns
+CHECKS = scan_shift reset_unknowns flat_timing insertion_skew utilization slvt_share halo_round_trip
 .PHONY: checks checks-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
 checks: $(CHECKS)
 checks-bad: $(addsuffix -bad,$(CHECKS))
@@ -21,9 +22,9 @@ checks-bad: $(addsuffix -bad,$(CHECKS))
 .PHONY: scan_shift-gfi_partition scan_shift-gfi_top
 scan_shift: scan_shift-gfi_partition scan_shift-gfi_top
 scan_shift-gfi_partition:
-	bash scripts/scan_shift.sh gfi_partition $(check_out)/scan_shift/gfi_partition $(partition_scan_db)
+	bash scripts/scan_shift.sh gfi_partition $(check_out)/scan_shift/gfi_partition $(partition_scan_netlist)
 scan_shift-gfi_top:
-	bash scripts/scan_shift.sh gfi_top $(check_out)/scan_shift/gfi_top $(top_scan_netlist) $(partition_scan_db)
+	bash scripts/scan_shift.sh gfi_top $(check_out)/scan_shift/gfi_top $(top_scan_netlist) $(partition_scan_netlist)
 
 scan_shift-bad:
 	mkdir -p $(check_out)/scan_shift_bad
@@ -51,3 +52,69 @@ reset_unknowns-bad:
 	grep -q "^seq_group_done is x from" $(check_out)/reset_unknowns_bad.log
 	grep -q "^RESET UNKNOWNS FAIL" $(check_out)/reset_unknowns_bad.log
 	@echo "reset_unknowns-bad: the reset simulation found the uncleared done flag, as it must"
+
+# flat timing across the hierarchy, every corner and mode, and the clock insertion and skew of that run
+flat_inputs ?= $(top_results)/6_final.v $(top_results)/6_final.spef \
+  $(partition_results)/6_final.v $(partition_results)/6_final.spef
+flat_timing:
+	bash scripts/flat_timing.sh $(check_out)/flat_timing $(flat_inputs)
+
+# A load of 2 pF on the wire from partition 3's stream_out_valid pin must show as the worst path across a
+# partition edge at the slow corner.
+flat_timing-bad:
+	! FLAT_RUNS=slow_func FLAT_EXTRA=$(CURDIR)/tests/cases/flat_timing_bad/crossing_load.tcl \
+	  bash scripts/flat_timing.sh $(check_out)/flat_timing_bad $(flat_inputs) > $(check_out)/flat_timing_bad.log 2>&1
+	grep -A1 "worst setup paths across a partition edge, slow func" $(check_out)/flat_timing_bad.log | tail -n 1 | \
+	  grep -q "^  -[0-9.]* ps .*across u_partition_3/stream_out_valid"
+	@echo "flat_timing-bad: the loaded partition edge failed setup, as it must"
+
+insertion_skew:
+	python3 scripts/insertion_skew.py $(check_out)/flat_timing
+
+# Partition 5's sinks arrive 130 ps late at the slow corner, past both the insertion and the skew limit.
+insertion_skew-bad:
+	! python3 scripts/insertion_skew.py tests/cases/insertion_skew_bad > $(check_out)/insertion_skew_bad.log 2>&1
+	grep -q "FAIL: slow: insertion 611.0 ps at u_partition_5/" $(check_out)/insertion_skew_bad.log
+	grep -q "FAIL: slow: skew across the partitions 148.5 ps" $(check_out)/insertion_skew_bad.log
+	@echo "insertion_skew-bad: the late partition failed insertion and skew, as it must"
+
+# standard-cell utilization of the partition and the SLVT share of each level
+utilization_db ?= $(partition_results)/6_final.odb
+slvt_dbs ?= $(partition_results)/6_final.odb $(top_results)/6_final.odb
+utilization:
+	CHECK_DB=$(utilization_db) openroad -no_init -exit -threads 1 scripts/utilization.tcl
+
+utilization-bad:
+	mkdir -p $(check_out)
+	! CHECK_DB=$(utilization_db) CHECK_SCRIPT=$(CURDIR)/scripts/utilization.tcl \
+	  openroad -no_init -exit -threads 1 tests/cases/utilization_bad/break.tcl > $(check_out)/utilization_bad.log 2>&1
+	grep -q "lies outside the free core area" $(check_out)/utilization_bad.log
+	grep -q "FAIL: 1 standard cells lie on macros" $(check_out)/utilization_bad.log
+	@echo "utilization-bad: the cell on a macro voided the figure, as it must"
+
+slvt_share:
+	@mkdir -p $(check_out); \
+	failed=0; \
+	for db in $(slvt_dbs); do \
+	  CHECK_DB=$$db openroad -no_init -exit -threads 1 scripts/slvt_share.tcl > $(check_out)/slvt_share.log 2>&1 || failed=1; \
+	  grep "^slvt_share" $(check_out)/slvt_share.log || { echo "slvt_share: FAIL: no result for $$db"; failed=1; }; \
+	done; \
+	exit $$failed
+
+slvt_share-bad:
+	mkdir -p $(check_out)
+	! CHECK_DB=$(firstword $(slvt_dbs)) CHECK_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl \
+	  openroad -no_init -exit -threads 1 tests/cases/slvt_share_bad/break.tcl > $(check_out)/slvt_share_bad.log 2>&1
+	grep -q "FAIL: gfi_partition: SLVT is 3[0-9].[0-9]% of the standard cells" $(check_out)/slvt_share_bad.log
+	@echo "slvt_share-bad: the partition with a third of its cells in SLVT failed, as it must"
+
+# halo round trip without contention, from the top bench's workload with the monitor bound in
+halo_round_trip:
+	bash scripts/halo_round_trip.sh $(check_out)/halo_round_trip
+
+halo_round_trip-bad:
+	! bash scripts/halo_round_trip.sh $(check_out)/halo_round_trip_bad \
+	  tests/cases/halo_round_trip_bad/gfi_top_tb.log > $(check_out)/halo_round_trip_bad.log 2>&1
+	grep -q "FAIL: word 1 reached the client in cycle 12 without contention, budget 11" \
+	  $(check_out)/halo_round_trip_bad.log
+	@echo "halo_round_trip-bad: the slow round trip failed, as it must"
