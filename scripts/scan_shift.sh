@@ -59,9 +59,16 @@ yosys -q -s "$out/cells.ys" > "$out/cells.log" 2>&1 || fail "cell models not wri
 python3 "$root/scripts/scan_chains.py" "$top" "$out" "${netlists[@]}"
 
 # Verilator keeps only the logic that reaches the scan outputs, so the shift itself takes well under a second.
+# At the top, the partition is built once as its own block and shared by its eight copies; inlined, the copies
+# kept Verilator busy for over twenty minutes.
 cd "$out"
 rm -rf obj
-verilator --binary --timing -j "${CHECK_THREADS:-2}" -Wno-fatal -Wno-lint -Wno-style -Wno-LATCH \
+hierarchy=()
+if [ "$top" = gfi_top ]; then
+    printf '`verilator_config\nhier_block -module "gfi_partition"\n' > blocks.vlt
+    hierarchy=(--hierarchical blocks.vlt)
+fi
+verilator --binary --timing -j "${CHECK_THREADS:-2}" -Wno-fatal -Wno-lint -Wno-style -Wno-LATCH "${hierarchy[@]}" \
     --top-module scan_shift_tb -I"$out" --Mdir obj -o scan_shift "$root/scripts/scan_shift_tb.v" cells.v \
     clock_gates.v physical_cells.v "$root/sim/fakeram_256x128.v" "$root/sim/fakeram7_64x256.v" \
     "${netlists[@]}" > compile.log 2>&1 || { tail -n 20 compile.log; fail "bench does not build (log $out/compile.log)"; }
