@@ -26,6 +26,7 @@ scan_shift-gfi_partition:
 scan_shift-gfi_top:
 	bash scripts/scan_shift.sh gfi_top $(check_out)/scan_shift/gfi_top $(top_scan_netlist) $(partition_scan_netlist)
 
+# One clock gate held shut in shift must break the chains through its flops.
 scan_shift-bad:
 	mkdir -p $(check_out)/scan_shift_bad
 	CHECK_DB=$(partition_scan_db) BAD_NETLIST=$(check_out)/scan_shift_bad/gfi_partition.v \
@@ -41,6 +42,7 @@ reset_unknowns:
 	bash scripts/reset_unknowns.sh gfi_partition $(check_out)/reset_unknowns
 	bash scripts/reset_unknowns.sh gfi_top $(check_out)/reset_unknowns
 
+# The done flag of a group left out of the reset must show as an unknown seq_group_done.
 reset_unknowns-bad:
 	rm -rf $(check_out)/reset_unknowns_bad
 	mkdir -p $(check_out)/reset_unknowns_bad
@@ -62,6 +64,7 @@ flat_timing:
 # A load of 2 pF on the wire from partition 3's stream_out_valid pin must show as the worst path across a
 # partition edge at the slow corner.
 flat_timing-bad:
+	mkdir -p $(check_out)
 	! FLAT_RUNS=slow_func FLAT_EXTRA=$(CURDIR)/tests/cases/flat_timing_bad/crossing_load.tcl \
 	  bash scripts/flat_timing.sh $(check_out)/flat_timing_bad $(flat_inputs) > $(check_out)/flat_timing_bad.log 2>&1
 	grep -A1 "worst setup paths across a partition edge, slow func" $(check_out)/flat_timing_bad.log | tail -n 1 | \
@@ -73,6 +76,7 @@ insertion_skew:
 
 # Partition 5's sinks arrive 130 ps late at the slow corner, past both the insertion and the skew limit.
 insertion_skew-bad:
+	mkdir -p $(check_out)
 	! python3 scripts/insertion_skew.py tests/cases/insertion_skew_bad > $(check_out)/insertion_skew_bad.log 2>&1
 	grep -q "FAIL: slow: insertion 611.0 ps at u_partition_5/" $(check_out)/insertion_skew_bad.log
 	grep -q "FAIL: slow: skew across the partitions 148.5 ps" $(check_out)/insertion_skew_bad.log
@@ -84,6 +88,7 @@ slvt_dbs ?= $(partition_results)/6_final.odb $(top_results)/6_final.odb
 utilization:
 	CHECK_DB=$(utilization_db) openroad -no_init -exit -threads 1 scripts/utilization.tcl
 
+# one standard cell moved onto a macro
 utilization-bad:
 	mkdir -p $(check_out)
 	! CHECK_DB=$(utilization_db) CHECK_SCRIPT=$(CURDIR)/scripts/utilization.tcl \
@@ -101,6 +106,7 @@ slvt_share:
 	done; \
 	exit $$failed
 
+# every third LVT cell swapped for its SLVT twin
 slvt_share-bad:
 	mkdir -p $(check_out)
 	! CHECK_DB=$(firstword $(slvt_dbs)) CHECK_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl \
@@ -112,7 +118,9 @@ slvt_share-bad:
 halo_round_trip:
 	bash scripts/halo_round_trip.sh $(check_out)/halo_round_trip
 
+# a bench log whose round trip without contention ends in cycle 12
 halo_round_trip-bad:
+	mkdir -p $(check_out)
 	! bash scripts/halo_round_trip.sh $(check_out)/halo_round_trip_bad \
 	  tests/cases/halo_round_trip_bad/gfi_top_tb.log > $(check_out)/halo_round_trip_bad.log 2>&1
 	grep -q "FAIL: word 1 reached the client in cycle 12 without contention, budget 11" \
