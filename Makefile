@@ -22,7 +22,11 @@ orfs = mkdir -p $(call build_dir,$(1)) && cd $(call build_dir,$(1)) && \
 
 # stage inputs
 rtl = $(sort $(wildcard rtl/*.v))
-synth_inputs = $(rtl) constraints/$(1)_func.sdc flow/$(1)/config.mk
+# modules that only the top instantiates; the partition's synthesis does not read them into its netlist
+top_rtl = $(addprefix rtl/,gfi_top.v ahb_slave.v fabric_to_core.v sweep_sequencer.v halo_xbar.v stream_dist.v \
+  reset_sync.v sync_2ff.v)
+level_rtl = $(if $(filter gfi_partition,$(1)),$(filter-out $(top_rtl),$(rtl)),$(rtl))
+synth_inputs = $(call level_rtl,$(1)) constraints/$(1)_func.sdc flow/$(1)/config.mk
 floorplan_scripts = macro_place partition_pins keepouts partition_pdn scan_swap
 place_scripts = scan_stitch place_pre_detail
 cts_scripts = cts_pre cts_post
@@ -132,6 +136,7 @@ size: gfi_partition-synth
 	cd $(call build_dir,gfi_partition) && \
 	  SYNTH_DB=results/1_synth.odb openroad -no_init -exit $(CURDIR)/flow/scripts/size_core.tcl
 include flow/gfi_top/top.mk
+include scripts/checks.mk
 
 # top synthesis on the early partition views, for CI
 .PHONY: gfi_top-ci-synth
