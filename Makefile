@@ -128,6 +128,7 @@ check-floorplan-bad:
 	    openroad -no_init -exit $(CURDIR)/tests/cases/floorplan_bad/break.tcl > check_floorplan_bad.log 2>&1
 	grep -q "macro .* not flush" $(call build_dir,gfi_partition)/check_floorplan_bad.log
 	grep -q "pin edge of .* faces" $(call build_dir,gfi_partition)/check_floorplan_bad.log
+	grep -q "pins of macro .* lie off the M4 tracks" $(call build_dir,gfi_partition)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed on the broken floorplan, as it must"
 
 # outline from the first synthesis

@@ -105,11 +105,16 @@ dict for {name box} $macros {
     fail "macro $name is $orient, pins must face east or west"
     continue
   }
+  # Pins on the edge need an M4 track through their centres, which puts the macro's y on the track
+  # pitch and leaves it up to 2.16 um from a south or north core edge.
+  if {round($ly * $dbu) % [[[ord::get_db_tech] findLayer M4] getPitchY] != 0} {
+    fail "pins of macro $name lie off the M4 tracks (y $ly um)"
+  }
   set flush {}
   if {abs($lx - $core_lx) < 0.06} { lappend flush west }
   if {abs($ux - $core_ux) < 0.06} { lappend flush east }
-  if {abs($ly - $core_ly) < 0.28} { lappend flush south }
-  if {abs($uy - $core_uy) < 0.28} { lappend flush north }
+  if {abs($ly - $core_ly) < 2.17} { lappend flush south }
+  if {abs($uy - $core_uy) < 2.17} { lappend flush north }
   if {![llength $flush]} {
     fail "macro $name not flush with a core edge"
   }

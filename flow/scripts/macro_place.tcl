@@ -35,10 +35,28 @@ proc height_of {inst} {
   return [expr {[[$inst getMaster] getHeight] / double([[$inst getBlock] getDbUnitsPerMicron])}]
 }
 
-# Snap down to the site grid so that rows beside each macro stay whole.
-proc put {inst x y orient} {
+# A macro sits on the site grid so that rows beside it stay whole, and on a row edge that is also a
+# multiple of the M4 track pitch, so that every pin on its edge has a track through its centre. Rows start
+# at the core edge, so the first such edge is 2.16 um up and they repeat every 2.16 um. The y given is
+# moved up to that lattice, or down with the last argument.
+set ::row_height [expr {round(0.27 * $dbu)}]
+set ::m4_pitch [[[ord::get_db_tech] findLayer M4] getPitchY]
+set ::row_origin [$core yMin]
+proc put {inst x y orient {direction up}} {
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
   set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
-  set y [expr {floor($y / 0.27 + 1e-6) * 0.27}]
+  set rows [expr {(round($y * $dbu) - $::row_origin) / double($::row_height)}]
+  if {$direction eq "up"} {
+    set row [expr {int(ceil($rows - 1e-6))}]
+    set step 1
+  } else {
+    set row [expr {int(floor($rows + 1e-6))}]
+    set step -1
+  }
+  while {(int($::row_origin + $row * $::row_height) % $::m4_pitch) != 0} {
+    incr row $step
+  }
+  set y [expr {($::row_origin + $row * $::row_height) / double($dbu)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
@@ -61,7 +79,8 @@ put $link_bank(0) $x $core_ly MY
 # Cache 0 and the momentum stage stand on the west edge facing east, the momentum stage above, nearer the
 # stream ports. Cache 1 stands in the north-east corner over the bank cluster, facing west.
 put $staple_cache(0) $core_lx $core_ly MY
-put $momentum_stage $core_lx [expr {ceil(($core_ly + [height_of $staple_cache(0)]) / 0.27 - 1e-6) * 0.27}] MY
+set cache_top [expr {[[$staple_cache(0) getBBox] yMax] / double($dbu)}]
+put $momentum_stage $core_lx $cache_top MY
 set cache_height [height_of $staple_cache(1)]
 set y [expr {$core_uy - $cache_height}]
-put $staple_cache(1) [expr {$core_ux - [width_of $staple_cache(1)]}] $y R0
+put $staple_cache(1) [expr {$core_ux - [width_of $staple_cache(1)]}] $y R0 down
