@@ -62,3 +62,30 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      -
      -
      -
+   * - P3 (p3_partition_cts.rst)
+     - gfi_partition, ff8d635
+     - global route, stopped in the repair after it
+     - -161.7 (after the tree)
+     - -597
+     - +29.5 (slow corner)
+     - 0
+     - not run
+     - 39,576 (235.3 x 168.2)
+   * - P4 (p5_partition_route.rst)
+     - gfi_partition, 9408a38
+     - detailed placement
+     - -25.6
+     - -0.14
+     - not run
+     - not run
+     - not run
+     - 39,576
+   * - P5 (p5_partition_route.rst)
+     - gfi_partition, 72bf540
+     - detailed route, stopped (DRT-0255)
+     - +0.08 (after the tree), -78 (global route)
+     - 0 (after the tree), -2.2 (global route)
+     - +28.7 (slow, after the tree), -32 (global route)
+     - 0
+     - not run
+     - 39,576
