@@ -21,11 +21,11 @@ add_pdn_connect -grid top -layers {M5 M6}
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing of the kit, so
 # their cuts are spread to a fixed pitch.
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partition grid
 # The top reaches a partition only through its M6 supply pins, from the M7 straps above.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells gfi_partition -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}

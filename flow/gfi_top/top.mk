@@ -12,10 +12,21 @@ gfi_partition-early-views:
 	    VIEW_SDC=$(CURDIR)/constraints/gfi_partition_func.sdc || exit 1; \
 	done
 
-# The top's own hooks key its stages as well.
-floorplan_inputs += $(wildcard flow/$(1)/*.tcl)
-place_inputs += $(wildcard flow/$(1)/*.tcl)
-cts_inputs += $(wildcard flow/$(1)/*.tcl)
+# partition views
+# The top reads the partition views named by PARTITION_VIEWS, the released ones by default. The outline and
+# pins of the LEF fix the floorplan and placement, and the clock latency in the Liberty models fixes the
+# tree, so the LEF keys synthesis and the models key the clock-tree stage.
+PARTITION_VIEWS ?= $(call build_dir,gfi_partition)/views
+export PARTITION_VIEWS
+synth_inputs += $(if $(filter gfi_top,$(1)),$(wildcard $(PARTITION_VIEWS)/gfi_partition.lef))
+cts_inputs += $(if $(filter gfi_top,$(1)),$(wildcard $(PARTITION_VIEWS)/gfi_partition_*.lib))
+
+# The top's own hooks key the stages that read them.
+top_stage_scripts = $(wildcard $(foreach script,$(1),flow/gfi_top/$(script).tcl))
+floorplan_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,partitions pins pdn))
+place_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,place_post_global))
+cts_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,clock_tree cts_post))
+final_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,layer_rc))
 
 # top through global placement
 ci_top_place_inputs = $(place_inputs)

@@ -1,0 +1,9 @@
+# clock tree
+# clock_tree.tcl builds the core_clk trunk and H-tree by hand and leaves the tree builder only the spine
+# leaf nets and fabric_clk. The port budgets and repairs follow in cts_post.tcl.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_tree.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
