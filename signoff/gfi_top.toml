@@ -20,6 +20,21 @@ sdc = ["constraints/gfi_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/gfi_top_shift.sdc"]
 
+# supply feed points
+# The chip's bumps are taken as an 8 x 3 array for each supply, at the centres of a regular division of the
+# outline (cells of 128.30 x 143.64 um), each moved to the nearest M9 strap of its net.
+[power]
+sources.VDD = [
+  ["M9", 50.550, 71.820], ["M9", 180.150, 71.820], ["M9", 309.750, 71.820], ["M9", 439.350, 71.820], ["M9", 568.950, 71.820], ["M9", 698.550, 71.820], ["M9", 828.150, 71.820], ["M9", 957.750, 71.820],
+  ["M9", 50.550, 215.460], ["M9", 180.150, 215.460], ["M9", 309.750, 215.460], ["M9", 439.350, 215.460], ["M9", 568.950, 215.460], ["M9", 698.550, 215.460], ["M9", 828.150, 215.460], ["M9", 957.750, 215.460],
+  ["M9", 50.550, 359.100], ["M9", 180.150, 359.100], ["M9", 309.750, 359.100], ["M9", 439.350, 359.100], ["M9", 568.950, 359.100], ["M9", 698.550, 359.100], ["M9", 828.150, 359.100], ["M9", 957.750, 359.100],
+]
+sources.VSS = [
+  ["M9", 48.550, 71.820], ["M9", 178.150, 71.820], ["M9", 307.750, 71.820], ["M9", 437.350, 71.820], ["M9", 566.950, 71.820], ["M9", 696.550, 71.820], ["M9", 826.150, 71.820], ["M9", 955.750, 71.820],
+  ["M9", 48.550, 215.460], ["M9", 178.150, 215.460], ["M9", 307.750, 215.460], ["M9", 437.350, 215.460], ["M9", 566.950, 215.460], ["M9", 696.550, 215.460], ["M9", 826.150, 215.460], ["M9", 955.750, 215.460],
+  ["M9", 48.550, 359.100], ["M9", 178.150, 359.100], ["M9", 307.750, 359.100], ["M9", 437.350, 359.100], ["M9", 566.950, 359.100], ["M9", 696.550, 359.100], ["M9", 826.150, 359.100], ["M9", 955.750, 359.100],
+]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]

@@ -1,20 +1,80 @@
-# Chains are stitched by location once the cells have places. The scan flops are cut into equal vertical
-# strips, one chain a strip. A chain runs south down the west half of its strip and back north up the east
-# half, so that both of its ends lie near the north edge, where the scan ports are.
+# Chains are stitched by location once the cells have places. The scan flops of each clock domain are cut into
+# equal strips, one chain a strip. A chain runs away from the scan ports down one half of its strip and back up
+# the other half, so that both of its ends lie near the edge with the scan ports: north in a partition, where
+# the strips are vertical, and east at the top, where they are horizontal.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
+set port_edge [expr {[info exists ::env(SCAN_PORT_EDGE)] ? $::env(SCAN_PORT_EDGE) : "north"}]
+set across [dict get {north 0 east 1} $port_edge]
+set along [expr {1 - $across}]
 
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
-  }
+# SCAN_DOMAINS pairs each clock port with its number of chains, in chain order. Without it every scan flop
+# serves one set of chains.
+if {[info exists ::env(SCAN_DOMAINS)]} {
+  set domains $::env(SCAN_DOMAINS)
+} else {
+  set domains [list * $chains]
 }
-set flops [lsort -integer -index 0 $flops]
-set count [llength $flops]
-if {$count < $chains} {
-  utl::error FLW 120 "$count scan flops for $chains chains"
+set counted 0
+foreach {clock count} $domains {
+  incr counted $count
+}
+if {$counted != $chains} {
+  utl::error FLW 122 "SCAN_DOMAINS gives $counted chains, SCAN_CHAINS $chains"
+}
+
+# clock port behind a clock pin, through buffers and inverters
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} break
+    set inputs {}
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# A synchronizer's first stage takes its data from a register of another clock domain, through buffers and
+# inverters at most. It must not end a chain, where its output would also drive a scan port.
+proc first_stage {flop clock} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[[$driver getMaster] isSequential]} {
+      set source_clock [$driver findITerm CLK]
+      return [expr {$source_clock ne "NULL" && [clock_source $source_clock] ne $clock}]
+    }
+    set inputs {}
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
 }
 
 proc scan_net {block flop} {
@@ -26,41 +86,77 @@ proc scan_net {block flop} {
   return $net
 }
 
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last [expr {($chain + 1) * $count / $chains - 1}]
-  set middle [expr {($first + $last + 1) / 2}]
-  set down [lsort -integer -decreasing -index 1 [lrange $flops $first [expr {$middle - 1}]]]
-  set up [lsort -integer -increasing -index 1 [lrange $flops $middle $last]]
-
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set previous [$scan_in getNet]
-  foreach flop [concat $down $up] {
-    set inst [lindex $flop 2]
-    set input [$inst findITerm SI]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $previous
-    set previous [scan_net $block $inst]
+set chain 0
+set total 0
+foreach {clock count} $domains {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {$clock ne "*" && [clock_source [$inst findITerm CLK]] ne $clock} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
   }
+  set flops [lsort -integer -index $across $flops]
+  set flop_count [llength $flops]
+  if {$flop_count < $count} {
+    utl::error FLW 120 "$flop_count scan flops on $clock for $count chains"
+  }
+  incr total $flop_count
 
-  # the RTL ties each scan output low until the chain replaces the tie
-  set tie_net [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-    set loads 0
-    foreach iterm [$tie_net getITerms] {
-      if {[$iterm isInputSignal]} { incr loads }
-    }
-    if {$loads == 0} {
-      foreach iterm [$tie_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set first [expr {$strip * $flop_count / $count}]
+    set last [expr {($strip + 1) * $flop_count / $count - 1}]
+    set middle [expr {($first + $last + 1) / 2}]
+    set down [lsort -integer -decreasing -index $along [lrange $flops $first [expr {$middle - 1}]]]
+    set up [lsort -integer -increasing -index $along [lrange $flops $middle $last]]
+    set order [lmap flop [concat $down $up] {lindex $flop 2}]
+
+    if {$clock ne "*"} {
+      set end [expr {[llength $order] - 1}]
+      set swap $end
+      while {$swap > 0 && [first_stage [lindex $order $swap] $clock]} {
+        incr swap -1
       }
-      odb::dbNet_destroy $tie_net
+      if {$swap != $end} {
+        set flop [lindex $order $end]
+        lset order $end [lindex $order $swap]
+        lset order $swap $flop
+        utl::info FLW 123 "chain $chain ends on [[lindex $order $end] getName], not on the synchronizer stage [$flop getName]"
+      }
     }
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set previous [$scan_in getNet]
+    foreach inst $order {
+      set input [$inst findITerm SI]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $previous
+      set previous [scan_net $block $inst]
+    }
+
+    # the RTL ties each scan output low until the chain replaces the tie
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+      set loads 0
+      foreach iterm [$tie_net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads == 0} {
+        foreach iterm [$tie_net getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    if {$clock ne "*"} {
+      utl::info FLW 124 "chain $chain on $clock: [llength $order] scan flops"
+    }
+    incr chain
   }
 }
-utl::info FLW 121 "stitched $count scan flops into $chains chains"
+utl::info FLW 121 "stitched $total scan flops into $chains chains"
