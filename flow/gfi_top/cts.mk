@@ -4,6 +4,7 @@
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT buffers keep the spine trees short enough to hang a level above the column nodes.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20

@@ -1,0 +1,24 @@
+source $::env(TOP_SCRIPTS)/clock_balance.tcl
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+
+# The flow leaves scan_enable free so that shift paths get hold repair. Its own paths to every scan enable
+# cross about 1,000 um of die and change only with the clocks stopped or at the shift period, which the shift
+# constraints time, so setup repair leaves them alone from here on (the flow's SDC keeps this exception).
+set_false_path -setup -from [get_ports scan_enable]
+estimate_parasitics -placement
+
+# Some setup misses are not the tree's to mend (the sweep-active broadcast through the partitions'
+# stream_in_ready), so repair stops after a bounded number of moves rather than grinding on them.
+repair_timing_helper -setup -max_iterations 1000
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+detailed_placement
+
+# figures after the tree
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
