@@ -230,6 +230,10 @@ partition is on group g from the command for group g until the command for group
    * - reserved kind (2 or 3)
      - taken and dropped
 
+A momentum beat presented before the first command of a sweep, or with no sweep active, sees ``stream_in_ready`` low
+in its first cycle, because the partition reads the sweep state a cycle late. From the next cycle it is held if a
+sweep is active and taken and dropped if not.
+
 Each dropped beat pulses ``seq_drop`` of its partition for one cycle, is counted in DROP_COUNT and sets the DROP
 bit of STATUS. The site index of a link beat is not checked against the parity, and any site from 0 to 127 is
 valid. The partition does not check the partition field, because the stream distribution delivers only beats that
@@ -246,6 +250,9 @@ Output
 In DRAIN each partition sends its 64 results in slot order (slot n = 4k + mu). The stream distribution merges the
 partitions round-robin, one beat at a time, among those with a beat ready, so beats of different partitions
 interleave freely while the order within a partition is kept.
+
+With the spine empty, a beat that partition k or k+4 hands over in cycle 0 is valid on ``stream_out`` in cycle
+k + 1. On the input side a beat taken from ``stream_in`` in cycle 0 is offered to partition k or k+4 in cycle k + 1.
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +530,7 @@ The sequencer drives the same ``seq_*`` inputs to all eight partitions.
      - loaded from the transfer registers when a START is accepted, and stable while ``seq_sweep_active`` is high
    * - ``seq_sweep_active``
      - rises no later than the command for group 0 and falls after all eight partitions show ``seq_group_done`` for
-       group 3
+       group 3. The partition registers it at its edge, and its stream port acts on the value of the cycle before
    * - ``seq_cmd_valid``
      - high for one cycle, in the same cycle at all partitions, with kind, parity and group valid. The groups of
        a sweep come in the order 0 to 3 with the kind and parity of the sweep
@@ -575,9 +582,17 @@ the link banks' read data is registered in ``link_read`` before the server's res
 Crossbar
 --------
 
-Each crossbar input has a two-word skid buffer, and inputs and outputs are registered. Each output arbitrates
-round-robin among the inputs that address it. On the request side a grant passes one request. On the response side a
-grant passes both words of one response, so no other response comes between them at the client.
+Each crossbar input has a two-word skid buffer. On the request side each output arbitrates round-robin among the
+inputs that address it, and the granted request enters the output's two-word skid buffer in the same cycle.
+
+On the response side the arbitration runs one cycle ahead of the transfer. Each output grants one of the inputs
+whose registered word addresses it, round-robin, and holds the grant in a register. In the next cycle the
+registered grant selects that input's word into the output register and takes it from the input, so the grant's
+fanout to the 131-bit multiplexer and to the input stages never shares a cycle with the arbitration. A grant stays
+with its input from word 0 until the last word has passed, so both words of one response reach the client back to
+back and no other response comes between them. The input whose last word passes is left out of the arbitration in
+that cycle, because its next word is not yet in its register. The response output has a single register, which is
+loaded while it is empty or while the client takes its word.
 
 Timing
 ------
@@ -608,14 +623,16 @@ response in these cycles:
    * - 7
      - crossbar response input register
    * - 8
-     - crossbar response output register (``halo_rsp_in_valid`` high at the client)
+     - crossbar response grant register
    * - 9
-     - client port register, word 0
+     - crossbar response output register (``halo_rsp_in_valid`` high at the client)
    * - 10
+     - client port register, word 0
+   * - 11
      - client port register, word 1
 
-Word 1 reaches the client in cycle 10, within the 11 cycles that the specification allows, so one repeater stage
-may still be added on a hop that does not close.
+Word 1 reaches the client in cycle 11, which is the limit that the specification allows, so a register added on
+any hop of the halo path needs a cycle removed elsewhere.
 
 
 Shared resources and ordering

@@ -291,9 +291,11 @@ optional conjugation of each, a negate flag, a clear flag and a shift s from 0 t
 
     p = a' · b' (exact), term = p >>> s (floor, low 24 bits), acc = (clear ? 0 : acc) ± term (24-bit wrap).
 
-A term passes operand select, three multiply stages and the accumulator, and is written one cycle later. An
-element whose last term issues in cycle t can be read by an instruction that issues in cycle t + 6. The write stage
-either sets the destination, adds to it, or sets it and adds a scalar on the diagonal.
+A term passes two operand stages, three multiply stages and the accumulator, and is written one cycle later. The
+first operand stage registers the element selects, the scalar or constant and the link slot, and the second reads
+the register file or the link. An element whose last term issues in cycle t can be read by an instruction that
+issues in cycle t + 7. The write stage either sets the destination, adds to it, or sets it and adds a scalar on the
+diagonal.
 
 Instructions
 ------------
@@ -518,43 +520,43 @@ Cycles of the slowest group over all partitions, groups and both parities, from 
      - times LANES
    * - 1
      - 0x45, no halo wait
-     - 80,516
-     - 15,010
-     - 1,492.6
-     - 1,492.6
+     - 80,708
+     - 15,618
+     - 1,505.1
+     - 1,505.1
    * - 1
      - 0x45, 11-cycle halo
-     - 80,547
-     - 15,010
-     - 1,493.1
-     - 1,493.1
+     - 80,748
+     - 15,618
+     - 1,505.7
+     - 1,505.7
    * - 1
      - 0xc0, 11-cycle halo
-     - 80,540
-     - 15,010
-     - 1,493.0
-     - 1,493.0
+     - 80,740
+     - 15,618
+     - 1,505.6
+     - 1,505.6
    * - 2
      - 0x45, no halo wait
-     - 44,695
-     - 10,146
-     - 856.9
-     - 1,713.8
+     - 45,335
+     - 10,850
+     - 877.9
+     - 1,755.8
    * - 2
      - 0x45, 11-cycle halo
-     - 45,101
-     - 10,146
-     - 863.2
-     - 1,726.5
+     - 45,812
+     - 10,850
+     - 885.3
+     - 1,770.7
 
-At one lane the engine needs 1,493 cycles a link, and the four-entry prefetch hides the halo latency almost
-completely (31 cycles per force group). Two lanes miss the scaled requirement of 800 cycles, because the
+At one lane the engine needs 1,506 cycles a link, and the four-entry prefetch hides the halo latency almost
+completely (40 cycles per force group). Two lanes miss the scaled requirement of 800 cycles, because the
 exponential and Newton chains are bound by latency and a full product takes 15 cycles instead of 13.5. LANES is
 therefore 1.
 
 The figure that the testbenches report (``FIGURE link_cycles``) also contains the stream phases, which do not
 overlap the computation. Loading and draining a group through the shared stream takes about 512 cycles each, about
-32 cycles a link for a force and an update group, so the measured figure is estimated near 1,525 cycles.
+32 cycles a link for a force and an update group, so the measured figure is estimated near 1,538 cycles.
 
 Accuracy
 --------
@@ -673,6 +675,43 @@ outside the 1.08 um macro halo, is held at 30% placement density for these buffe
 middle of each write-back bay beside the write-data registers is held at 40% so that the rounding ECO (about 140
 gates) can be placed there.
 
+Stream distribution
+===================
+
+The stream distribution (``stream_dist``) carries the 256-bit beats between the west port and the partitions
+along the spine, with one input stage and one output node in each column k, which serve partitions k and k+4.
+Every stage and node is a two-entry skid buffer: a main register that drives the next hop and a skid register that
+takes a beat arriving while the main register is held, so each hop passes one beat a cycle for as long as the hop
+after it takes beats. An input stage returns its registered skid state as the ready to the stage before it. An
+output node takes the beat of node k+1 by its own grant, which it forms from registered valid flags and its
+registered skid state. No ready or grant path therefore spans more than one hop. The data registers load through
+clock gates.
+
+Input stage k decodes the partition field of the beat it receives. It offers a beat for partition k or k+4 to that
+partition and passes every other beat to stage k+1. Output node k merges partitions k and k+4 with the main
+register of node k+1, and node k-1 (the port, for node 0) reads its main register directly. Under full load node k
+grants each of its partitions once and then node k+1 once for every partition east of it, so every partition gets
+one beat in eight, in the order 0 4 1 5 2 6 3 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path, with every hop empty
+     - registers
+     - latency in core cycles
+   * - ``stream_in`` to partition k or k+4
+     - input stages 0 to k
+     - k + 1
+   * - partition k or k+4 to ``stream_out``
+     - output nodes k to 0
+     - k + 1
+
+The spine holds 16 beat registers (4,096 data flops). ``stream_in_ready`` is the inverse of the skid state of input
+stage 0, held low while the core domain is in reset. ``stream_out_valid`` and ``stream_out_data`` come from the main
+register of output node 0.
+
+
 Top floorplan
 =============
 
@@ -770,7 +809,8 @@ the west edge this saves about 400 um of trunk.
 The spine registers (crossbar, stream stages and sequencer) sit at the root of the H-tree. Their leaf tree is
 balanced to the clock latency of the partition, taken from its abstract, so that they are clocked together with
 the partition port registers. Clocked from the root they would be 200 to 350 ps early, and every crossbar and
-stream hop into a near partition would need hold buffers on about 1,200 bits.
+stream hop into a near partition would need hold buffers on about 1,200 bits. The beat registers of the stream
+stages and the response registers of the crossbar are clocked through 40 clock gates on that leaf tree.
 
 Inside a partition the macro clock pins hang on the register tree, not on a separate macro tree. The
 ``fabric_clk`` tree serves only the register slave and the fabric side of the crossing in the west of the spine.
