@@ -8,12 +8,6 @@ source $::env(FLOW_SDC_FILE)
 # cross about 1,000 um of die and change only with the clocks stopped or at the shift period, which the shift
 # constraints time, so setup repair leaves them alone from here on (the flow's SDC keeps this exception).
 set_false_path -setup -from [get_ports scan_enable]
-
-# Each partition turns its sequencer inputs (sweep active above all) into stream_in_ready without a register,
-# and the stream stage of its column takes it back. From the sequencer at the west end of the spine that loop
-# misses by up to 460 ps, which only a register stage in the RTL can mend. Repair would grind on it without
-# gain, so the flow leaves these paths out of setup repair (sign-off still times them and reports the miss).
-set_false_path -setup -through [get_pins u_partition_*/stream_in_ready]
 estimate_parasitics -placement
 
 repair_timing_helper -setup

@@ -1,6 +1,7 @@
 # routing and finishing
 # Setup repair works on the worst tenth of the failing endpoints and skips the last-gasp pass, because the
-# sweep-active broadcast through the partitions' stream_in_ready cannot be mended by sizing or buffering.
+# one-cycle broadcasts from the west end of the spine to the east partitions cannot be mended by sizing or
+# buffering alone.
 # Hold repair of the 9,300 endpoints that miss after the tree (80 ps at worst) had not finished its first pass
 # after ten minutes, so the repairs at global route are skipped until the spine's hold misses are understood.
 export HOLD_SLACK_MARGIN = 20
