@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route_pre_eco.spef
 foreach corner $::env(CORNERS) {
