@@ -2,11 +2,16 @@
 T2: the top through the flow to GDS
 =====================================
 
-The top was taken through the project's flow with four threads, on early partition views written from the
+The top was taken through the project's flow with four threads, from the RTL of commit 99fac89 and the
+scripts of commit 37c8c60, on early partition views written from the
 partition's placed database (LEF) and from its database after the clock tree (Liberty, one corner a session,
 without set_driving_cell). The die was resized for the partition outline of 237.978 x 170.910 um to
 1026.378 x 430.920 um: columns on a 248.4 um pitch, channels of 10.422 um, a spine of 86.4 um and west and east
-columns of 20.25 um. The floorplan check passes on the placed database.
+columns of 20.25 um. The floorplan check passes on the placed database. Synthesis to detailed placement ran
+as make gfi_top-place. The clock tree, routing and finishing ran as the ORFS stage targets on that placed
+database, because a merge of newer RTL into the branch would have rebuilt everything from synthesis in the
+time left. In that RTL the partition registers its sweep-active input, which removes the worst miss below,
+and the flow no longer leaves stream_in_ready out of setup repair.
 
 Scan
 ====
@@ -109,6 +114,11 @@ Open problems
   must be balanced again on the released views (the clock-tree stage is keyed on the models for that).
 - Setup is not met at any stage after the tree, for the reasons above, and hold is not repaired.
 - The 113 flops with an asynchronous reset are not in any chain.
+- Detailed routing was started on the globally routed database in spite of the setup and hold misses, to
+  learn the router's run time on this die. After 42 minutes its first pass stood at 90% with 22,640
+  violations and was stopped, so no final database, GDS, DRC count or whole sign-off run exists for T2. Pin
+  access alone took 4 minutes. Most of the spine is packed with the skid buffers' flops, and the router's
+  time should be judged again on the newer RTL, whose stream stages are smaller.
 - No sign-off run beyond the early one was made on this run's layout (see below).
 
 The early sign-off run on the placed database passed every group that it runs:
