@@ -117,8 +117,7 @@ Open problems
 - Detailed routing was started on the globally routed database in spite of the setup and hold misses, to
   learn the router's run time on this die. After 42 minutes its first pass stood at 90% with 22,640
   violations and was stopped, so no final database, GDS, DRC count or whole sign-off run exists for T2. Pin
-  access alone took 4 minutes. Most of the spine is packed with the skid buffers' flops, and the router's
-  time should be judged again on the newer RTL, whose stream stages are smaller.
+  access alone took 4 minutes. The router's time should be judged again on the newer RTL.
 - No sign-off run beyond the early one was made on this run's layout (see below).
 
 The early sign-off run on the placed database passed every group that it runs:
