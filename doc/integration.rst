@@ -70,8 +70,7 @@ Pins
    * - east
      - ``scan_enable``, ``test_mode``, ``scan_in[135:0]``, ``scan_out[135:0]``
 
-The outline is 1057.644 x 442.260 um in the current top flow (run T1), to shrink to about 1,023 x 430 um for the
-derived partition outline. Signals inside the block use M2 to M7, and M8 and M9 carry its supply straps.
+The outline is 1026.378 x 430.920 um (run T2). Signals inside the block use M2 to M7, and M8 and M9 carry its supply straps.
 
 
 Clocks and timing

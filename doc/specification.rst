@@ -762,9 +762,8 @@ track use the spine needs 1,942 / (0.65 · 36.4) = 82 um, and it is made 86.4 um
      - 850
 
 The height is two partitions and the spine, 2 · 139 + 85 = 363 um, about 365 um with the boundary margins. With
-the derived partition die of 237.978 x 170.910 um, 10.26 um channels and 20.25 um columns, the same sums give about
-1,023 x 430 um. The top flow currently uses 1057.644 x 442.260 um, derived for an earlier partition outline
-(run T1). Top signals use M2 to M7, and M8 and M9 carry supplies.
+the derived partition die of 237.978 x 170.910 um, columns on a 248.4 um pitch (10.422 um channels) and 20.25 um
+west and east columns, the same sums give the top die of 1026.378 x 430.920 um that the flow uses (run T2). Top signals use M2 to M7, and M8 and M9 carry supplies.
 
 .. list-table::
    :header-rows: 1

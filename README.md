@@ -7,33 +7,38 @@ sixth-order Taylor exponential followed by reunitarization. Eight copies of one 
 the sweep sequencer, an eight-port halo crossbar and the stream distribution. The target is ASAP7 at 1.1 GHz
 (0.909 ns at SS, 0.63 V, 100 C).
 
-![gfi_partition after global placement, run P2](doc/gfi_partition_layout.png)
+![gfi_partition after the clock tree, run P6](doc/gfi_partition_layout.png)
 
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
-that pass against it, and both are placed; neither is routed yet, and placed timing misses the clock. Open
-items stand in `signoff/pending` with their figures.
+that pass against it, with coverage and mutant checks in CI. The partition meets setup after its clock tree and
+is taken through detailed routing; the top is built on early partition views and misses timing on paths that
+need register stages. Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core cycles per link times lanes (`link_cycles_times_lanes`) | at most 1,600 | 1,526 (lanes 1) | top bench, run `+test=workload` (B1) |
-| core cycles per link, partition alone | at most 1,600 | 1,504 | partition bench, run `+test=workload` (B1) |
-| engine cycles per link before halo waits (schedule gate) | at most 1,550 | 1,493 | reference model, `model/run_model.py` |
+| core cycles per link times lanes (`link_cycles_times_lanes`) | at most 1,600 | 1,539 (lanes 1) | top bench, run `+test=workload`, CI function sign-off at 69179cc |
+| core cycles per link, partition alone | at most 1,600 | 1,516 | partition bench, run `+test=workload`, same run |
+| engine cycles per link before halo waits (schedule gate) | at most 1,550 | 1,506 | reference model, `model/run_model.py` |
 | lanes | 1 to 2 | 1 | two lanes reach only 1,730 cycles times lanes in the model |
-| halo link round trip without contention | at most 11 cycles | word 1 at the client in cycle 10 | interface timing table; partition bench `+test=latency` |
-| partition size, synthesized logic cells | at most 72,000 (planned 48,000) | 68,033 | flow synthesis at commit 1f96096, sign-off's size check |
-| partition outline | 1.4:1 at 52% | core 235.3 x 168.2 um, 53.3% after global placement | P2 |
-| setup at SS, globally placed partition | 0 ps | -213 ps (TNS -129 ns) | P2 |
-| hold at FF, placed partition | 0 ps | +5.6 ps | P1 (older RTL) |
-| global-route overflow, partition | 0 | 0 | P1 (older RTL) |
-| top size, synthesized cells | at most 48,000 (planned 32,000) | 58,340, buffers included | T1 |
-| top setup at SS, globally placed on a stand-in partition view | 0 ps | -25 ps | T1 |
-| top outline | two rows of four, spine about 85 um | 1057.6 x 442.3 um, spine 86.4 um, channels 10.26 um | T1 |
-| SLVT share of cells | at most 25% | 0.0% after global placement | P2 floorplan check |
-| scan chains, partition | 16 in one clock domain | 16 of 629 or 630 flops | P2 floorplan check |
-| clock insertion | at most 595 ps | not measured (no routed tree) | |
-| static IR drop | 0.5% partition, 1.5% top | not measured (estimate only once routed; SRAM power is an estimate) | |
+| halo link round trip without contention | at most 11 cycles | word 1 at the client in cycle 10 | `make halo_round_trip` on the top bench's workload |
+| partition size, synthesized cells | at most 72,000 (planned 48,000) | 70,035 | sign-off's size check on the P6 synthesis |
+| partition outline | 1.4:1 at 52% | core 235.3 x 168.2 um, 51.6% after global placement | P6 |
+| setup at SS, partition after the clock tree | 0 ps | P6_CTS_SETUP | P6 |
+| setup at SS, partition after global route | 0 ps | P6_GR_SETUP | P6 |
+| hold, partition | 0 ps | P6_HOLD | P6 |
+| global-route overflow, partition | 0 | 0 | P6 |
+| partition clock latency, registers and SRAM pins (slow, placement parasitics) | | 265 to 435 ps | P5 |
+| top size, synthesized cells | at most 48,000 (planned 32,000) | 33,140 | sign-off's size check on the top's synthesis at b3aedf2 |
+| top outline | two rows of four, spine about 85 um | 1026.4 x 430.9 um, spine 86.4 um, channels 10.42 um | T2 |
+| top setup at SS after the clock tree | 0 ps | -158.9 ps (older top RTL, early partition views) | T2 |
+| clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | 584 ps (estimate: early views, placement parasitics) | T2 |
+| skew across partitions | at most 100 ps | 4 ps (same estimate) | T2 |
+| SLVT share of cells | at most 25% | 1.0% (partition after the tree) | `make slvt_share` on P5's tree |
+| scan chains, partition | 16 in one clock domain | 16 of 647 or 648 flops, shift simulation passes | `make scan_shift-gfi_partition` |
+| scan chains, top | 8 by clock domain | 7 core_clk chains of 1,562 or 1,563 flops and one fabric_clk chain of 110 | T2 |
+| static IR drop | 0.5% partition, 1.5% top | not measured yet (SRAM power is an estimate) | |
 
 Figures that rest on the SRAM views are estimates, because the fakeram Liberty models are typical-only.
 
@@ -48,8 +53,11 @@ models outside CI, rumur (Debian package).
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: function sign-off of both levels (lock, design, bench, coverage, mutants), the model's program check, the partition through global placement with its floorplan check and that check's failure on a broken floorplan, and the early sign-off of both levels |
-| `make gfi_partition-place`, `-cts`, `-route`, `-final` | the partition flow stage by stage; a stage runs again only when the content of its inputs changes |
-| `make gfi_top-gp` | the top through global placement on the partition's abstract |
+| `make gfi_partition-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-eco`, `-final`, `gfi_partition-views` | the partition flow stage by stage, its timing ECO on the routed database and its views for the top; a stage runs again only when the content of its inputs changes |
+| `make gfi_top-place` and later stages | the top on the partition views named by `PARTITION_VIEWS` |
+| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of each level and the project's own checks |
+| `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, flat timing, insertion and skew, utilization, SLVT share, halo round trip), and each one's failure on its broken case |
+| `make report-stage STAGE=4_cts`, `make picture STAGE=...` | timing summary and layout picture of a saved stage |
 | `make model` | the Murphi models of the halo protocol (rumur), outside CI |
 | `python3 model/run_model.py` | cycle counts and fixed-point errors against double precision |
 | `python3 model/gen_microcode.py`, `python3 model/gen_cases.py` | regenerate the engine ROM and the test cases |
@@ -73,13 +81,4 @@ models outside CI, rumur (Debian package).
 
 ## Not yet done
 
-The partition is not routed, so clock tree, routing, parasitics, power, IR drop, DRC, LVS, equivalence and
-crossing checks have not run at either level. The own scripts for the scan shift simulation, the four-state
-reset simulation, flat timing across the hierarchy, and insertion and skew do not exist yet. The functional ECO
-(round to nearest, ties to even, in the write-back conversion) has its expected results in
-`tests/cases/smoke_eco` but no ECO script.
-
-Mutants that survive the benches, with the reason no port shows them, are listed in
-`runs/b2_mutant_survivors.rst`; one of them, an overwrite of a held request in the crossbar, is a gap in the
-tests. The top bench's nine runs take about 36 s together, close to the 40 s that keeps gate simulation and
-mutant runs quick.
+NOT_YET_DONE
