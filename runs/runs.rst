@@ -89,3 +89,12 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0
      - not run
      - 39,576
+   * - T2 (t2_top_flow.rst)
+     - gfi_top, RTL of 99fac89, early partition views
+     - detailed route, stopped in its first pass (22,640 violations at 90%)
+     - -275.8 (global route)
+     - -45.3
+     - -89.1 (not repaired)
+     - 0
+     - not run
+     - 442,285 (1026.4 x 430.9 die)
