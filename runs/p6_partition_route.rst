@@ -1,0 +1,43 @@
+===============================================
+P6: partition with the SRAMs on the M4 tracks
+===============================================
+
+P6 took the partition of commit 69179cc (the RTL of P5, the SRAMs on the 2.16 um lattice, the clock tree's
+non-default rule off before global routing and no incremental repair after it) through the project's flow
+with eight threads, ``make gfi_partition-views NUM_CORES=8``.
+
+.. code-block:: text
+
+   detailed place   wns max 0.00   tns max 0.00
+   clock tree       [INFO RSZ-0094] Found 147 endpoints with setup violations.
+                        final | 0 | 73 | 15 | 0 | 2 | +0.0% | 1.162 | ... | 0 | u_stream.u_main_gate.u_icg/ENA
+                    [INFO RSZ-0046] Found 10121 endpoints with hold violations.
+                        final | 0 | 296 | 0 | +4.7% | -11.610 | -190.730 | u_engine.staple_cache_0.u_macro/wd_in[87]
+                    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   global route     Total  4151031  1530959  36.88%  0 / 0 / 0
+                    wns max -90.82   tns max -7214.11   hold violation count 139
+   detailed route   [INFO DRT-0199]   Number of violations = 39609.   (first pass, 16 minutes)
+
+``make report-stage STAGE=4_cts`` read the tree at the slow corner with the clock nets on M5.
+
+.. code-block:: text
+
+   worst slack max -0.14
+   worst slack min 7.55
+   setup endpoints sram wd_in   1  worst -0.1 ps  u_engine.staple_cache_0.u_macro/wd_in[111] <- u_engine.ir[35]/QN
+    277.99  439.54 latency
+            161.56 skew
+
+Setup is met after the tree (one SRAM write-data pin at -0.1 ps), and global routing converged in one
+minute. At global route the worst setup path is again the lane's link operand
+(``u_engine.g_lane[0].busy`` to ``u_engine.u_registers.g_port[0].b_fixed[42]``, -90.8 ps), followed by the
+scalar registers' clock-gate enables from the instruction register; each gate is clocked about 230 ps ahead of
+its registers (171 against 403 ps), so an enable has that much less of the cycle. Hold misses after the tree are
+the SRAM write-data pins at the fast corner (-11.6 ps), which the hold repair left because the same pins are
+close to their setup limit.
+
+The first pass of detailed routing left 39,609 violations (13,557 of them M2 end-of-line keep-outs), none of them
+DRT-0419: every SRAM pin now has a track.
+
+.. image:: pictures/p6_gfi_partition_cts.png
+   :width: 600
