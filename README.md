@@ -25,17 +25,18 @@ need register stages. Open items stand in `signoff/pending` with their figures.
 | halo link round trip without contention | at most 11 cycles | word 1 at the client in cycle 10 | `make halo_round_trip` on the top bench's workload |
 | partition size, synthesized cells | at most 72,000 (planned 48,000) | 70,035 | sign-off's size check on the P6 synthesis |
 | partition outline | 1.4:1 at 52% | core 235.3 x 168.2 um, 51.6% after global placement | P6 |
-| setup at SS, partition after the clock tree | 0 ps | P6_CTS_SETUP | P6 |
-| setup at SS, partition after global route | 0 ps | P6_GR_SETUP | P6 |
-| hold, partition | 0 ps | P6_HOLD | P6 |
+| setup at SS, partition after the clock tree | 0 ps | -0.1 ps (placement parasitics) | P6 |
+| setup at SS, partition after global route | 0 ps | -90.8 ps (TNS -7.2 ns) | P6 |
+| hold, partition after the clock tree | 0 ps | -11.6 ps at the SRAM write-data pins (fast corner) | P6 |
+| detailed-route violations, partition | 0 | 39,609 after the first pass, not converged | P6 |
 | global-route overflow, partition | 0 | 0 | P6 |
-| partition clock latency, registers and SRAM pins (slow, placement parasitics) | | 265 to 435 ps | P5 |
+| partition clock latency, registers and SRAM pins (slow, placement parasitics) | | 278 to 440 ps | P6 |
 | top size, synthesized cells | at most 48,000 (planned 32,000) | 33,140 | sign-off's size check on the top's synthesis at b3aedf2 |
 | top outline | two rows of four, spine about 85 um | 1026.4 x 430.9 um, spine 86.4 um, channels 10.42 um | T2 |
 | top setup at SS after the clock tree | 0 ps | -158.9 ps (older top RTL, early partition views) | T2 |
 | clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | 584 ps (estimate: early views, placement parasitics) | T2 |
 | skew across partitions | at most 100 ps | 4 ps (same estimate) | T2 |
-| SLVT share of cells | at most 25% | 1.0% (partition after the tree) | `make slvt_share` on P5's tree |
+| SLVT share of cells | at most 25% | 1.0% (partition after the tree) | `slvt_share` on run P5's tree |
 | scan chains, partition | 16 in one clock domain | 16 of 647 or 648 flops, shift simulation passes | `make scan_shift-gfi_partition` |
 | scan chains, top | 8 by clock domain | 7 core_clk chains of 1,562 or 1,563 flops and one fabric_clk chain of 110 | T2 |
 | static IR drop | 0.5% partition, 1.5% top | not measured yet (SRAM power is an estimate) | |
@@ -81,4 +82,22 @@ models outside CI, rumur (Debian package).
 
 ## Not yet done
 
-NOT_YET_DONE
+Neither level has a final database, so no whole sign-off run exists yet and the issue of a first full pass
+stays open. The partition's detailed routing (run P6) had not converged when the session's runs ended. The
+top was routed only globally, on early partition views and on the top RTL before the spine and crossbar rework
+(run T2). The top still needs register stages that only the RTL can give: the sequencer's configuration
+outputs and core reset reach the far partitions in one cycle, and the partitions' scan outputs miss their
+bound to the east pins. Setup at the partition's global route misses by 91 ps in the lane's link operand and
+in clock-gate enables fed from the instruction register.
+
+The project's own checks are written, and each fails on its broken case (`make checks-bad`): scan shift, the
+four-state reset simulation and the halo round trip pass today; flat timing, insertion and skew, utilization
+and the SLVT share wait for the final databases and fail plainly until then. The interface document's halo
+timing table gives word 1 at the client in cycle 11, while the round-trip check measures cycle 10; the table's
+server leg is one cycle longer than the one measured, and has not been corrected yet.
+
+Mutants that survive the benches, with the reason no port shows them, are listed in
+`runs/b2_mutant_survivors.rst`; one of them, an overwrite of a held request in the crossbar, is a gap in the
+tests. The functional ECO (round to nearest, ties to even, in the write-back conversion) has its expected results
+in `tests/cases/smoke_eco` but no patch yet; the timing ECO stage (`make gfi_partition-eco`) exists and has not
+run on a routed database yet.
