@@ -75,7 +75,7 @@ models outside CI, rumur (Debian package).
 | `model/` | bit-exact reference model, microcode generator, case generator, Murphi models |
 | `tests/cases/` | generated test inputs and expected results, and broken floorplans for the checks |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `scripts/` | ORFS configurations and hooks, floorplan checks, CI script |
+| `flow/`, `scripts/` | ORFS configurations and hooks, the ECO stage, floorplan checks, the project's own checks, CI script |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
@@ -101,3 +101,6 @@ Mutants that survive the benches, with the reason no port shows them, are listed
 tests. The functional ECO (round to nearest, ties to even, in the write-back conversion) has its expected results
 in `tests/cases/smoke_eco` but no patch yet; the timing ECO stage (`make gfi_partition-eco`) exists and has not
 run on a routed database yet.
+
+The top bench's runs take about 36 to 44 s together depending on the machine's load, near the 40 s that keeps
+gate simulation and mutant runs quick.
