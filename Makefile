@@ -46,7 +46,7 @@ final_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,final)
 # run_stage: level, stage, stage before, output, commands
 define run_stage
 	@mkdir -p $(call stamps,$(1))
-	@key=$$( { cat $(call stamps,$(1))/$(3).key 2>/dev/null; cat $($(2)_inputs); echo '$(MAKEOVERRIDES)'; } | sha256sum | cut -c1-64 ); \
+	@key=$$( { cat $(call stamps,$(1))/$(3).key 2>/dev/null; cat $($(2)_inputs); echo '$(MAKEOVERRIDES)'; $(if $($(2)_flags),echo '$($(2)_flags)';) } | sha256sum | cut -c1-64 ); \
 	if [ -f $(call build_dir,$(1))/results/$(4) ] && [ "$$key" = "$$(cat $(call stamps,$(1))/$(2).key 2>/dev/null)" ]; then \
 	  echo "$(1) $(2): inputs unchanged"; \
 	else \
@@ -77,9 +77,15 @@ $(1)-route: $(1)-cts
 	$$(call run_stage,$(1),route,cts,5_route_routed.odb,$$(call orfs,$(1)) do-route && \
 	  cp $(call build_dir,$(1))/results/5_route.odb $(call build_dir,$(1))/results/5_route_routed.odb)
 
-# timing repair on the routed database, which leaves its result as 5_route.odb for the final stage
+# timing repair on the routed database, which leaves its result as 5_route.odb for the final stage; with
+# SKIP_ECO=1 in the environment the routed database goes to the final stage unchanged, and only the stages
+# from the ECO on are keyed on that choice
+eco_flags = $(if $(SKIP_ECO),skip)
 $(1)-eco: $(1)-route
-	$$(call run_stage,$(1),eco,route,5_route_eco.spef,$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$$(call run_stage,$(1),eco,route,5_route_eco.done,$$(if $$(SKIP_ECO),\
+	  cp $(call build_dir,$(1))/results/5_route_routed.odb $(call build_dir,$(1))/results/5_route.odb,\
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
+	  touch $(call build_dir,$(1))/results/5_route_eco.done)
 
 $(1)-final: $(1)-eco
 	$$(call run_stage,$(1),final,eco,6_final.odb,$$(call orfs,$(1)) do-finish do-gds)
