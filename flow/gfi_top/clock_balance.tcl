@@ -94,20 +94,24 @@ for {set round 0} {$round < 6} {incr round} {
     set balanced 0
     # one delay buffer gives about 15 ps at the slow corner
     set count [expr {max(1, int(abs($difference) / 15))}]
+    # A late spine is matched by delaying its column's two partition clock pins, each on its own net,
+    # since the tree builder clones the column node's inverters for each load.
     if {$difference > 0} {
-      set targets [list clock_spine_$column]
+      set chains [list [list clock_spine_$column/A]]
     } else {
-      set targets [list clock_column_$column]
+      set chains [list [list u_partition_$column/core_clk] [list u_partition_[expr {$column + 4}]/core_clk]]
     }
-    foreach target $targets {
-      set input [[$block findInst $target] findITerm A]
-      lassign [[$block findInst $target] getLocation] x y
+    set chain_index 0
+    foreach loads $chains {
+      incr chain_index
       for {set i 0} {$i < $count} {incr i} {
-        set buffer [insert_buffer -net [[$input getNet] getName] -load_pins [list $target/A] \
-          -buffer_cell $delay_cell -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
-          -buffer_name ${target}_delay -net_name ${target}_delay]
-        set target [get_full_name $buffer]
-        set input [[$block findInst $target] findITerm A]
+        set first [get_pins [lindex $loads 0]]
+        set net [get_full_name [get_nets -of_objects $first]]
+        lassign [[sta::sta_to_db_pin $first] getAvgXY] found x y
+        set buffer [insert_buffer -net $net -load_pins $loads -buffer_cell $delay_cell \
+          -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
+          -buffer_name clock_balance_${column}_$chain_index -net_name clock_balance_${column}_$chain_index]
+        set loads [list [get_full_name $buffer]/A]
       }
     }
   }

@@ -138,10 +138,24 @@ utl::info FLW 230 [format "core_clk tree: root at x = %.3f um, spine centre at y
   [expr {$pin_x / double($dbu)}] [expr {$centre_y / double($dbu)}] \
   [join [lmap {column sinks} $spine_sinks {llength $sinks}] /]]
 
-# The tree builder takes only the spine taps and fabric_clk, and its estimate of clock wires is that of M5,
-# on which the trees run, not the platform's average over all layers.
+# Behind a clock gate a net gets a tree only when it is listed, so the gates' outputs join the list. The
+# tree builder cannot find a listed name with escaped brackets, so these nets are renamed.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    set name clock_gated_[llength $gated_nets]
+    [$output getNet] rename $name
+    lappend gated_nets $name
+  }
+}
+utl::info FLW 231 "[llength $gated_nets] clock gate outputs get trees of their own"
+
+# The tree builder takes only the spine taps, the gated nets and fabric_clk, and its estimate of clock wires
+# is that of M5, on which the trees run, not the platform's average over all layers.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) \
-  -clk_nets [concat $::clock_tap_nets [[[$block findBTerm fabric_clk] getNet] getName]]]
+  -clk_nets [concat $::clock_tap_nets $gated_nets [[[$block findBTerm fabric_clk] getNet] getName]]]
 set_wire_rc -clock -layer M5
 
 # The stock report after the tree shows slack from before the balancing and repairs of cts_post.tcl and
