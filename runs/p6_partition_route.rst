@@ -37,7 +37,30 @@ the SRAM write-data pins at the fast corner (-11.6 ps), which the hold repair le
 close to their setup limit.
 
 The first pass of detailed routing left 39,609 violations (13,557 of them M2 end-of-line keep-outs), none of them
-DRT-0419: every SRAM pin now has a track.
+DRT-0419: every SRAM pin now has a track. The router converged in 57 minutes and nine passes, and antenna
+checking found nothing.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 21877 um^2 55% utilization.
+
+The ECO stage was started on the routed database and stopped, to leave time for sign-off in the session, and
+the final stage and GDS were made by the flow's own finishing targets from the routed database. So the final
+database has no timing repair after detailed routing. Its report, with the flow's extraction, reads:
+
+.. code-block:: text
+
+   finish report_wns   wns max -171.13   (u_engine.ir[35] -> u_engine.u_writeback.rows_second[7])
+   finish report_tns   tns max -30406.97
+   hold violation count 285   (worst -37.90, u_engine.u_writeback.rows_first[32] -> a matrix element)
+
+Setup after extraction is 80 ps worse than at global routing, and the worst paths all start at the
+instruction register (the write-back's row selects, the SRAM write data and the scalar clock-gate enables).
+Those decodes need a register stage of their own, and the hold misses need the ECO stage.
 
 .. image:: pictures/p6_gfi_partition_cts.png
    :width: 600

@@ -98,3 +98,21 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0
      - not run
      - 442,285 (1026.4 x 430.9 die)
+   * - T3 (t3_top_cts.rst)
+     - gfi_top, 492e6d3 with the tree fixes, early views from P6
+     - clock tree, then global route (0 overflow)
+     - -521.5 (scan-enable endpoints aside)
+     - -3,282 (all endpoints)
+     - -924.6
+     - 0
+     - not run
+     - 442,285
+   * - P6 (p6_partition_route.rst)
+     - gfi_partition, 69179cc
+     - final (ECO stage skipped), whole sign-off by groups
+     - -0.1 (after the tree), -171.1 (final, flow)
+     - 0 (after the tree), -30.4 (final, flow)
+     - +7.6 (slow, after the tree), -37.9 (final, flow)
+     - 0
+     - 0 router violations; sign-off drc see pending
+     - 39,576

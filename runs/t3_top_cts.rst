@@ -51,4 +51,6 @@ stage clock-gate enables (-421 ps) show; the partitions' scan outputs of the wes
 bound to the east pins (-235 ps). These need the gated trees balanced to the taps, a shorter trunk or a
 partition with less internal latency, and a register stage on the scan outputs.
 
-Not run: detailed routing, the final stage and sign-off.
+Global routing of the tree's database (the flow's own target, four threads) took 2 minutes 24 seconds with
+no overflow on any layer (16.8% usage). Not run: timing after global routing, detailed routing, the final
+stage and sign-off.

@@ -1,5 +1,33 @@
 # SRAM clock pins onto the register tree
+# Only a leaf whose path from core_clk passes no clock gate may take an SRAM, or the memory's clock would
+# follow an unrelated enable.
 set block [ord::get_db_block]
+proc ungated_leaf {inst} {
+  for {set level 0} {$level < 64} {incr level} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "core_clk"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]] && \
+        ![string match {INV*} [[$driver getMaster] getName]] && ![string match {CKINV*} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
 foreach entry $::sram_clock_pins {
   lassign $entry clock_pin root_net
   lassign [[$clock_pin getInst] getLocation] macro_x macro_y
@@ -17,7 +45,7 @@ foreach entry $::sram_clock_pins {
           break
         }
       }
-      if {!$leaf} continue
+      if {!$leaf || ![ungated_leaf $inst]} continue
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
