@@ -64,3 +64,42 @@ Those decodes need a register stage of their own, and the hold misses need the E
 
 .. image:: pictures/p6_gfi_partition_cts.png
    :width: 600
+
+Sign-off by groups
+==================
+
+With too little of the session left for one whole run, ``signoff run signoff/gfi_partition.toml`` was started
+on the final database as six runs side by side, each with its own ``--only`` and ``--out`` (layout, timing,
+logic, power and IR, DRC and LVS, gate simulation). The DRC deck, the routing check, the gate simulation and
+the clocks, sdc, constrained and exceptions checks had not reported when the session's runs ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, placement, macros, grid, antenna, crossings, parasitics, corners, lvs
+     - pass (LVS traced metal and vias to the cell pins; ASAP7 has no device-level deck)
+   * - slack
+     - setup -171.1 ps at SS (566 endpoints, 30.4 ns), hold -40.6 ps at FF (225 endpoints)
+   * - electrical
+     - 164 pins over the 320 ps slew limit at SS, 13 scan_in ports with no buffer
+   * - structure
+     - 27 constant outputs and 50 unread inputs not yet listed with reasons
+   * - equiv
+     - four SRAM clock pins differ from the synthesized netlist
+   * - rtl
+     - 4,535 registers' next states and 44 macro inputs differ from the RTL
+   * - power, ir
+     - the workload fails on the final netlist: ``halo server mu 0 site 115 word 0: got 000...0``
+
+The last three share one cause, which the equivalence check named. The clock-tree script hangs each SRAM
+clock pin on the nearest register leaf, and four of those leaves (link banks 0 and 1, staple caches 0 and 1)
+lay behind clock gates of the matrix registers and the halo client, so those memories were clocked only when
+an unrelated enable was high. ``cts_post.tcl`` now takes only a leaf whose path from ``core_clk`` passes no
+clock gate; read on this final database, its test gives exactly those four leaves as gated and the other
+three as free. The partition has not been rebuilt with it yet.
+
+The project's own checks on the final database: ``make utilization`` gives 86,184 standard cells, 11,590.7 um2,
+39.6% of the free core (29,289.9 um2 after the seven macros), and ``make slvt_share`` gives 0.3% SLVT (259 of
+81,902 cells).

@@ -11,8 +11,8 @@ the sweep sequencer, an eight-port halo crossbar and the stream distribution. Th
 
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
 that pass against it, with coverage and mutant checks in CI. The partition meets setup after its clock tree and
-is taken through detailed routing; the top is built on early partition views and misses timing on paths that
-need register stages. Open items stand in `signoff/pending` with their figures.
+is routed to a GDS (run P6), with its first sign-off run made by groups; the top is built through its clock tree
+on early partition views and misses timing on paths that need register stages. Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -27,8 +27,10 @@ need register stages. Open items stand in `signoff/pending` with their figures.
 | partition outline | 1.4:1 at 52% | core 235.3 x 168.2 um, 51.6% after global placement | P6 |
 | setup at SS, partition after the clock tree | 0 ps | -0.1 ps (placement parasitics) | P6 |
 | setup at SS, partition after global route | 0 ps | -90.8 ps (TNS -7.2 ns) | P6 |
-| hold, partition after the clock tree | 0 ps | -11.6 ps at the SRAM write-data pins (fast corner) | P6 |
-| detailed-route violations, partition | 0 | 39,609 after the first pass, not converged | P6 |
+| setup and hold at sign-off, routed partition (no ECO yet) | 0 ps | -171.1 ps at SS, -40.6 ps at FF | P6, sign-off by groups |
+| detailed-route violations, partition | 0 | 0 (router); sign-off DRC not finished | P6 |
+| LVS, partition | clean | pass | P6, sign-off by groups |
+| partition utilization of the free core | | 39.6% (86,184 cells) | `make utilization` on P6 |
 | global-route overflow, partition | 0 | 0 | P6 |
 | partition clock latency, registers and SRAM pins (slow, placement parasitics) | | 278 to 440 ps | P6 |
 | top size, synthesized cells | at most 48,000 (planned 32,000) | 33,140 | sign-off's size check on the top's synthesis at b3aedf2 |
@@ -36,7 +38,7 @@ need register stages. Open items stand in `signoff/pending` with their figures.
 | top setup at SS after the clock tree | 0 ps | -158.9 ps (older top RTL, early partition views) | T2 |
 | clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | 584 ps (estimate: early views, placement parasitics) | T2 |
 | skew across partitions | at most 100 ps | 4 ps (same estimate) | T2 |
-| SLVT share of cells | at most 25% | 1.0% (partition after the tree) | `slvt_share` on run P5's tree |
+| SLVT share of cells | at most 25% | 0.3% (partition) | `make slvt_share` on P6 |
 | scan chains, partition | 16 in one clock domain | 16 of 647 or 648 flops, shift simulation passes | `make scan_shift-gfi_partition` |
 | scan chains, top | 8 by clock domain | 7 core_clk chains of 1,562 or 1,563 flops and one fabric_clk chain of 110 | T2 |
 | static IR drop | 0.5% partition, 1.5% top | not measured yet (SRAM power is an estimate) | |
@@ -82,10 +84,10 @@ models outside CI, rumur (Debian package).
 
 ## Not yet done
 
-Neither level has a final database, so no whole sign-off run exists yet and the issue of a first full pass
-stays open. The partition's detailed routing (run P6) had not converged when the session's runs ended. The
-top was routed only globally, on early partition views and on the top RTL before the spine and crossbar rework
-(run T2). The top still needs register stages that only the RTL can give: the sequencer's configuration
+The partition is routed to a GDS with no router violations (run P6), without the ECO stage, and its sign-off
+was run by groups: its final netlist fails the workload because four SRAM clock pins were hung behind clock
+gates (the script is mended, not yet rerun), and setup misses by 171 ps in the instruction register's decodes.
+The top was routed only globally, on early partition views (runs T2 and T3); it has no GDS and no sign-off run. The top still needs register stages that only the RTL can give: the sequencer's configuration
 outputs and core reset reach the far partitions in one cycle, and the partitions' scan outputs miss their
 bound to the east pins. Setup at the partition's global route misses by 91 ps in the lane's link operand and
 in clock-gate enables fed from the instruction register.
