@@ -28,7 +28,7 @@ on early partition views and misses timing on paths that need register stages. O
 | setup at SS, partition after the clock tree | 0 ps | -0.1 ps (placement parasitics) | P6 |
 | setup at SS, partition after global route | 0 ps | -90.8 ps (TNS -7.2 ns) | P6 |
 | setup and hold at sign-off, routed partition (no ECO yet) | 0 ps | -171.1 ps at SS, -40.6 ps at FF | P6, sign-off by groups |
-| detailed-route violations, partition | 0 | 0 (router); sign-off DRC not finished | P6 |
+| detailed-route violations and DRC, partition | 0 | 0 (router and sign-off's routing check); DRC deck clean on 87 of 432 windows | P6, sign-off by groups |
 | LVS, partition | clean | pass | P6, sign-off by groups |
 | partition utilization of the free core | | 39.6% (86,184 cells) | `make utilization` on P6 |
 | global-route overflow, partition | 0 | 0 | P6 |
