@@ -70,15 +70,15 @@ Sign-off by groups
 
 With too little of the session left for one whole run, ``signoff run signoff/gfi_partition.toml`` was started
 on the final database as six runs side by side, each with its own ``--only`` and ``--out`` (layout, timing,
-logic, power and IR, DRC and LVS, gate simulation). The clocks, sdc, constrained and exceptions checks had not
-reported when the session's runs ended.
+logic, power and IR, DRC and LVS, gate simulation); together they cover every check but the project group's.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - size, placement, macros, grid, routing, antenna, crossings, parasitics, corners, lvs, drc
+   * - size, placement, macros, grid, routing, antenna, crossings, parasitics, corners, sdc, constrained,
+       exceptions, lvs, drc
      - pass (LVS traced metal and vias to the cell pins, as ASAP7 has no device-level deck; the DRC deck ran on
        87 of the die's 432 windows)
    * - gatesim
@@ -87,6 +87,9 @@ reported when the session's runs ended.
      - setup -171.1 ps at SS (566 endpoints, 30.4 ns), hold -40.6 ps at FF (225 endpoints)
    * - electrical
      - 164 pins over the 320 ps slew limit at SS, 13 scan_in ports with no buffer
+   * - clocks
+     - clock slew up to 188 ps at TT against 60 ps (2,362 clock pins), port registers 59 ps from the mean
+       arrival against 45 ps
    * - structure
      - 27 constant outputs and 50 unread inputs not yet listed with reasons
    * - equiv
