@@ -3,6 +3,10 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Leaf clusters of up to 50 um left 188 ps of slew at the typical corner on the far pins of a matrix element's
+# gated net (limit 60 ps), nearly all of it in the wire. Small clusters keep each leaf net short.
+export CTS_CLUSTER_SIZE = 10
+export CTS_CLUSTER_DIAMETER = 15
 export SETUP_SLACK_MARGIN = 0
 
 export HOLD_SLACK_MARGIN = 20
