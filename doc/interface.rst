@@ -576,8 +576,9 @@ of the link: word 2s (row 0) with ``_last`` = 0, then word 2s+1 (row 1) with ``_
 cycle after word 0 is taken. ``halo_rsp_out_data`` is the bank word as read, with bits [127:108] zero for words
 written by the design. The bank read waits while the response register is held by ``halo_rsp_out_ready``.
 
-With an idle server, word 0 is valid in the fourth cycle after the cycle in which the request was taken, because
-the link banks' read data is registered in ``link_read`` before the server's response register.
+With an idle server, word 0 is valid in the third cycle after the cycle in which the request was taken. The
+request waits one cycle in the queue, the bank is read in the next, and the bank's read data goes straight into
+the server's response register.
 
 Crossbar
 --------
@@ -613,26 +614,25 @@ response in these cycles:
    * - 2
      - crossbar request output register (``halo_req_in_valid`` high at the server)
    * - 3
-     - server port register
+     - server request queue
    * - 4
      - link bank read of word 0
    * - 5
-     - bank read data register in ``link_read``
-   * - 6
      - server response register, word 0 (``halo_rsp_out_valid`` high)
-   * - 7
+   * - 6
      - crossbar response input register
-   * - 8
+   * - 7
      - crossbar response grant register
-   * - 9
+   * - 8
      - crossbar response output register (``halo_rsp_in_valid`` high at the client)
-   * - 10
+   * - 9
      - client port register, word 0
-   * - 11
+   * - 10
      - client port register, word 1
 
-Word 1 reaches the client in cycle 11, which is the limit that the specification allows, so a register added on
-any hop of the halo path needs a cycle removed elsewhere.
+Word 1 reaches the client in cycle 10, one cycle inside the limit of 11 that the specification allows, so one
+register can be added on the halo path without removing another. The halo round-trip check measures these cycles
+on the top bench's workload.
 
 
 Shared resources and ordering
