@@ -93,11 +93,10 @@ class Pipeline:
                         cycle = busy[lane] + k
                         held = {}
 
-                        # scalars and constants are taken in the term's cycle, register and link elements one later
+                        # a scalar or constant operand a is taken in the term's cycle, every other operand one later
                         def select(term=term, held=held):
-                            for side in (0, 1):
-                                if term[side][0] in ("z", "k"):
-                                    held[side] = read(term[side], None)
+                            if term[0][0] in ("z", "k"):
+                                held[0] = read(term[0], None)
 
                         def grab(term=term, held=held, captured=captured, link=link):
                             values = [held[side] if side in held else read(term[side], link) for side in (0, 1)]

@@ -25,11 +25,12 @@ module matrix_regs #(
     input  [4*LANES-1:0]          next_element,
     input  [48*LANES-1:0]         acc,
     input  [LANES-1:0]            read_valid,
-    input  [LANES-1:0]            read_scalar,
-    input  [3*LANES-1:0]          read_register,
     input  [4*LANES-1:0]          read_element,
     input  [2*LANES-1:0]          read_mode,
     input  [5*LANES-1:0]          read_code,
+    input  [LANES-1:0]            read_next_scalar,
+    input  [3*LANES-1:0]          read_next_register,
+    input  [4*LANES-1:0]          read_next_element,
     output [48*LANES-1:0]         addend,
 
     input                         load_enable,
@@ -37,12 +38,12 @@ module matrix_regs #(
     input  [431:0]                load_data,
 
     input                         seed_enable,
-    input  [2:0]                  seed_register,
+    input  [5:0]                  seed_select,
     input  [23:0]                 seed_value,
-    input  [2:0]                  seed_source,
+    input  [5:0]                  seed_source,
     output [23:0]                 seed_input,
 
-    input  [2:0]                  store_register,
+    input  [7:0]                  store_select,
     output [431:0]                store_data,
 
     input  [23:0]                 c0,
@@ -82,6 +83,31 @@ function [47:0] scalar;
             scalar = {24'd0, step};
         end else begin
             scalar = 48'd0;
+        end
+    end
+endfunction
+
+// one-hot scalar select: Z0..Z5, C0, C1, EPS, constant
+function [9:0] scalar_decode;
+    input [4:0] code;
+    begin
+        scalar_decode = code[4] ? 10'h200 : (code < 5'd9) ? (10'd1 << code) : 10'd0;
+    end
+endfunction
+
+function [47:0] scalar_pick;
+    input [9:0]      select;
+    input [48*6-1:0] z;
+    input [23:0]     coef0;
+    input [23:0]     coef1;
+    input [23:0]     step;
+    input [23:0]     constant;
+    integer          k;
+    begin
+        scalar_pick = {24'd0, ({24{select[6]}} & coef0) | ({24{select[7]}} & coef1) | ({24{select[8]}} & step)
+                              | ({24{select[9]}} & constant)};
+        for (k = 0; k < 6; k = k + 1) begin
+            scalar_pick = scalar_pick | ({48{select[k]}} & z[48*k +: 48]);
         end
     end
 endfunction
@@ -138,7 +164,7 @@ genvar r;
 generate
     for (r = 0; r < 6; r = r + 1) begin : g_scalar
         reg  [47:0] value;
-        wire        seed_hit = seed_enable & (seed_register == r);
+        wire        seed_hit = seed_enable & seed_select[r];
         wire        lane_hit = write_enable[0] & write_scalar[0] & (write_register[2:0] == r);
         wire        scalar_clk;
 
@@ -177,7 +203,6 @@ generate
     for (l = 0; l < LANES; l = l + 1) begin : g_port
         wire [3:0]  link_element = b_element[4*l+3:4*l];
         wire [4:0]  b_select = b_code[5*l+4:5*l];
-        wire [47:0] b_constant = scalar(b_select, scalars, c0, c1, eps, constant_value[24*(1+l)+23:24*(1+l)]);
         wire [1:0]  source = b_source[2*l+1:2*l];
         wire        b_from_register = (source != B_SCALAR) & (source != B_LINK);
         wire [47:0] a_fixed;
@@ -186,16 +211,16 @@ generate
         wire [47:0] b_link;
         wire [71:0] link_decode = decode(3'd0, link_element);
 
-        assign constant_address[4*(1+l)+3:4*(1+l)] = b_select[3:0];
-
         // operand selects, registered in the term's first cycle
-        // A scalar or constant operand is registered beside an all-zero element select, so the register read of
-        // the next cycle merges it with a plain OR. The link element is read in the next cycle too, from the
-        // slot that the engine registered with the term.
+        // Every select is one-hot or all zero, so the read of the next cycle merges the register, link and
+        // scalar operands with a plain OR. The link element is read from the slot that the engine registered
+        // with the term, and the b constant from the table at the registered address.
         reg  [71:0] a_element_select;
         reg  [71:0] b_element_select;
         reg  [8:0]  b_link_select;
-        reg  [47:0] b_fixed;
+        reg  [9:0]  b_scalar_select;
+        reg  [3:0]  b_constant_address;
+        wire [47:0] b_fixed;
 
         if (l == 0) begin : g_scalar_a
             wire [47:0] a_constant = scalar(a_code, scalars, c0, c1, eps, constant_value[23:0]);
@@ -214,8 +239,12 @@ generate
             a_element_select <= {72{~a_scalar[l]}} & decode(a_matrix[3*l+2:3*l], a_element[4*l+3:4*l]);
             b_element_select <= {72{b_from_register}} & decode(b_matrix[3*l+2:3*l], b_element[4*l+3:4*l]);
             b_link_select <= {9{source == B_LINK}} & link_decode[8:0];
-            b_fixed <= (source == B_SCALAR) ? b_constant : 48'd0;
+            b_scalar_select <= {10{source == B_SCALAR}} & scalar_decode(b_select);
+            b_constant_address <= b_select[3:0];
         end
+
+        assign constant_address[4*(1+l)+3:4*(1+l)] = b_constant_address;
+        assign b_fixed = scalar_pick(b_scalar_select, scalars, c0, c1, eps, constant_value[24*(1+l)+23:24*(1+l)]);
 
         // register read in the second cycle
         one_hot_select #(
@@ -251,10 +280,15 @@ generate
         // addend of the element's last term: destination (ADD) or scalar on the diagonal (SETI)
         // The destination is read two cycles before the write stage, and a write ending in that cycle comes
         // from the bypass. The program never writes an ADD destination element in the cycle between.
-        wire [71:0] read_target = {72{~read_scalar[l]}} & decode(read_register[3*l+2:3*l], read_element[4*l+3:4*l]);
+        reg  [71:0] read_target;
         wire [47:0] destination;
         reg  [47:0] old_value;
         integer     j;
+
+        always @(posedge clk) begin
+            read_target <= {72{~read_next_scalar[l]}}
+                           & decode(read_next_register[3*l+2:3*l], read_next_element[4*l+3:4*l]);
+        end
 
         one_hot_select #(
             .WIDTH (48),
@@ -308,7 +342,6 @@ generate
 endgenerate
 
 // whole-matrix read for CST, MST and WB
-wire [7:0] store_select = 8'd1 << store_register;
 
 generate
     for (e = 0; e < 9; e = e + 1) begin : g_store
@@ -326,6 +359,17 @@ generate
     end
 endgenerate
 
-assign seed_input = scalars[48*seed_source +: 24];
+// seed input, one-hot over Z0..Z5
+reg [23:0] seed_norm;
+integer    k;
+
+always @(*) begin
+    seed_norm = 24'd0;
+    for (k = 0; k < 6; k = k + 1) begin
+        seed_norm = seed_norm | ({24{seed_source[k]}} & scalars[48*k +: 24]);
+    end
+end
+
+assign seed_input = seed_norm;
 
 endmodule

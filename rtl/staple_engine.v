@@ -134,28 +134,32 @@ wire [3:0]   fetch_rank;
 wire [4*CONSTANTS-1:0]  constant_address;
 wire [24*CONSTANTS-1:0] constant_value;
 
-// decode
-wire [3:0] op = ir[39:36];
+// fields used in the instruction's own cycle
 wire [2:0] dst = ir[35:33];
-wire [2:0] src_a = ir[32:30];
-wire [2:0] src_b = ir[29:27];
-wire [1:0] mode = ir[20:19];
-wire       rows2 = ir[16];
-wire [4:0] scalar_z = ir[15:11];
-wire [4:0] scalar_zi = ir[10:6];
-wire       from_link = ir[5];
 wire       relative = ir[6];
 wire [5:0] cache_address = ir[5:0];
 wire [1:0] mu = ir[1:0];
 wire [9:0] target = ir[9:0];
-wire [4:0] smac_za = ir[32:28];
-wire [4:0] smac_zb = ir[27:23];
-wire       smac_two = ir[16];
-wire [4:0] smac_zc = ir[15:11];
-wire [4:0] smac_zd = ir[10:6];
 
-wire lane_op = (op >= OP_MUL) & (op <= OP_TAU);
-wire seti = (mode == MODE_SETI);
+// decode of the next instruction, registered with it
+// Issue, the hazard masks and the whole-matrix select come from these registers, so the instruction
+// register's fanout and the decode are not in the cycle of the enables and selects they drive.
+wire [3:0] next_op = rom_instruction[39:36];
+wire [2:0] next_dst = rom_instruction[35:33];
+wire [2:0] next_a = rom_instruction[32:30];
+wire [2:0] next_b = rom_instruction[29:27];
+wire [1:0] next_mode = rom_instruction[20:19];
+wire       next_rows2 = rom_instruction[16];
+wire [4:0] next_z = rom_instruction[15:11];
+wire [4:0] next_zi = rom_instruction[10:6];
+wire       next_from_link = rom_instruction[5];
+wire [4:0] next_smac_za = rom_instruction[32:28];
+wire [4:0] next_smac_zb = rom_instruction[27:23];
+wire       next_smac_two = rom_instruction[16];
+wire [4:0] next_smac_zc = rom_instruction[15:11];
+wire [4:0] next_smac_zd = rom_instruction[10:6];
+wire       next_lane_op = (next_op >= OP_MUL) & (next_op <= OP_TAU);
+wire       next_seti = (next_mode == MODE_SETI);
 
 function [5:0] scalar_mask;
     input [4:0] code;
@@ -164,105 +168,124 @@ function [5:0] scalar_mask;
     end
 endfunction
 
-reg [7:0] reads_m;
-reg [5:0] reads_z;
-reg [7:0] writes_m;
-reg [5:0] writes_z;
-reg [4:0] duration;
-reg [3:0] elements;
+reg [7:0] next_reads_m;
+reg [5:0] next_reads_z;
+reg [7:0] next_writes_m;
+reg [5:0] next_writes_z;
+reg [4:0] next_duration;
+reg [3:0] next_elements;
 
 always @(*) begin
-    reads_m = 8'd0;
-    reads_z = 6'd0;
-    writes_m = 8'd0;
-    writes_z = 6'd0;
-    case (op)
+    next_reads_m = 8'd0;
+    next_reads_z = 6'd0;
+    next_writes_m = 8'd0;
+    next_writes_z = 6'd0;
+    case (next_op)
         OP_MUL: begin
-            reads_m = (8'd1 << src_a) | (from_link ? 8'd0 : (8'd1 << src_b));
-            reads_z = seti ? scalar_mask(scalar_zi) : 6'd0;
-            writes_m = 8'd1 << dst;
+            next_reads_m = (8'd1 << next_a) | (next_from_link ? 8'd0 : (8'd1 << next_b));
+            next_reads_z = next_seti ? scalar_mask(next_zi) : 6'd0;
+            next_writes_m = 8'd1 << next_dst;
         end
         OP_SCL: begin
-            reads_m = 8'd1 << src_a;
-            reads_z = scalar_mask(scalar_z) | (seti ? scalar_mask(scalar_zi) : 6'd0);
-            writes_m = 8'd1 << dst;
+            next_reads_m = 8'd1 << next_a;
+            next_reads_z = scalar_mask(next_z) | (next_seti ? scalar_mask(next_zi) : 6'd0);
+            next_writes_m = 8'd1 << next_dst;
         end
         OP_RB3: begin
-            reads_m = 8'd1 << src_a;
-            writes_m = 8'd1 << dst;
+            next_reads_m = 8'd1 << next_a;
+            next_writes_m = 8'd1 << next_dst;
         end
         OP_ROW: begin
-            reads_m = 8'd1 << src_a;
-            reads_z = scalar_mask(scalar_z);
-            writes_m = 8'd1 << dst;
+            next_reads_m = 8'd1 << next_a;
+            next_reads_z = scalar_mask(next_z);
+            next_writes_m = 8'd1 << next_dst;
         end
         OP_DOT: begin
-            reads_m = (8'd1 << src_a) | (8'd1 << src_b);
-            writes_z = scalar_mask({2'd0, dst});
+            next_reads_m = (8'd1 << next_a) | (8'd1 << next_b);
+            next_writes_z = scalar_mask({2'd0, next_dst});
         end
         OP_SMAC: begin
-            reads_z = scalar_mask(smac_za) | scalar_mask(smac_zb)
-                      | (smac_two ? (scalar_mask(smac_zc) | scalar_mask(smac_zd)) : 6'd0);
-            writes_z = scalar_mask({2'd0, dst});
+            next_reads_z = scalar_mask(next_smac_za) | scalar_mask(next_smac_zb)
+                           | (next_smac_two ? (scalar_mask(next_smac_zc) | scalar_mask(next_smac_zd)) : 6'd0);
+            next_writes_z = scalar_mask({2'd0, next_dst});
         end
         OP_TAU: begin
-            reads_m = 8'd1 << src_a;
-            reads_z = scalar_mask(scalar_z) | scalar_mask(scalar_zi);
-            writes_m = 8'd1 << dst;
+            next_reads_m = 8'd1 << next_a;
+            next_reads_z = scalar_mask(next_z) | scalar_mask(next_zi);
+            next_writes_m = 8'd1 << next_dst;
         end
         OP_LDL, OP_CLD, OP_MLD: begin
-            writes_m = 8'd1 << dst;
+            next_writes_m = 8'd1 << next_dst;
         end
         OP_CST, OP_MST, OP_WB: begin
-            reads_m = 8'd1 << dst;
+            next_reads_m = 8'd1 << next_dst;
         end
         OP_SEED: begin
-            reads_z = scalar_mask({2'd0, src_a});
-            writes_z = scalar_mask({2'd0, dst});
+            next_reads_z = scalar_mask({2'd0, next_a});
+            next_writes_z = scalar_mask({2'd0, next_dst});
         end
         default: begin
-            reads_m = 8'd0;
+            next_reads_m = 8'd0;
         end
     endcase
 end
 
 // lane cycles and element count
 always @(*) begin
-    case (op)
+    case (next_op)
         OP_MUL: begin
-            elements = rows2 ? 4'd6 : 4'd9;
-            duration = (LANES == 1) ? (rows2 ? 5'd18 : 5'd27) : (rows2 ? 5'd9 : 5'd15);
+            next_elements = next_rows2 ? 4'd6 : 4'd9;
+            next_duration = (LANES == 1) ? (next_rows2 ? 5'd18 : 5'd27) : (next_rows2 ? 5'd9 : 5'd15);
         end
         OP_SCL: begin
-            elements = rows2 ? 4'd6 : 4'd9;
-            duration = (LANES == 1) ? (rows2 ? 5'd6 : 5'd9) : (rows2 ? 5'd3 : 5'd5);
+            next_elements = next_rows2 ? 4'd6 : 4'd9;
+            next_duration = (LANES == 1) ? (next_rows2 ? 5'd6 : 5'd9) : (next_rows2 ? 5'd3 : 5'd5);
         end
         OP_RB3: begin
-            elements = 4'd3;
-            duration = (LANES == 1) ? 5'd6 : 5'd4;
+            next_elements = 4'd3;
+            next_duration = (LANES == 1) ? 5'd6 : 5'd4;
         end
         OP_ROW: begin
-            elements = 4'd3;
-            duration = (LANES == 1) ? 5'd3 : 5'd2;
+            next_elements = 4'd3;
+            next_duration = (LANES == 1) ? 5'd3 : 5'd2;
         end
         OP_DOT: begin
-            elements = 4'd1;
-            duration = 5'd3;
+            next_elements = 4'd1;
+            next_duration = 5'd3;
         end
         OP_SMAC: begin
-            elements = 4'd1;
-            duration = smac_two ? 5'd2 : 5'd1;
+            next_elements = 4'd1;
+            next_duration = next_smac_two ? 5'd2 : 5'd1;
         end
         OP_TAU: begin
-            elements = 4'd5;
-            duration = (LANES == 1) ? 5'd12 : 5'd7;
+            next_elements = 4'd5;
+            next_duration = (LANES == 1) ? 5'd12 : 5'd7;
         end
         default: begin
-            elements = 4'd0;
-            duration = 5'd1;
+            next_elements = 4'd0;
+            next_duration = 5'd1;
         end
     endcase
 end
+
+reg [7:0] reads_m;
+reg [5:0] reads_z;
+reg [7:0] writes_m;
+reg [5:0] writes_z;
+reg [4:0] duration;
+reg [3:0] elements;
+reg [7:0] store_select;
+reg       lane_op;
+reg       op_ldl;
+reg       op_bl;
+reg       op_cld;
+reg       op_cst;
+reg       op_mld;
+reg       op_mst;
+reg       op_wb;
+reg       op_seed;
+reg       op_end;
+reg       op_loop;
 
 // issue conditions
 reg [7:0] busy_m;
@@ -288,30 +311,30 @@ always @(*) begin
 end
 
 wire head_ready = rebuilt[head];
-wire consumes_link = (op == OP_LDL) | ((op == OP_MUL) & from_link);
+wire consumes_link = op_ldl | op_bl;
 wire operands_ready = ~|(reads_m & busy_m) & ~|(reads_z & busy_z);
 wire targets_free = lane_op | (~|(writes_m & (busy_m | reading_m)) & ~|(writes_z & (busy_z | reading_z)));
 wire lane_ready = ~lane_op | (lane_free == 5'd0);
 wire link_ready = ~consumes_link | head_ready;
-wire wb_ready_issue = (op != OP_WB) | (wb_busy == 3'd0);
+wire wb_ready_issue = ~op_wb | (wb_busy == 3'd0);
 
 wire issue = running & ~ending & ir_valid & (hold == 2'd0) & operands_ready & targets_free & lane_ready
              & link_ready & wb_ready_issue;
 wire issue_lane = issue & lane_op;
-wire issue_ldl = issue & (op == OP_LDL);
-wire issue_bl = issue & (op == OP_MUL) & from_link;
-wire issue_cld = issue & (op == OP_CLD);
-wire issue_cst = issue & (op == OP_CST);
-wire issue_mld = issue & (op == OP_MLD);
-wire issue_mst = issue & (op == OP_MST);
-wire issue_wb = issue & (op == OP_WB);
-wire issue_seed = issue & (op == OP_SEED);
-wire issue_end = issue & (op == OP_END);
-wire loop_taken = issue & (op == OP_LOOP) & (n != 4'd15);
+wire issue_ldl = issue & op_ldl;
+wire issue_bl = issue & op_bl;
+wire issue_cld = issue & op_cld;
+wire issue_cst = issue & op_cst;
+wire issue_mld = issue & op_mld;
+wire issue_mst = issue & op_mst;
+wire issue_wb = issue & op_wb;
+wire issue_seed = issue & op_seed;
+wire issue_end = issue & op_end;
+wire loop_taken = issue & op_loop & (n != 4'd15);
 
 // instruction fetch
 // WB keeps its instruction for three cycles, so the whole-matrix read port sees its source throughout.
-wire advance = (issue & (op != OP_WB)) | (hold == 2'd1);
+wire advance = (issue & ~op_wb) | (hold == 2'd1);
 wire finish = running & ending & counters_clear;
 
 always @(posedge clk) begin
@@ -360,6 +383,24 @@ end
 always @(posedge clk) begin
     if (running & ~ending & (~ir_valid | advance) & ~loop_taken) begin
         ir <= rom_instruction;
+        reads_m <= next_reads_m;
+        reads_z <= next_reads_z;
+        writes_m <= next_writes_m;
+        writes_z <= next_writes_z;
+        duration <= next_duration;
+        elements <= next_elements;
+        store_select <= 8'd1 << next_dst;
+        lane_op <= next_lane_op;
+        op_ldl <= (next_op == OP_LDL);
+        op_bl <= (next_op == OP_MUL) & next_from_link;
+        op_cld <= (next_op == OP_CLD);
+        op_cst <= (next_op == OP_CST);
+        op_mld <= (next_op == OP_MLD);
+        op_mst <= (next_op == OP_MST);
+        op_wb <= (next_op == OP_WB);
+        op_seed <= (next_op == OP_SEED);
+        op_end <= (next_op == OP_END);
+        op_loop <= (next_op == OP_LOOP);
     end
 end
 
@@ -441,6 +482,7 @@ wire [51*LANES-1:0] lane_term;
 wire [9*LANES-1:0]  lane_write;
 wire [8*LANES-1:0]  lane_write_next;
 wire [16*LANES-1:0] lane_read;
+wire [8*LANES-1:0]  lane_read_next;
 
 wire [23:0]  seed_input;
 wire [23:0]  seed_value;
@@ -553,6 +595,7 @@ generate
         assign lane_write[9*g+8:9*g] = {tag_valid[5], tag6};
         assign lane_write_next[8*g+7:8*g] = tag5;
         assign lane_read[16*g+15:16*g] = {tag_valid[3], tag4};
+        assign lane_read_next[8*g+7:8*g] = tag3[14:7];
     end
 endgenerate
 
@@ -573,11 +616,12 @@ wire [3*LANES-1:0]  write_register;
 wire [4*LANES-1:0]  write_element;
 wire [48*LANES-1:0] addend;
 wire [LANES-1:0]    read_valid;
-wire [LANES-1:0]    read_scalar;
-wire [3*LANES-1:0]  read_register;
 wire [4*LANES-1:0]  read_element;
 wire [2*LANES-1:0]  read_mode;
 wire [5*LANES-1:0]  read_code;
+wire [LANES-1:0]    read_next_scalar;
+wire [3*LANES-1:0]  read_next_register;
+wire [4*LANES-1:0]  read_next_element;
 wire [LANES-1:0]    next_scalar;
 wire [3*LANES-1:0]  next_register;
 wire [4*LANES-1:0]  next_element;
@@ -601,11 +645,12 @@ generate
         assign write_register[3*g+2:3*g] = w[6:4];
         assign write_element[4*g+3:4*g] = w[3:0];
         assign read_valid[g] = lane_read[16*g+15];
-        assign read_scalar[g] = lane_read[16*g+14];
-        assign read_register[3*g+2:3*g] = lane_read[16*g+13:16*g+11];
         assign read_element[4*g+3:4*g] = lane_read[16*g+10:16*g+7];
         assign read_mode[2*g+1:2*g] = lane_read[16*g+6:16*g+5];
         assign read_code[5*g+4:5*g] = lane_read[16*g+4:16*g];
+        assign read_next_scalar[g] = lane_read_next[8*g+7];
+        assign read_next_register[3*g+2:3*g] = lane_read_next[8*g+6:8*g+4];
+        assign read_next_element[4*g+3:4*g] = lane_read_next[8*g+3:8*g];
         assign next_scalar[g] = lane_write_next[8*g+7];
         assign next_register[3*g+2:3*g] = lane_write_next[8*g+6:8*g+4];
         assign next_element[4*g+3:4*g] = lane_write_next[8*g+3:8*g];
@@ -652,11 +697,12 @@ matrix_regs #(
     .write_register   (write_register),
     .write_element    (write_element),
     .read_valid       (read_valid),
-    .read_scalar      (read_scalar),
-    .read_register    (read_register),
     .read_element     (read_element),
     .read_mode        (read_mode),
     .read_code        (read_code),
+    .read_next_scalar   (read_next_scalar),
+    .read_next_register (read_next_register),
+    .read_next_element  (read_next_element),
     .addend           (addend),
     .next_scalar      (next_scalar),
     .next_register    (next_register),
@@ -666,11 +712,11 @@ matrix_regs #(
     .load_register    (load_register),
     .load_data        (load_data),
     .seed_enable      (issue_seed),
-    .seed_register    (dst),
+    .seed_select      (writes_z),
     .seed_value       (seed_value),
-    .seed_source      (src_a),
+    .seed_source      (reads_z),
     .seed_input       (seed_input),
-    .store_register   (dst),
+    .store_select     (store_select),
     .store_data       (store_data),
     .c0               (c0),
     .c1               (c1),
