@@ -43,7 +43,7 @@ module matrix_regs #(
     input  [5:0]                  seed_source,
     output [23:0]                 seed_input,
 
-    input  [7:0]                  store_select,
+    input  [39:0]                 store_select,
     output [431:0]                store_data,
 
     input  [23:0]                 c0,
@@ -341,17 +341,18 @@ generate
     end
 endgenerate
 
-// whole-matrix read for CST, MST and WB
-
+// whole-matrix read for CST, MST and WB, one select for each element group
 generate
     for (e = 0; e < 9; e = e + 1) begin : g_store
+        localparam integer GROUP = (e < 2) ? 0 : (e == 2) ? 1 : (e == 3) ? 2 : (e < 6) ? 3 : 4;
+        wire [7:0] select = store_select[8*GROUP +: 8];
         reg [47:0] value;
         integer    j;
 
         always @(*) begin
             value = 48'd0;
             for (j = 0; j < 8; j = j + 1) begin
-                value = value | ({48{store_select[j]}} & elements[48*(9*j+e) +: 48]);
+                value = value | ({48{select[j]}} & elements[48*(9*j+e) +: 48]);
             end
         end
 

@@ -274,7 +274,7 @@ reg [7:0] writes_m;
 reg [5:0] writes_z;
 reg [4:0] duration;
 reg [3:0] elements;
-reg [7:0] store_select;
+reg [39:0] store_select;
 reg       lane_op;
 reg       op_ldl;
 reg       op_bl;
@@ -335,6 +335,7 @@ wire loop_taken = issue & op_loop & (n != 4'd15);
 // instruction fetch
 // WB keeps its instruction for three cycles, so the whole-matrix read port sees its source throughout.
 wire advance = (issue & ~op_wb) | (hold == 2'd1);
+wire ir_load = running & ~ending & (~ir_valid | advance) & ~loop_taken;
 wire finish = running & ending & counters_clear;
 
 always @(posedge clk) begin
@@ -381,7 +382,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (running & ~ending & (~ir_valid | advance) & ~loop_taken) begin
+    if (ir_load) begin
         ir <= rom_instruction;
         reads_m <= next_reads_m;
         reads_z <= next_reads_z;
@@ -389,15 +390,14 @@ always @(posedge clk) begin
         writes_z <= next_writes_z;
         duration <= next_duration;
         elements <= next_elements;
-        store_select <= 8'd1 << next_dst;
         lane_op <= next_lane_op;
         op_ldl <= (next_op == OP_LDL);
         op_bl <= (next_op == OP_MUL) & next_from_link;
         op_cld <= (next_op == OP_CLD);
-        op_cst <= (next_op == OP_CST);
+        op_cst <= next_cst;
         op_mld <= (next_op == OP_MLD);
-        op_mst <= (next_op == OP_MST);
-        op_wb <= (next_op == OP_WB);
+        op_mst <= next_mst;
+        op_wb <= next_wb;
         op_seed <= (next_op == OP_SEED);
         op_end <= (next_op == OP_END);
         op_loop <= (next_op == OP_LOOP);
@@ -405,6 +405,32 @@ always @(posedge clk) begin
 end
 
 assign done = finish;
+
+// whole-matrix selects by element group: 0-1, 2, 3, 4-5 and 6-8
+// CST reads every group and MST all but 3 and 6-8. WB reads two elements a cycle, so its select moves from
+// group to group with the phase, and the write-back merges the pairs with an OR.
+wire [7:0] next_store = 8'd1 << next_dst;
+wire       next_cst = (next_op == OP_CST);
+wire       next_mst = (next_op == OP_MST);
+wire       next_wb = (next_op == OP_WB);
+
+always @(posedge clk) begin
+    if (ir_load) begin
+        store_select[7:0] <= {8{next_cst | next_mst | next_wb}} & next_store;
+        store_select[15:8] <= {8{next_cst | next_mst}} & next_store;
+        store_select[23:16] <= {8{next_cst}} & next_store;
+        store_select[31:24] <= {8{next_cst | next_mst}} & next_store;
+        store_select[39:32] <= {8{next_cst}} & next_store;
+    end else if (issue_wb) begin
+        store_select[7:0] <= 8'd0;
+        store_select[15:8] <= store_select[7:0];
+        store_select[23:16] <= store_select[7:0];
+    end else if (hold == 2'd2) begin
+        store_select[15:8] <= 8'd0;
+        store_select[23:16] <= 8'd0;
+        store_select[31:24] <= store_select[15:8];
+    end
+end
 
 // hazard counters, a register is ready when its count is zero
 genvar g;

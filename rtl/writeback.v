@@ -29,9 +29,9 @@ wire         third_clk;
 wire         address_clk;
 
 // four reals a cycle: elements 2p and 2p+1 of rows 0 and 1
-// A WB issues only after the previous one has finished, so phase is 0 in its issue cycle and the select does
-// not wait for the issue decision.
-wire [95:0] pair = matrix[96*phase +: 96];
+// The engine selects only the two elements of the phase and reads the others as zero, so the pairs merge
+// with an OR.
+wire [95:0] pair = matrix[95:0] | matrix[191:96] | matrix[287:192];
 
 always @(posedge clk) begin
     if (!rst_n) begin
