@@ -292,10 +292,10 @@ optional conjugation of each, a negate flag, a clear flag and a shift s from 0 t
     p = a' · b' (exact), term = p >>> s (floor, low 24 bits), acc = (clear ? 0 : acc) ± term (24-bit wrap).
 
 A term passes two operand stages, three multiply stages and the accumulator, and is written one cycle later. The
-first operand stage registers the element selects, the scalar or constant of operand a and the link slot, and the
-second reads the register file, the link or the scalar or constant of operand b. An element whose last term issues in cycle t can be read by an instruction that
-issues in cycle t + 7. The write stage either sets the destination, adds to it, or sets it and adds a scalar on the
-diagonal.
+first operand stage registers the element, scalar and constant selects and the link slot, and the second reads the
+register file, the scalar, the constant or the link. An element whose last term issues in cycle t can be read by an
+instruction that issues in cycle t + 7. The write stage either sets the destination, adds to it, or sets it and adds
+a scalar on the diagonal.
 
 Instructions
 ------------

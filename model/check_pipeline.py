@@ -91,17 +91,11 @@ class Pipeline:
                     captured = []
                     for k, term in enumerate(terms):
                         cycle = busy[lane] + k
-                        held = {}
 
-                        # a scalar or constant operand a is taken in the term's cycle, every other operand one later
-                        def select(term=term, held=held):
-                            if term[0][0] in ("z", "k"):
-                                held[0] = read(term[0], None)
-
-                        def grab(term=term, held=held, captured=captured, link=link):
-                            values = [held[side] if side in held else read(term[side], link) for side in (0, 1)]
+                        # operands are read in the cycle after the term
+                        def grab(term=term, captured=captured, link=link):
+                            values = [read(term[side], link) for side in (0, 1)]
                             captured.append(tuple(values) + term[2:])
-                        at(cycle, 0, select)
                         at(cycle + 1, 0, grab)
                     busy[lane] += len(terms)
                     zi = ins.zi if ins.mode == SETI else None

@@ -185,8 +185,6 @@ endgenerate
 
 // operand ports
 // Only lane 0 takes a scalar as operand a (SMAC runs on lane 0 alone).
-assign constant_address[3:0] = a_code[3:0];
-
 // one-hot element selects
 function [71:0] decode;
     input [2:0] register_index;
@@ -214,7 +212,7 @@ generate
         // operand selects, registered in the term's first cycle
         // Every select is one-hot or all zero, so the read of the next cycle merges the register, link and
         // scalar operands with a plain OR. The link element is read from the slot that the engine registered
-        // with the term, and the b constant from the table at the registered address.
+        // with the term, and a constant from the table at the registered address.
         reg  [71:0] a_element_select;
         reg  [71:0] b_element_select;
         reg  [8:0]  b_link_select;
@@ -223,14 +221,16 @@ generate
         wire [47:0] b_fixed;
 
         if (l == 0) begin : g_scalar_a
-            wire [47:0] a_constant = scalar(a_code, scalars, c0, c1, eps, constant_value[23:0]);
-            reg  [47:0] a_scalar_value;
+            reg  [9:0]  a_scalar_select;
+            reg  [3:0]  a_constant_address;
 
             always @(posedge clk) begin
-                a_scalar_value <= a_scalar[0] ? a_constant : 48'd0;
+                a_scalar_select <= {10{a_scalar[0]}} & scalar_decode(a_code);
+                a_constant_address <= a_code[3:0];
             end
 
-            assign a_fixed = a_scalar_value;
+            assign constant_address[3:0] = a_constant_address;
+            assign a_fixed = scalar_pick(a_scalar_select, scalars, c0, c1, eps, constant_value[23:0]);
         end else begin : g_matrix_a
             assign a_fixed = 48'd0;
         end
