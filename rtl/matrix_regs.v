@@ -62,32 +62,7 @@ wire [48*72-1:0]  elements;
 wire [48*6-1:0]   scalars;
 wire [72*LANES-1:0] target;
 
-// scalar select: Z0..Z5, C0, C1, EPS, zero, constants K0..K15
-function [47:0] scalar;
-    input [4:0]     code;
-    input [48*6-1:0] z;
-    input [23:0]    coef0;
-    input [23:0]    coef1;
-    input [23:0]    step;
-    input [23:0]    constant;
-    begin
-        if (code[4]) begin
-            scalar = {24'd0, constant};
-        end else if (code < 5'd6) begin
-            scalar = z[48*code +: 48];
-        end else if (code == 5'd6) begin
-            scalar = {24'd0, coef0};
-        end else if (code == 5'd7) begin
-            scalar = {24'd0, coef1};
-        end else if (code == 5'd8) begin
-            scalar = {24'd0, step};
-        end else begin
-            scalar = 48'd0;
-        end
-    end
-endfunction
-
-// one-hot scalar select: Z0..Z5, C0, C1, EPS, constant
+// scalar codes Z0..Z5, C0, C1, EPS, zero and constants K0..K15, as a one-hot select and its value
 function [9:0] scalar_decode;
     input [4:0] code;
     begin
@@ -309,8 +284,8 @@ generate
         end
 
         wire [4:0]  read_select = read_code[5*l+4:5*l];
-        wire [47:0] read_constant = scalar(read_select, scalars, c0, c1, eps,
-                                           constant_value[24*(1+LANES+l)+23:24*(1+LANES+l)]);
+        wire [47:0] read_constant = scalar_pick(scalar_decode(read_select), scalars, c0, c1, eps,
+                                                constant_value[24*(1+LANES+l)+23:24*(1+LANES+l)]);
         wire [3:0]  element = read_element[4*l+3:4*l];
         wire        diagonal = (element == 4'd0) | (element == 4'd4) | (element == 4'd8);
         wire [1:0]  mode = read_mode[2*l+1:2*l];
