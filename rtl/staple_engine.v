@@ -275,6 +275,7 @@ reg [5:0] writes_z;
 reg [4:0] duration;
 reg [3:0] elements;
 reg [39:0] store_select;
+reg [5:0]  seed_source;
 reg       lane_op;
 reg       op_ldl;
 reg       op_bl;
@@ -288,35 +289,23 @@ reg       op_end;
 reg       op_loop;
 
 // issue conditions
-reg [7:0] busy_m;
-reg [5:0] busy_z;
-reg [7:0] reading_m;
-reg [5:0] reading_z;
-reg       counters_clear;
-integer   i;
-integer   j;
-
-always @(*) begin
-    counters_clear = (wb_busy == 3'd0);
-    for (i = 0; i < 8; i = i + 1) begin
-        busy_m[i] = (ready_m[i] != 6'd0);
-        reading_m[i] = (read_m[i] != 5'd0);
-        counters_clear = counters_clear & ~busy_m[i];
-    end
-    for (i = 0; i < 6; i = i + 1) begin
-        busy_z[i] = (ready_z[i] != 6'd0);
-        reading_z[i] = (read_z[i] != 5'd0);
-        counters_clear = counters_clear & ~busy_z[i];
-    end
-end
+// Each counter keeps a flag that is set exactly while it is not zero, so issue does not wait for the compares.
+wire [7:0] busy_m;
+wire [5:0] busy_z;
+wire [7:0] reading_m;
+wire [5:0] reading_z;
+reg        lane_idle;
+reg        wb_idle;
+wire       counters_clear = wb_idle & ~|busy_m & ~|busy_z;
+integer    j;
 
 wire head_ready = rebuilt[head];
 wire consumes_link = op_ldl | op_bl;
 wire operands_ready = ~|(reads_m & busy_m) & ~|(reads_z & busy_z);
 wire targets_free = lane_op | (~|(writes_m & (busy_m | reading_m)) & ~|(writes_z & (busy_z | reading_z)));
-wire lane_ready = ~lane_op | (lane_free == 5'd0);
+wire lane_ready = ~lane_op | lane_idle;
 wire link_ready = ~consumes_link | head_ready;
-wire wb_ready_issue = ~op_wb | (wb_busy == 3'd0);
+wire wb_ready_issue = ~op_wb | wb_idle;
 
 wire issue = running & ~ending & ir_valid & (hold == 2'd0) & operands_ready & targets_free & lane_ready
              & link_ready & wb_ready_issue;
@@ -390,6 +379,7 @@ always @(posedge clk) begin
         writes_z <= next_writes_z;
         duration <= next_duration;
         elements <= next_elements;
+        seed_source <= scalar_mask({2'd0, next_a});
         lane_op <= next_lane_op;
         op_ldl <= (next_op == OP_LDL);
         op_bl <= (next_op == OP_MUL) & next_from_link;
@@ -436,42 +426,66 @@ end
 genvar g;
 generate
     for (g = 0; g < 8; g = g + 1) begin : g_matrix_counter
+        reg busy;
+        reg reading;
+
         always @(posedge clk) begin
             if (!rst_n | start) begin
                 ready_m[g] <= 6'd0;
                 read_m[g] <= 5'd0;
+                busy <= 1'b0;
+                reading <= 1'b0;
             end else begin
                 if (issue & writes_m[g]) begin
                     ready_m[g] <= lane_op ? {1'b0, duration} + 6'd5 : 6'd1;
-                end else if (ready_m[g] != 6'd0) begin
+                    busy <= 1'b1;
+                end else if (busy) begin
                     ready_m[g] <= ready_m[g] - 6'd1;
+                    busy <= (ready_m[g] != 6'd1);
                 end
                 if (issue_lane & reads_m[g]) begin
                     read_m[g] <= duration - 5'd1;
-                end else if (read_m[g] != 5'd0) begin
+                    reading <= (duration != 5'd1);
+                end else if (reading) begin
                     read_m[g] <= read_m[g] - 5'd1;
+                    reading <= (read_m[g] != 5'd1);
                 end
             end
         end
+
+        assign busy_m[g] = busy;
+        assign reading_m[g] = reading;
     end
     for (g = 0; g < 6; g = g + 1) begin : g_scalar_counter
+        reg busy;
+        reg reading;
+
         always @(posedge clk) begin
             if (!rst_n | start) begin
                 ready_z[g] <= 6'd0;
                 read_z[g] <= 5'd0;
+                busy <= 1'b0;
+                reading <= 1'b0;
             end else begin
                 if (issue_lane & writes_z[g]) begin
                     ready_z[g] <= {1'b0, duration} + 6'd5;
-                end else if (ready_z[g] != 6'd0) begin
+                    busy <= 1'b1;
+                end else if (busy) begin
                     ready_z[g] <= ready_z[g] - 6'd1;
+                    busy <= (ready_z[g] != 6'd1);
                 end
                 if (issue_lane & reads_z[g]) begin
                     read_z[g] <= duration - 5'd1;
-                end else if (read_z[g] != 5'd0) begin
+                    reading <= (duration != 5'd1);
+                end else if (reading) begin
                     read_z[g] <= read_z[g] - 5'd1;
+                    reading <= (read_z[g] != 5'd1);
                 end
             end
         end
+
+        assign busy_z[g] = busy;
+        assign reading_z[g] = reading;
     end
 endgenerate
 
@@ -479,16 +493,22 @@ always @(posedge clk) begin
     if (!rst_n | start) begin
         lane_free <= 5'd0;
         wb_busy <= 3'd0;
+        lane_idle <= 1'b1;
+        wb_idle <= 1'b1;
     end else begin
         if (issue_lane) begin
             lane_free <= duration - 5'd1;
-        end else if (lane_free != 5'd0) begin
+            lane_idle <= (duration == 5'd1);
+        end else if (~lane_idle) begin
             lane_free <= lane_free - 5'd1;
+            lane_idle <= (lane_free == 5'd1);
         end
         if (issue_wb) begin
             wb_busy <= 3'd4;
-        end else if (wb_busy != 3'd0) begin
+            wb_idle <= 1'b0;
+        end else if (~wb_idle) begin
             wb_busy <= wb_busy - 3'd1;
+            wb_idle <= (wb_busy == 3'd1);
         end
     end
 end
@@ -740,7 +760,7 @@ matrix_regs #(
     .seed_enable      (issue_seed),
     .seed_select      (writes_z),
     .seed_value       (seed_value),
-    .seed_source      (reads_z),
+    .seed_source      (seed_source),
     .seed_input       (seed_input),
     .store_select     (store_select),
     .store_data       (store_data),
@@ -1144,7 +1164,7 @@ endfunction
 
 // The lane reads the link element a cycle after the term, so the slot is registered with the term. A slot
 // released by the last term is written again three cycles later at the earliest, so its words are still there.
-wire [1:0] operand_slot = (lane_free != 5'd0) ? bl_slot : head;
+wire [1:0] operand_slot = lane_idle ? head : bl_slot;
 reg  [1:0] operand_slot_held;
 
 always @(posedge clk) begin
