@@ -16,6 +16,11 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_enable]
+} else {
+  # Setup from the free test controls belongs to shift mode, whose 10 ns cycle the shift constraints time.
+  # Timed here at the functional period, its 7,800 scan-enable pins across 1,000 um of die would
+  # send repair after false paths.
+  set_false_path -setup -from [get_ports {scan_enable test_mode}]
 }
 
 # on-chip variation
