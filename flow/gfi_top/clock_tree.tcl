@@ -1,26 +1,34 @@
 # core_clk trunk and H-tree
 # The trunk runs from the core_clk pin up the centre channel to the middle of the spine, where an H-tree
-# splits to the four partition columns. Each column node drives the clock pins of its two partitions, and a
-# tap buffer for each column drives the spine registers nearest to it. The tree builder
-# then sees only the four tap nets and fabric_clk, so it leaves the trunk and H-tree as built here.
+# splits to the four partition columns. Each column node drives the clock pins of its two partitions. For
+# each column a tap buffer drives the spine registers nearest to it, and a gate tap drives the clock inputs
+# of the column's clock gates. The tree builder then sees only the four tap nets, the gated nets and
+# fabric_clk, so it leaves the trunk, the H-tree and the gate taps as built here.
 # The flow sources hooks inside a procedure, so what the procedures below share is declared global.
 global block dbu repeater_master site_width row_height core repeater_spacing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set tree_master [$db findMaster BUFx12_ASAP7_75t_SL]
-set repeater_master [$db findMaster INVx13_ASAP7_75t_SL]
+set repeater_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 
-# The trunk and H-tree repeat with SLVT inverters in pairs, at most 70 um apart, and end in buffers. Against
-# BUFx12 repeaters every 60 um this took the slow-corner arrival at the partition buffers from 440 to 330 ps,
-# with the clock slew under 40 ps.
-set repeater_spacing 70.0
+# The trunk and H-tree repeat with SLVT BUFx12f buffers at most 100 um apart. Against INVx13 pairs every
+# 70 um this took the slow-corner arrival at the partition pins from 421 to 324 ps before the tree
+# (placement parasitics, M5 wires). BUFx16f and BUFx24 at 80 to 200 um were 9 to 60 ps slower.
+set repeater_spacing 100.0
 
 proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# centre of the instances of a list of pins (dbu)
+proc centroid {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 # place a tree cell centred on x y (dbu), on the row grid
@@ -40,8 +48,9 @@ proc tree_buffer {name master x y input_net} {
   return $output_net
 }
 
-# An even number of inverters along a path of points (dbu), evenly spaced and at most repeater_spacing
-# apart, the last one at the end of the path. Returns the net that the last one drives.
+# Repeaters along a path of points (dbu), evenly spaced and at most repeater_spacing
+# apart, the last one at the end of the path (an even number if they invert). Returns the net that the last
+# one drives.
 proc tree_path {name points input_net} {
   global dbu repeater_spacing repeater_master
   set length 0
@@ -52,7 +61,11 @@ proc tree_path {name points input_net} {
     lappend segments [list $x0 $y0 $x1 $y1 $step]
     incr length $step
   }
-  set count [expr {2 * max(1, int(ceil($length / (2 * $repeater_spacing * $dbu))))}]
+  if {[string match *INV* [$repeater_master getName]]} {
+    set count [expr {2 * max(1, int(ceil($length / (2 * $repeater_spacing * $dbu))))}]
+  } else {
+    set count [expr {max(1, int(ceil($length / ($repeater_spacing * $dbu))))}]
+  }
   set net $input_net
   for {set stage 1} {$stage <= $count} {incr stage} {
     set distance [expr {$length * $stage / double($count)}]
@@ -90,11 +103,14 @@ for {set column 0} {$column < 4} {incr column} {
   set column_x($column) [lindex $partition_pin($column) 0]
 }
 
-# Every other load of core_clk is a spine register, and joins the tap of its nearest column.
+# Every other load of core_clk is a spine register or a clock gate, and joins the tap or the gate tap of
+# its nearest column.
 set spine_sinks {0 {} 1 {} 2 {} 3 {}}
+set gate_sinks {0 {} 1 {} 2 {} 3 {}}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} continue
-  if {[[[$iterm getInst] getMaster] getName] eq "gfi_partition"} continue
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "gfi_partition"} continue
   lassign [[$iterm getInst] getLocation] x y
   set nearest 0
   for {set column 1} {$column < 4} {incr column} {
@@ -102,7 +118,11 @@ foreach iterm [$clock_net getITerms] {
       set nearest $column
     }
   }
-  dict lappend spine_sinks $nearest $iterm
+  if {[string match ICG* [$master getName]]} {
+    dict lappend gate_sinks $nearest $iterm
+  } else {
+    dict lappend spine_sinks $nearest $iterm
+  }
 }
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
@@ -114,8 +134,10 @@ set root_net [tree_buffer clock_root $tree_master $pin_x $root_y $clock_net]
 set centre_net [tree_path clock_trunk [list $pin_x $root_y $pin_x $centre_y] $root_net]
 
 # H-tree over the spine
-# The spine taps hang on the half nodes, one tree level above the column nodes, because the tree builder
-# takes longer to reach a column's spine registers than a partition takes to reach its port registers.
+# The taps and gate taps of a half hang on a buffer of their own beside the half node, so that their long
+# wires do not load the column path, and are delayed to the partitions in clock_balance.tcl. Each tap sits
+# at the centre of its registers and each gate tap at the centre of its gates. The gate taps are not listed,
+# so the tree builder builds no tree above a gate.
 set ::clock_tap_nets {}
 foreach half {west east} columns {{0 1} {2 3}} {
   set half_x [expr {($column_x([lindex $columns 0]) + $column_x([lindex $columns 1])) / 2}]
@@ -126,17 +148,28 @@ foreach half {west east} columns {{0 1} {2 3}} {
       [$partition($index) findITerm core_clk] connect $column_net
     }
   }
+  set taps_net [tree_buffer clock_${half}_taps $tree_master $half_x [expr {$centre_y + 4 * $row_height}] $half_net]
   foreach column $columns {
-    set tap_net [tree_buffer clock_spine_$column $tree_master $column_x($column) [expr {$centre_y + 4 * $row_height}] $half_net]
-    foreach iterm [dict get $spine_sinks $column] {
+    set sinks [dict get $spine_sinks $column]
+    lassign [centroid $sinks] x y
+    set tap_net [tree_buffer clock_spine_$column $tree_master $x $y $taps_net]
+    foreach iterm $sinks {
       $iterm connect $tap_net
     }
     lappend ::clock_tap_nets [$tap_net getName]
+
+    set gates [dict get $gate_sinks $column]
+    if {[llength $gates] == 0} continue
+    lassign [centroid $gates] x y
+    set gate_net [tree_buffer clock_gate_$column $tree_master $x $y $taps_net]
+    foreach iterm $gates {
+      $iterm connect $gate_net
+    }
   }
 }
-utl::info FLW 230 [format "core_clk tree: root at x = %.3f um, spine centre at y = %.3f um, taps %s" \
+utl::info FLW 230 [format "core_clk tree: root at x = %.3f um, spine centre at y = %.3f um, taps %s, gate taps %s" \
   [expr {$pin_x / double($dbu)}] [expr {$centre_y / double($dbu)}] \
-  [join [lmap {column sinks} $spine_sinks {llength $sinks}] /]]
+  [join [lmap {column sinks} $spine_sinks {llength $sinks}] /] [join [lmap {column sinks} $gate_sinks {llength $sinks}] /]]
 
 # Behind a clock gate a net gets a tree only when it is listed, so the gates' outputs join the list. The
 # tree builder cannot find a listed name with escaped brackets, so these nets are renamed.
@@ -144,9 +177,46 @@ set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set output [$inst findITerm GCLK]
-  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set name clock_gated_[llength $gated_nets]
+  [$output getNet] rename $name
+  lappend gated_nets $name
+
+  # The tree builder clones a gate whose registers lie in two groups far apart, and then leaves the clone's
+  # registers without a tree, since the clone's net is not listed. Such a gate is split here, at the widest
+  # gap of over 50 um between its registers in x, into two gates whose nets are both listed.
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set gap 0
+  for {set i 1} {$i < [llength $loads]} {incr i} {
+    set step [expr {[lindex $loads $i 0] - [lindex $loads [expr {$i - 1}] 0]}]
+    if {$step > $gap} {
+      set gap $step
+      set split $i
+    }
+  }
+  if {$gap > 50 * $dbu} {
+    set far [lmap load [lrange $loads $split end] {lindex $load 1}]
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_far]
+    foreach pin {CLK ENA SE} {
+      [$twin findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
     set name clock_gated_[llength $gated_nets]
-    [$output getNet] rename $name
+    set twin_net [odb::dbNet_create $block $name]
+    $twin_net setSigType CLOCK
+    [$twin findITerm GCLK] connect $twin_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    lassign [centroid $far] x y
+    $twin setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $twin setPlacementStatus PLACED
     lappend gated_nets $name
   }
 }
