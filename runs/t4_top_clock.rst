@@ -110,7 +110,7 @@ The trunk and H-tree now cost 329 ps from the pin to the partition pins at the s
 405 ps), so every partition register lies within the 595 ps limit with the views' 248.4 ps of inner tree, and
 the columns land at 530 to 532 ps. The gated registers of columns 0 to 2 still arrive 46 to 125 ps after the
 partitions, because a gate tap, the gate and the gate's own tree take longer than the partition's tree. They
-set the latest register at 779 ps and the worst setup and hold paths, so fault 1 is not mended. Feeding the
+set the latest register at 779 ps and the worst setup and hold paths, so the gated branches are not yet balanced. Feeding the
 gate taps from the trunk's end instead was tried and made every column later (607 to 671 ps).
 
 Not run or unchecked
