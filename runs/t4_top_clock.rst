@@ -6,8 +6,7 @@ T4 reworked the top's clock-tree hooks on the RTL of run T3 (unchanged since com
 partition views written from run P6's database after its tree. The hooks were run in an OpenROAD session of
 their own on run T3's placed database, in the order of the flow's clock-tree stage (clock_tree.tcl, the
 platform's inverter repair, clock_tree_synthesis, detailed placement, clock_balance.tcl), at the slow corner
-with placement parasitics and M5 clock wires. The flow's own target and global routing were not run on the
-new hooks in the time, because placement of a fresh build took over 80 minutes with three threads.
+with placement parasitics and M5 clock wires. The flow's own target was not yet run on the new hooks.
 
 Cause
 =====
