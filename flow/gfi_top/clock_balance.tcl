@@ -1,9 +1,9 @@
 # spine taps against the partitions
 # The spine registers of a column, gated or not, must be clocked with the port registers of its two
 # partitions, that is, at the partition clock pin plus the partition's own clock latency from its slow view.
-# The tap and the gate tap of a column arrive early and get delay buffers in front, until each group of
-# registers lies within 10 ps of the partitions.
-global block partition_latency groups partition_pins
+# The taps and the clock gates arrive early and get delay buffers in front, until each group of registers
+# lies within 10 ps of the partitions.
+global block partition_latency groups group_column partition_pins
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set delay_cell BUFx2_ASAP7_75t_L
@@ -20,7 +20,7 @@ foreach corner {slow fast} {
     $tree_min $tree_max [dict get $partition_latency $corner]]
 }
 
-# tap or gate tap above a register clock pin, through clock buffers and clock gates
+# tap or clock gate above a clock pin, through clock buffers
 proc tree_node {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
@@ -32,26 +32,24 @@ proc tree_node {iterm} {
       }
     }
     if {$driver eq ""} break
-    set name [[$driver getInst] getName]
-    if {[regexp {^clock_(spine|gate)_\d$} $name]} {
-      return $name
+    set inst [$driver getInst]
+    if {[regexp {^clock_(spine|gate)_\d$} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
     }
-    set iterm [[$driver getInst] findITerm A]
-    if {$iterm eq "NULL"} {
-      set iterm [[$driver getInst] findITerm CLK]
-    }
+    set iterm [$inst findITerm A]
     if {$iterm eq "NULL"} break
   }
   return ""
 }
 
-# latest arrival of the rising clock at a pin (ps)
-proc latency_at {iterm} {
+# arrival of the rising clock at a pin (ps), the latest over the corners (the slow one's) or the earliest
+# (the fast one's)
+proc latency_at {iterm {corner slow}} {
   set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   if {$pin eq "" || $pin eq "NULL"} {
     return ""
   }
-  set arrival [get_property $pin arrival_max_rise]
+  set arrival [get_property $pin [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     return ""
   }
@@ -62,8 +60,11 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# register clock pins of each tap and gate tap, and the partitions' clock pins of each column
+# Registers are balanced in groups, those of each tap and those of each clock gate. Each group belongs to
+# the column of its tap or of the gate tap above its gate, and is delayed at the tap's input or at the
+# gate's clock pin.
 set groups [dict create]
+set group_column [dict create]
 set partition_pins [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -72,34 +73,47 @@ foreach inst [$block getInsts] {
     dict lappend partition_pins [expr {$index % 4}] [$inst findITerm core_clk]
     continue
   }
-  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  if {[string match ICG* [$master getName]]} {
+    set tap [tree_node [$inst findITerm CLK]]
+    if {[regexp {^clock_gate_(\d)$} $tap -> column]} {
+      dict set group_column [$inst getName] $column
+    }
+    continue
+  }
+  if {![$master isSequential]} continue
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} continue
-  set tap [tree_node $clock_pin]
-  if {$tap ne ""} {
-    dict lappend groups $tap $clock_pin
+  set node [tree_node $clock_pin]
+  if {$node eq ""} continue
+  dict lappend groups $node $clock_pin
+  if {[regexp {^clock_spine_(\d)$} $node -> column]} {
+    dict set group_column $node $column
   }
 }
 
-# mean latency of each group of a column, partitions counted with their own tree
+proc group_latency {group {corner slow}} {
+  global groups
+  set values {}
+  foreach iterm [dict get $groups $group] {
+    set latency [latency_at $iterm $corner]
+    if {$latency ne ""} {
+      lappend values $latency
+    }
+  }
+  return $values
+}
+
+# mean latency of the partitions, plain and gated spine registers of a column
 proc column_latencies {column {corner slow}} {
-  global groups partition_pins partition_latency
+  global groups group_column partition_pins partition_latency
   set result [dict create]
   foreach iterm [dict get $partition_pins $column] {
-    dict lappend result partition [expr {[latency_at $iterm] + [dict get $partition_latency $corner]}]
+    dict lappend result partition [expr {[latency_at $iterm $corner] + [dict get $partition_latency $corner]}]
   }
-  foreach kind {spine gate} {
-    if {![dict exists $groups clock_${kind}_$column]} continue
-    set values {}
-    foreach iterm [dict get $groups clock_${kind}_$column] {
-      set latency [latency_at $iterm]
-      if {$latency ne ""} {
-        lappend values $latency
-      }
-    }
-    if {[llength $values]} {
-      dict set result $kind $values
-    }
+  dict for {group column_of} $group_column {
+    if {$column_of != $column || ![dict exists $groups $group]} continue
+    set kind [expr {[string match clock_spine_* $group] ? "spine" : "gated"}]
+    dict lappend result $kind {*}[group_latency $group $corner]
   }
   dict for {kind values} $result {
     dict set result $kind [mean $values]
@@ -111,34 +125,34 @@ set_propagated_clock [all_clocks]
 for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
   set balanced 1
+  set targets [dict create]
   for {set column 0} {$column < 4} {incr column} {
     set latencies [column_latencies $column]
     utl::info FLW 241 [format "column %d: %s" $column \
       [join [lmap {kind value} $latencies {format "%s registers %.1f ps" $kind $value}] ", "]]
-    set target [dict get $latencies partition]
-    dict for {kind latency} $latencies {
-      set difference [expr {$target - $latency}]
-      if {$kind eq "partition" || $difference < 10} continue
-      set balanced 0
-      # A delay buffer gives 19 to 40 ps at the slow corner, so a round adds one for every 25 ps of
-      # difference and the rest follows in later rounds. The partitions are never delayed, since they set the
-      # insertion.
-      set count [expr {max(1, int($difference / 25))}]
-      set chains [list [list clock_${kind}_$column/A]]
-      set chain_index 0
-      foreach loads $chains {
-        incr chain_index
-        for {set i 0} {$i < $count} {incr i} {
-          set first [get_pins [lindex $loads 0]]
-          set net [get_full_name [get_nets -of_objects $first]]
-          lassign [[sta::sta_to_db_pin $first] getAvgXY] found x y
-          set buffer [insert_buffer -net $net -load_pins $loads -buffer_cell $delay_cell \
-            -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
-            -buffer_name clock_balance_${kind}_${column}_$chain_index \
-            -net_name clock_balance_${kind}_${column}_$chain_index]
-          set loads [list [get_full_name $buffer]/A]
-        }
-      }
+    dict set targets $column [dict get $latencies partition]
+  }
+  dict for {group column} $group_column {
+    if {![dict exists $groups $group]} continue
+    set values [group_latency $group]
+    if {[llength $values] == 0} continue
+    set difference [expr {[dict get $targets $column] - [mean $values]}]
+    if {$difference < 10} continue
+    set balanced 0
+    # A delay buffer gives 19 to 40 ps at the slow corner, so a round adds one for every 25 ps of
+    # difference and the rest follows in later rounds. The partitions are never delayed, since they set the
+    # insertion.
+    set count [expr {max(1, int($difference / 25))}]
+    set loads [list [expr {[string match clock_spine_* $group] ? "$group/A" : "$group/CLK"}]]
+    regsub -all {[^A-Za-z0-9_]+} $group _ label
+    for {set i 0} {$i < $count} {incr i} {
+      set first [get_pins [lindex $loads 0]]
+      set net [get_full_name [get_nets -of_objects $first]]
+      lassign [[sta::sta_to_db_pin $first] getAvgXY] found x y
+      set buffer [insert_buffer -net $net -load_pins $loads -buffer_cell $delay_cell \
+        -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_balance_$label -net_name clock_balance_$label]
+      set loads [list [get_full_name $buffer]/A]
     }
   }
   if {$balanced} break
@@ -146,12 +160,24 @@ for {set round 0} {$round < 10} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# insertion at each corner
-for {set column 0} {$column < 4} {incr column} {
-  utl::info FLW 242 [format "column %d: partition pins %s ps; %s" $column \
-    [join [lmap iterm [dict get $partition_pins $column] {format %.1f [latency_at $iterm]}] " and "] \
-    [join [lmap {kind value} [column_latencies $column] {format "%s registers %.1f ps" $kind $value}] ", "]]
-}
+# insertion at each corner, the fast one by its early arrivals
 foreach corner {slow fast} {
+  for {set column 0} {$column < 4} {incr column} {
+    utl::info FLW 242 [format "%s corner, column %d: partition pins %s ps; %s" $corner $column \
+      [join [lmap iterm [dict get $partition_pins $column] {format %.1f [latency_at $iterm $corner]}] " and "] \
+      [join [lmap {kind value} [column_latencies $column $corner] {format "%s registers %.1f ps" $kind $value}] ", "]]
+  }
   report_clock_latency -include_internal_latency -clocks core_clk -scenes $corner
+}
+for {set column 0} {$column < 4} {incr column} {
+  set means {}
+  dict for {group column_of} $group_column {
+    if {$column_of == $column && [dict exists $groups $group] && ![string match clock_spine_* $group]} {
+      lappend means [mean [group_latency $group]]
+    }
+  }
+  if {[llength $means]} {
+    utl::info FLW 243 [format "column %d: %d gated groups at %.1f to %.1f ps" $column [llength $means] \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  }
 }

@@ -103,74 +103,6 @@ for {set column 0} {$column < 4} {incr column} {
   set column_x($column) [lindex $partition_pin($column) 0]
 }
 
-# Every other load of core_clk is a spine register or a clock gate, and joins the tap or the gate tap of
-# its nearest column.
-set spine_sinks {0 {} 1 {} 2 {} 3 {}}
-set gate_sinks {0 {} 1 {} 2 {} 3 {}}
-foreach iterm [$clock_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set master [[$iterm getInst] getMaster]
-  if {[$master getName] eq "gfi_partition"} continue
-  lassign [[$iterm getInst] getLocation] x y
-  set nearest 0
-  for {set column 1} {$column < 4} {incr column} {
-    if {abs($x - $column_x($column)) < abs($x - $column_x($nearest))} {
-      set nearest $column
-    }
-  }
-  if {[string match ICG* [$master getName]]} {
-    dict lappend gate_sinks $nearest $iterm
-  } else {
-    dict lappend spine_sinks $nearest $iterm
-  }
-}
-foreach iterm [$clock_net getITerms] {
-  $iterm disconnect
-}
-
-# trunk up the centre channel
-set root_y [expr {[$core yMin] + 2 * $row_height}]
-set root_net [tree_buffer clock_root $tree_master $pin_x $root_y $clock_net]
-set centre_net [tree_path clock_trunk [list $pin_x $root_y $pin_x $centre_y] $root_net]
-
-# H-tree over the spine
-# The taps and gate taps of a half hang on a buffer of their own beside the half node, so that their long
-# wires do not load the column path, and are delayed to the partitions in clock_balance.tcl. Each tap sits
-# at the centre of its registers and each gate tap at the centre of its gates. The gate taps are not listed,
-# so the tree builder builds no tree above a gate.
-set ::clock_tap_nets {}
-foreach half {west east} columns {{0 1} {2 3}} {
-  set half_x [expr {($column_x([lindex $columns 0]) + $column_x([lindex $columns 1])) / 2}]
-  set half_net [tree_path clock_$half [list $pin_x $centre_y $half_x $centre_y] $centre_net]
-  foreach column $columns {
-    set column_net [tree_path clock_column_$column [list $half_x $centre_y $column_x($column) $centre_y] $half_net]
-    foreach index [list $column [expr {$column + 4}]] {
-      [$partition($index) findITerm core_clk] connect $column_net
-    }
-  }
-  set taps_net [tree_buffer clock_${half}_taps $tree_master $half_x [expr {$centre_y + 4 * $row_height}] $half_net]
-  foreach column $columns {
-    set sinks [dict get $spine_sinks $column]
-    lassign [centroid $sinks] x y
-    set tap_net [tree_buffer clock_spine_$column $tree_master $x $y $taps_net]
-    foreach iterm $sinks {
-      $iterm connect $tap_net
-    }
-    lappend ::clock_tap_nets [$tap_net getName]
-
-    set gates [dict get $gate_sinks $column]
-    if {[llength $gates] == 0} continue
-    lassign [centroid $gates] x y
-    set gate_net [tree_buffer clock_gate_$column $tree_master $x $y $taps_net]
-    foreach iterm $gates {
-      $iterm connect $gate_net
-    }
-  }
-}
-utl::info FLW 230 [format "core_clk tree: root at x = %.3f um, spine centre at y = %.3f um, taps %s, gate taps %s" \
-  [expr {$pin_x / double($dbu)}] [expr {$centre_y / double($dbu)}] \
-  [join [lmap {column sinks} $spine_sinks {llength $sinks}] /] [join [lmap {column sinks} $gate_sinks {llength $sinks}] /]]
-
 # Behind a clock gate a net gets a tree only when it is listed, so the gates' outputs join the list. The
 # tree builder cannot find a listed name with escaped brackets, so these nets are renamed.
 set gated_nets {}
@@ -218,9 +150,87 @@ foreach inst [$block getInsts] {
     $twin setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
     $twin setPlacementStatus PLACED
     lappend gated_nets $name
+    set loads [lrange $loads 0 [expr {$split - 1}]]
   }
+
+  # each gate at the centre of its registers
+  lassign [centroid [lmap load $loads {lindex $load 1}]] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
 }
 utl::info FLW 231 "[llength $gated_nets] clock gate outputs get trees of their own"
+
+# Every other load of core_clk is a spine register or a clock gate, and joins the tap or the gate tap of
+# its nearest column.
+set spine_sinks {0 {} 1 {} 2 {} 3 {}}
+set gate_sinks {0 {} 1 {} 2 {} 3 {}}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "gfi_partition"} continue
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - $column_x($column)) < abs($x - $column_x($nearest))} {
+      set nearest $column
+    }
+  }
+  if {[string match ICG* [$master getName]]} {
+    dict lappend gate_sinks $nearest $iterm
+  } else {
+    dict lappend spine_sinks $nearest $iterm
+  }
+}
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+
+# trunk up the centre channel
+set root_y [expr {[$core yMin] + 2 * $row_height}]
+set root_net [tree_buffer clock_root $tree_master $pin_x $root_y $clock_net]
+set centre_net [tree_path clock_trunk [list $pin_x $root_y $pin_x $centre_y] $root_net]
+
+# H-tree over the spine
+# The taps of a half hang on a buffer of their own beside the half node, so that their long wires do not
+# load the column path, and are delayed to the partitions in clock_balance.tcl. Each tap sits at the centre
+# of its registers.
+set ::clock_tap_nets {}
+foreach half {west east} columns {{0 1} {2 3}} {
+  set half_x [expr {($column_x([lindex $columns 0]) + $column_x([lindex $columns 1])) / 2}]
+  set half_net [tree_path clock_$half [list $pin_x $centre_y $half_x $centre_y] $centre_net]
+  foreach column $columns {
+    set column_net [tree_path clock_column_$column [list $half_x $centre_y $column_x($column) $centre_y] $half_net]
+    foreach index [list $column [expr {$column + 4}]] {
+      [$partition($index) findITerm core_clk] connect $column_net
+    }
+  }
+  set taps_net [tree_buffer clock_${half}_taps $tree_master $half_x [expr {$centre_y + 4 * $row_height}] $half_net]
+  foreach column $columns {
+    set sinks [dict get $spine_sinks $column]
+    lassign [centroid $sinks] x y
+    set tap_net [tree_buffer clock_spine_$column $tree_master $x $y $taps_net]
+    foreach iterm $sinks {
+      $iterm connect $tap_net
+    }
+    lappend ::clock_tap_nets [$tap_net getName]
+  }
+}
+
+# gate taps
+# A gate, its gate tap and its own tree take longer than a partition's tree, so each gate tap is fed by a
+# repeater path of its own from the end of the trunk, along the spine to the centre of its gates.
+foreach column {0 1 2 3} {
+  set gates [dict get $gate_sinks $column]
+  if {[llength $gates] == 0} continue
+  lassign [centroid $gates] x y
+  set gate_net [tree_path clock_gate_$column [list $pin_x $centre_y $x $centre_y $x $y] $centre_net]
+  foreach iterm $gates {
+    $iterm connect $gate_net
+  }
+}
+utl::info FLW 230 [format "core_clk tree: root at x = %.3f um, spine centre at y = %.3f um, taps %s, gate taps %s" \
+  [expr {$pin_x / double($dbu)}] [expr {$centre_y / double($dbu)}] \
+  [join [lmap {column sinks} $spine_sinks {llength $sinks}] /] [join [lmap {column sinks} $gate_sinks {llength $sinks}] /]]
+
 
 # The tree builder takes only the spine taps, the gated nets and fabric_clk, and its estimate of clock wires
 # is that of M5, on which the trees run, not the platform's average over all layers.
