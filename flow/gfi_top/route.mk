@@ -2,8 +2,8 @@
 # Setup repair works on the worst tenth of the failing endpoints and skips the last-gasp pass, because the
 # one-cycle broadcasts from the west end of the spine to the east partitions cannot be mended by sizing or
 # buffering alone.
-# Hold repair of the 9,300 endpoints that miss after the tree (80 ps at worst) had not finished its first pass
-# after ten minutes, so the repairs at global route are skipped until the spine's hold misses are understood.
+# Hold is repaired at both corners after the tree (3,600 endpoints and 8,100 buffers in about a minute),
+# so the repairs at global route are skipped.
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP = 1
