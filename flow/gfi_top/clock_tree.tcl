@@ -48,9 +48,8 @@ proc tree_buffer {name master x y input_net} {
   return $output_net
 }
 
-# Repeaters along a path of points (dbu), evenly spaced and at most repeater_spacing
-# apart, the last one at the end of the path (an even number if they invert). Returns the net that the last
-# one drives.
+# Buffers along a path of points (dbu), evenly spaced and at most repeater_spacing apart, the last one at the
+# end of the path. Returns the net that the last one drives.
 proc tree_path {name points input_net} {
   global dbu repeater_spacing repeater_master
   set length 0
@@ -61,11 +60,7 @@ proc tree_path {name points input_net} {
     lappend segments [list $x0 $y0 $x1 $y1 $step]
     incr length $step
   }
-  if {[string match *INV* [$repeater_master getName]]} {
-    set count [expr {2 * max(1, int(ceil($length / (2 * $repeater_spacing * $dbu))))}]
-  } else {
-    set count [expr {max(1, int(ceil($length / ($repeater_spacing * $dbu))))}]
-  }
+  set count [expr {max(1, int(ceil($length / ($repeater_spacing * $dbu))))}]
   set net $input_net
   for {set stage 1} {$stage <= $count} {incr stage} {
     set distance [expr {$length * $stage / double($count)}]
@@ -206,6 +201,7 @@ foreach half {west east} columns {{0 1} {2 3}} {
   set taps_net [tree_buffer clock_${half}_taps $tree_master $half_x [expr {$centre_y + 4 * $row_height}] $half_net]
   foreach column $columns {
     set sinks [dict get $spine_sinks $column]
+    if {[llength $sinks] == 0} continue
     lassign [centroid $sinks] x y
     set tap_net [tree_buffer clock_spine_$column $tree_master $x $y $taps_net]
     foreach iterm $sinks {
@@ -230,7 +226,6 @@ foreach column {0 1 2 3} {
 utl::info FLW 230 [format "core_clk tree: root at x = %.3f um, spine centre at y = %.3f um, taps %s, gate taps %s" \
   [expr {$pin_x / double($dbu)}] [expr {$centre_y / double($dbu)}] \
   [join [lmap {column sinks} $spine_sinks {llength $sinks}] /] [join [lmap {column sinks} $gate_sinks {llength $sinks}] /]]
-
 
 # The tree builder takes only the spine taps, the gated nets and fabric_clk, and its estimate of clock wires
 # is that of M5, on which the trees run, not the platform's average over all layers.
