@@ -15,10 +15,10 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 
-# The trunk and H-tree repeat with SLVT BUFx12f buffers at most 100 um apart. Against INVx13 pairs every
-# 70 um this took the slow-corner arrival at the partition pins from 421 to 324 ps before the tree
-# (placement parasitics, M5 wires). BUFx16f and BUFx24 at 80 to 200 um were 9 to 60 ps slower.
-set repeater_spacing 100.0
+# The trunk and H-tree repeat with SLVT BUFx12f buffers at most 125 um apart, which put the partition pins
+# at 330 ps at the slow corner before the tree (placement parasitics, M5 wires), against 339 to 345 ps at 85
+# to 115 um and 366 ps at 250 um. INVx13 pairs every 70 um gave 421 ps, and BUFx16f and BUFx24 were slower.
+set repeater_spacing 125.0
 
 proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
