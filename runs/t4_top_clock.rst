@@ -38,14 +38,15 @@ Fix
   their centre, behind a buffer beside the half node.
 - clock_balance.tcl balances each plain tap and each clock gate as a group of its own, with BUFx2 delay
   buffers in front of the tap or the gate's clock pin, to its column's partitions (pin plus the view's mean
-  inner latency). The partition pins are no longer delayed. The step added 442 delay buffers.
-- The trunk and H-tree repeat with SLVT BUFx12f every 100 um in place of INVx13 pairs every 70 um.
+  inner latency). The partition pins are no longer delayed. The step added 399 delay buffers.
+- The trunk and H-tree repeat with SLVT BUFx12f every 125 um in place of INVx13 pairs every 70 um.
 - The functional SDC holds the setup exception from scan_enable and test_mode under FLOW_SCAN_FREE, as the
   partition's does, in place of the tree hook. The tree hook repairs hold at both corners after setup
   (HOLD_SLACK_MARGIN 20 ps).
 
 The trunk cell and spacing were chosen by the arrival at the partition pins before the tree (slow corner,
-placement parasitics, M5 clock wires):
+placement parasitics, M5 clock wires). The first rows were measured with the tree of run T3 around them, the
+last two with the final taps and gate paths.
 
 .. list-table::
    :header-rows: 1
@@ -65,35 +66,38 @@ placement parasitics, M5 clock wires):
    * - BUFx16f
      - 80 to 130
      - 331 to 367
-   * - BUFx12f
-     - 100
-     - 322 to 324
+   * - BUFx12f, final tree
+     - 85 to 115, 150 to 250
+     - 339 to 370
+   * - BUFx12f, final tree
+     - 125 and 135
+     - 329 to 332
 
 Clock latencies
 ===============
 
 .. code-block:: text
 
-   [INFO FLW-0242] slow corner, column 0: partition pins 343.2 and 343.3 ps; partition registers 545.2 ps, spine registers 537.7 ps, gated registers 545.2 ps
-   [INFO FLW-0242] slow corner, column 1: partition pins 342.4 and 342.5 ps; partition registers 544.4 ps, gated registers 547.4 ps, spine registers 551.0 ps
-   [INFO FLW-0242] slow corner, column 2: partition pins 339.9 and 339.9 ps; partition registers 541.8 ps, spine registers 548.1 ps, gated registers 542.7 ps
-   [INFO FLW-0242] slow corner, column 3: partition pins 339.1 and 339.1 ps; partition registers 541.0 ps, spine registers 533.0 ps, gated registers 540.0 ps
-   [INFO FLW-0242] fast corner, column 0: partition pins 219.6 and 219.6 ps; partition registers 338.1 ps, spine registers 325.0 ps, gated registers 329.0 ps
-   [INFO FLW-0242] fast corner, column 1: partition pins 218.9 and 219.0 ps; partition registers 337.4 ps, gated registers 310.7 ps, spine registers 325.6 ps
-   [INFO FLW-0242] fast corner, column 2: partition pins 216.8 and 216.8 ps; partition registers 335.3 ps, spine registers 338.1 ps, gated registers 300.9 ps
-   [INFO FLW-0242] fast corner, column 3: partition pins 216.1 and 216.2 ps; partition registers 334.6 ps, spine registers 311.2 ps, gated registers 313.6 ps
-   [INFO FLW-0243] column 0: 7 gated groups at 538.2 to 552.2 ps
-   [INFO FLW-0243] column 1: 17 gated groups at 537.2 to 552.8 ps
-   [INFO FLW-0243] column 2: 23 gated groups at 534.1 to 553.5 ps
-   [INFO FLW-0243] column 3: 3 gated groups at 535.1 to 546.0 ps
+   [INFO FLW-0242] slow corner, column 0: partition pins 331.7 and 331.8 ps; partition registers 533.6 ps, spine registers 537.1 ps, gated registers 534.4 ps
+   [INFO FLW-0242] slow corner, column 1: partition pins 331.1 and 331.2 ps; partition registers 533.0 ps, gated registers 533.9 ps, spine registers 532.0 ps
+   [INFO FLW-0242] slow corner, column 2: partition pins 330.1 and 330.1 ps; partition registers 532.0 ps, spine registers 528.6 ps, gated registers 530.6 ps
+   [INFO FLW-0242] slow corner, column 3: partition pins 329.5 and 329.6 ps; partition registers 531.4 ps, spine registers 534.5 ps, gated registers 529.8 ps
+   [INFO FLW-0242] fast corner, column 0: partition pins 222.5 and 222.6 ps; partition registers 341.1 ps, spine registers 330.3 ps, gated registers 331.2 ps
+   [INFO FLW-0242] fast corner, column 1: partition pins 222.0 and 222.1 ps; partition registers 340.6 ps, gated registers 309.4 ps, spine registers 322.1 ps
+   [INFO FLW-0242] fast corner, column 2: partition pins 221.2 and 221.3 ps; partition registers 339.7 ps, spine registers 338.0 ps, gated registers 301.1 ps
+   [INFO FLW-0242] fast corner, column 3: partition pins 220.7 and 220.8 ps; partition registers 339.2 ps, spine registers 318.2 ps, gated registers 316.0 ps
+   [INFO FLW-0243] column 0: 7 gated groups at 523.6 to 548.7 ps
+   [INFO FLW-0243] column 1: 17 gated groups at 527.6 to 542.7 ps
+   [INFO FLW-0243] column 2: 23 gated groups at 523.2 to 541.1 ps
+   [INFO FLW-0243] column 3: 3 gated groups at 523.7 to 538.3 ps
 
-The fast corner's figures are early arrivals. The trunk and H-tree now cost 339 to 343 ps from the pin to the
-partition pins at the slow corner and 216 to 220 ps at the fast corner (run T3: 378 to 405 ps at the slow
-corner), of which the pin to the end of the trunk takes 136 ps. With the views' inner tree of 155.4 to
-248.4 ps, the columns land at 541 to 545 ps and the latest register at 591.7 ps, within the 595 ps limit by
-3 ps. At the slow corner every plain and gated group lies within 12 ps of its column's partitions. At the fast
-corner the gated groups of columns 1 and 2 arrive 27 and 34 ps before the partitions, since the delay buffers
-shrink more than the SLVT trunk and the partition's tree between the corners.
+The fast corner's figures are early arrivals. The trunk and H-tree now cost 330 to 332 ps from the pin to the
+partition pins at the slow corner and 221 to 223 ps at the fast corner (run T3: 378 to 405 ps at the slow
+corner), with a slew of 37 ps at the pins. With the views' inner tree of 155.4 to 248.4 ps, the columns land
+at 531 to 534 ps and the latest register at 580.2 ps, 15 ps within the 595 ps limit. At the slow corner the
+plain groups lie within 4 ps and each gated group within 16 ps of its column's partitions. At the fast corner
+the gated groups of columns 1 and 2 arrive 31 and 39 ps before the partitions, since the delay buffers shrink
+more than the SLVT trunk and the partition's tree between the corners.
 
 Timing after the tree
 =====================
@@ -108,13 +112,13 @@ Timing after the tree
      - run T4
    * - setup WNS (ps)
      - -1,110.2
-     - -308.5
+     - -317.8
    * - setup TNS (ns)
      - -3,282
-     - -5.6
+     - -6.2
    * - hold WNS, slow corner (ps)
      - -924.6
-     - +39.8
+     - +39.9
    * - hold WNS, both corners, in the stage (ps)
      -
      - +20.0
@@ -123,10 +127,10 @@ Timing after the tree
      - 0
    * - flop D endpoints, worst (ps)
      - 970, -521.5
-     - 81, -114.4
+     - 104, -113.4
    * - clock-gate ENA endpoints, worst (ps)
      - 29, -421.3
-     - 24, -308.5
+     - 24, -317.8
    * - output ports, worst (ps)
      - 36, -235.1
      - 33, -152.3
@@ -134,21 +138,42 @@ Timing after the tree
 .. code-block:: text
 
    setup endpoints output port                    33  worst   -152.3 ps  scan_out[84] <- u_partition_4/scan_out[12]
-   setup endpoints clock gate ENA                 24  worst   -308.5 ps  u_stream_dist.g_in[1].u_main_gate.u_icg_far/ENA <- u_stream_dist.g_in[1].main_data[242]$_DFF_P_/QN
-   setup endpoints flop D                         81  worst   -114.4 ps  u_stream_dist.g_in[1].main_route[2]$_SDFFE_PN0P_/D <- u_stream_dist.g_in[1].main_data[242]$_DFF_P_/QN
+   setup endpoints clock gate ENA                 24  worst   -317.8 ps  u_stream_dist.g_in[1].u_main_gate.u_icg_far/ENA <- u_stream_dist.g_in[1].main_data[242]$_DFF_P_/QN
+   setup endpoints flop D                        104  worst   -113.4 ps  u_stream_dist.g_in[1].main_route[2]$_SDFFE_PN0P_/D <- u_stream_dist.g_in[1].main_data[242]$_DFF_P_/QN
 
-Setup repair after the tree found 246 failing endpoints (run T3: 1,087). Hold repair found 3,592 endpoints
-at either corner and inserted 8,102 hold buffers in 65 seconds. The worst flop and gate-enable paths both run
-from the stream stage's main register through ``u_partition_5/stream_in_ready``, which takes 354 ps inside the
-partition without a register, and a gate enable must also arrive before its gate's clock, about 130 ps
-ahead of the registers. The scan outputs of the west columns still miss their bound to the east pins. These
-three need register stages in the RTL.
+Setup repair after the tree found 283 failing endpoints (run T3: 1,087). Hold repair found 3,539 endpoints
+at either corner and inserted 7,694 hold buffers in 50 seconds (standard-cell and partition area 333,254 um2,
+against 332,644 in run T3). The worst flop and gate-enable paths both run from the stream stage's main
+register through ``u_partition_5/stream_in_ready``, which takes 354 ps inside the partition without a
+register, and a gate enable must also arrive before its gate's clock, about 130 ps ahead of the registers. The
+scan outputs of the west columns still miss their bound to the east pins. These three need register stages in
+the RTL.
+
+Global routing
+==============
+
+Global routing of the tree's database ran as the ORFS stage target ``do-5_1_grt`` (three threads) in 9
+minutes 8 seconds, with no overflow on any layer (16.8% usage, 1,881,209 um of wire, M2 27.8%, M4 26.7%, M6
+21.9%). ``make report-stage LEVEL=gfi_top STAGE=5_1_grt`` (slow corner, global-route parasitics, no repair at
+this stage):
+
+.. code-block:: text
+
+   worst slack max -353.94
+   tns max -24568.21
+   worst slack min 35.57
+   setup endpoints output port                    35  worst   -208.9 ps  scan_out[20] <- u_partition_0/scan_out[12]
+   setup endpoints clock gate ENA                 36  worst   -353.9 ps  u_stream_dist.g_in[1].u_main_gate.u_icg_far/ENA <- u_stream_dist.g_in[1].main_data[242]$_DFF_P_/QN
+   setup endpoints flop D                        268  worst   -238.9 ps  u_partition_3/seq_eps[6] <- u_fabric_to_core.seq_eps[6]$_SDFFE_PN0P_/QN
+
+The new flop misses are the sequencer's configuration broadcast from the west end to partition 3, which run T2
+already named as needing a register stage.
 
 Not run or unchecked
 ====================
 
 - ``make gfi_top-cts`` itself was not run on the new SDC, since it would have rebuilt synthesis and placement.
-- Global routing, the stages after it and sign-off (global routing was started, see below if recorded).
+- Detailed routing, the final stage and sign-off.
 - The copy of tap 1 (7 registers without a tree) is left as it is.
 - The views give the partition's tree as 155.4 to 248.4 ps at the slow corner, and the figures above use them.
   The released partition's tree will be slower, and the 3 ps left under the insertion limit will not hold
