@@ -17,7 +17,8 @@ set core [$block getCoreArea]
 
 # The trunk and H-tree repeat with SLVT BUFx12f buffers at most 125 um apart, which put the partition pins
 # at 330 ps at the slow corner before the tree (placement parasitics, M5 wires), against 339 to 345 ps at 85
-# to 115 um and 366 ps at 250 um. INVx13 pairs every 70 um gave 421 ps, and BUFx16f and BUFx24 were slower.
+# to 115 um and 366 ps at 250 um. INVx13 pairs every 70 um gave 421 ps with the earlier taps, and BUFx16f
+# and BUFx24 were slower.
 set repeater_spacing 125.0
 
 proc centre_of {box} {
