@@ -152,22 +152,24 @@ the RTL.
 Global routing
 ==============
 
-Global routing of the tree's database ran as the ORFS stage target ``do-5_1_grt`` (three threads) in 9
-minutes 8 seconds, with no overflow on any layer (16.8% usage, 1,881,209 um of wire, M2 27.8%, M4 26.7%, M6
-21.9%). ``make report-stage LEVEL=gfi_top STAGE=5_1_grt`` (slow corner, global-route parasitics, no repair at
+Global routing of the tree's database ran as the ORFS stage target ``do-5_1_grt`` (three threads) in 8
+minutes 31 seconds, with no overflow on any layer (16.8% usage, 1,878,005 um of wire, M2 27.8%, M4 26.6%, M6
+22.1%). ``make report-stage LEVEL=gfi_top STAGE=5_1_grt`` (slow corner, global-route parasitics, no repair at
 this stage):
 
 .. code-block:: text
 
-   worst slack max -353.94
-   tns max -24568.21
-   worst slack min 35.57
-   setup endpoints output port                    35  worst   -208.9 ps  scan_out[20] <- u_partition_0/scan_out[12]
-   setup endpoints clock gate ENA                 36  worst   -353.9 ps  u_stream_dist.g_in[1].u_main_gate.u_icg_far/ENA <- u_stream_dist.g_in[1].main_data[242]$_DFF_P_/QN
-   setup endpoints flop D                        268  worst   -238.9 ps  u_partition_3/seq_eps[6] <- u_fabric_to_core.seq_eps[6]$_SDFFE_PN0P_/QN
+   worst slack max -361.10
+   tns max -27122.99
+   worst slack min 41.01
+   setup endpoints output port                    33  worst   -275.6 ps  scan_out[84] <- u_partition_4/scan_out[12]
+   setup endpoints clock gate ENA                 35  worst   -361.1 ps  u_stream_dist.g_in[1].u_main_gate.u_icg_far/ENA <- u_stream_dist.g_in[1].main_data[242]$_DFF_P_/QN
+   setup endpoints flop D                        292  worst   -258.2 ps  u_partition_3/seq_c1[19] <- u_fabric_to_core.seq_c1[19]$_SDFFE_PN0P_/QN
 
 The new flop misses are the sequencer's configuration broadcast from the west end to partition 3, which run T2
-already named as needing a register stage.
+already named as needing a register stage. With global-route parasitics at both corners, the partition pins
+lie at 334.7 to 339.9 ps (slow) and 223.6 to 227.7 ps (fast), the latest register at 590.0 ps (a sequencer
+register at the west end), and hold at +9.2 ps.
 
 Not run or unchecked
 ====================
@@ -176,5 +178,7 @@ Not run or unchecked
 - Detailed routing, the final stage and sign-off.
 - The copy of tap 1 (7 registers without a tree) is left as it is.
 - The views give the partition's tree as 155.4 to 248.4 ps at the slow corner, and the figures above use them.
-  The released partition's tree will be slower, and the 3 ps left under the insertion limit will not hold
-  then.
+  The released partition's tree will be slower, and the 5 to 15 ps left under the insertion limit will not
+  hold then.
+- Clock slew inside the trunk and H-tree reaches 130 ps at the slow corner at some repeater inputs (37 ps at
+  the partition pins). Slew at the register clock pins was not checked against sign-off's limit.
