@@ -4,8 +4,8 @@ T4: the top's gated spine trees, insertion and hold
 
 T4 rebuilt the top's clock-tree stage on the RTL of run T3 (unchanged since commit 492e6d3) with the early
 partition views written from run P6's database after its tree, three threads. Synthesis to placement ran as
-``make -o gfi_partition-views gfi_top-place PARTITION_VIEWS=.../early_views`` and gave the same placed
-database as run T3. The functional SDC changed after that (the scan-enable exception below), which keys
+``make -o gfi_partition-views gfi_top-place PARTITION_VIEWS=.../early_views``. The hooks gave the same
+latencies on it as on run T3's placed database. The functional SDC changed after that (the scan-enable exception below), which keys
 synthesis, so the clock-tree stage was run as the ORFS stage target ``do-cts`` on that placed database rather
 than through ``make gfi_top-cts``. Placement was therefore repaired without the new exception, as in run T3.
 
