@@ -32,6 +32,12 @@ Partition (mutant runs on three successive RTL versions; the bank_ce mutant is n
   counter is zero at the finish and the clear at start changes nothing. Only a command during a running group,
   which the sequencer rule excludes, would show it.
 
+- rtl/staple_engine.v:478 (after the decode registers of commit 1293cc0), bit 4 of 'duration - 5'd1' inverted
+  in the logic of read_z. The inverted bit changes how long a scalar register counts as being read, and only
+  an instruction that reads a scalar outside the lane would see it. SETI, the one candidate, reads no scalar
+  register in either program, so every program issues the same. Not caught, and not proven equivalent; the
+  partition's mutant check still passes with 29 of 30 caught (at least 85%).
+
 Top (mutant runs on three successive RTL versions)
 
 
