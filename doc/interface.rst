@@ -347,8 +347,7 @@ Unlisted bits read 0 and ignore writes.
        synchronized within four ``fabric_clk`` cycles. The synchronizer has no reset, so the first read after a
        fabric reset shows a running sweep
    * - CORE_RESET
-     - 1 while the last stage of the partition reset pipeline holds the core in reset, synchronized, within four
-       ``fabric_clk`` cycles
+     - 1 while the reset of any partition column is asserted, synchronized, within four ``fabric_clk`` cycles
    * - DROP
      - set when a beat is dropped
    * - DONE
@@ -427,7 +426,7 @@ All ports of ``gfi_partition`` are synchronous to ``core_clk``.
    * - ``core_rst_n``
      - in
      - 1
-     - synchronous reset, active low, from the top's reset pipeline
+     - synchronous reset, active low, from the sequencer stage of the partition's column
    * - ``stream_in_valid``, ``stream_in_ready``, ``stream_in_data``
      - in, out, in
      - 1, 1, 256
@@ -518,7 +517,9 @@ it from ``stream_out_valid``, and the partition uses it only to advance its outp
 Sequencer interface
 ===================
 
-The sequencer drives the same ``seq_*`` inputs to all eight partitions.
+The sequencer drives the ``seq_*`` inputs of the partitions through one register stage per column, and the done
+flags and drop pulses return the same way (Yachats-GFI Specification, section Sequencer stages). Partitions k and
+k+4 see each sequencer output in the same cycle, k cycles after partitions 0 and 4.
 
 .. list-table::
    :header-rows: 1
@@ -532,8 +533,9 @@ The sequencer drives the same ``seq_*`` inputs to all eight partitions.
      - rises no later than the command for group 0 and falls after all eight partitions show ``seq_group_done`` for
        group 3. The partition registers it at its edge, and its stream port acts on the value of the cycle before
    * - ``seq_cmd_valid``
-     - high for one cycle, in the same cycle at all partitions, with kind, parity and group valid. The groups of
-       a sweep come in the order 0 to 3 with the kind and parity of the sweep
+     - high for one cycle, with kind, parity and group valid, in the same cycle at both partitions of a column
+       and up to three cycles apart between columns. The groups of a sweep come in the order 0 to 3 with the kind
+       and parity of the sweep
    * - ``seq_group_done``
      - low in the cycle after a command and until the group's DRAIN has handed over its last beat and, in a force
        sweep, all halo responses of the group have arrived. It then stays high until the next command

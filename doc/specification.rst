@@ -435,8 +435,9 @@ dx = parity xor k[0] xor k[1] xor k[3].
      - waits for the barrier
 
 The sequencer starts group g+1 only when all eight partitions are DONE with group g, and a sweep ends only when all
-eight are DONE with group 3. Inside a group the engine visits the sites in the order of its program, which need
-not follow the slot order.
+eight are DONE with group 3. Commands reach the partitions and their done flags return through the sequencer stages
+(section Sequencer stages), so the partitions of different columns start a group up to three cycles apart. Inside a
+group the engine visits the sites in the order of its program, which need not follow the slot order.
 
 An HMC step is run as a force sweep of each parity followed by an update sweep of each parity, with the host
 choosing EPS for each sweep, so the half steps at the ends of a leapfrog trajectory are host choices. The host
@@ -708,8 +709,51 @@ one beat in eight, in the order 0 4 1 5 2 6 3 7.
      - k + 1
 
 The spine holds 16 beat registers (4,096 data flops). ``stream_in_ready`` is the inverse of the skid state of input
-stage 0, held low while the core domain is in reset. ``stream_out_valid`` and ``stream_out_data`` come from the main
-register of output node 0.
+stage 0, held low while the core-reset flag is set (section Resets). ``stream_out_valid`` and ``stream_out_data``
+come from the main register of output node 0.
+
+
+Sequencer stages
+================
+
+The sequencer and the shadow configuration stand at the west end of the spine, up to 900 um from the partition
+pins of column 3. Their outputs and the synchronized core reset reach the partitions through a chain of four
+register stages (``sequencer_stages``), one in each column k, which serves partitions k and k+4. Stage 0 registers
+the sequencer's outputs and the reset synchronizer, and stage k registers the outputs of stage k-1, so no hop is
+longer than one column pitch (248.4 um). Column k therefore sees each output and the reset k+1 cycles after they
+leave the sequencer, and both partitions of a column see them in the same cycle.
+
+The done flags and drop pulses return along the same stages. Stage k registers ``seq_group_done`` and ``seq_drop``
+of its two partitions together with the flags that stage k+1 returns, and stage 0 hands all eight to the sequencer
+and to the drop counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - path
+     - registers
+     - cycles, column k
+   * - ``seq_grid``, ``seq_eps``, ``seq_c0``, ``seq_c1``, ``seq_sweep_active``, ``seq_cmd_*`` from the sequencer
+       to partitions k and k+4
+     - stages 0 to k
+     - k + 1
+   * - partition reset from the reset synchronizer
+     - stages 0 to k
+     - k + 1
+   * - ``seq_group_done`` and ``seq_drop`` of partitions k and k+4 to the sequencer and the drop counter
+     - stages k to 0
+     - k + 1
+
+Because every output takes the same path to a column, the order of configuration, sweep state and commands at a
+partition is the one that the sequencer produced. A partition's done flag falls in the cycle after its command and
+reaches the sequencer low up to nine cycles after the command left it. The sequencer counts a flag toward the
+barrier only after it has seen it low following the command, so the flags of the previous group cannot end a
+group. The stages add at most seven cycles to a group, less than 0.25 cycles a link in the testbench figure.
+
+A stream beat and the sweep state travel to column k in the same number of cycles, so a momentum beat taken from
+``stream_in`` in or after the cycle in which the sequencer starts a sweep is held at its partition until the
+command, never dropped. The START answer reaches the host at least two ``fabric_clk`` cycles after that cycle.
 
 
 Top floorplan
@@ -720,8 +764,9 @@ west to east in orientation R0, and the upper row holds ``u_partition_4`` to ``u
 x axis (MX), so that partitions k and k+4 face each other across the spine in column k. Partitions in a row are
 10 um apart (at most 12 um).
 
-The spine carries the halo crossbar at its centre, one stream stage per column, and the sequencer, the register
-slave and the clock-domain crossing at its west end. Its height is set by the wires that cross it at the crossbar:
+The spine carries the halo crossbar at its centre, one stream stage and one sequencer stage per column, and the
+sequencer, the register slave and the clock-domain crossing at its west end. Its height is set by the wires that
+cross it at the crossbar:
 
 .. list-table::
    :header-rows: 1
@@ -805,9 +850,9 @@ the west edge this saves about 400 um of trunk.
    * - total
      - 595
 
-The spine registers (crossbar, stream stages and sequencer) sit at the root of the H-tree. Their leaf tree is
-balanced to the clock latency of the partition, taken from its abstract, so that they are clocked together with
-the partition port registers. Clocked from the root they would be 200 to 350 ps early, and every crossbar and
+The spine registers (crossbar, stream stages, sequencer and its stages) sit at the root of the H-tree. Their leaf
+tree is balanced to the clock latency of the partition, taken from its abstract, so that they are clocked together
+with the partition port registers. Clocked from the root they would be 200 to 350 ps early, and every crossbar and
 stream hop into a near partition would need hold buffers on about 1,200 bits. The beat registers of the stream
 stages and the response registers of the crossbar are clocked through 40 clock gates on that leaf tree.
 
@@ -822,10 +867,13 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low, asynchronous at the pins, and may be asserted alone or
 together. Each has its own synchronizer with asynchronous assertion and synchronous release. The core reset then
-passes through a register pipeline along the spine, so the reset of each partition is synchronous. The core-reset
-flag of the register slave and ``stream_in_ready`` come from the last stage of that pipeline, so no port reports the
-core as running while any partition is still in reset. When ``test_mode`` is high the synchronizers are bypassed
-and both resets follow their pins.
+passes along the spine through the sequencer stages, one register in each column, so the reset of each partition
+is synchronous and no reset wire spans more than a column pitch. The reset of column k serves partitions k and
+k+4 and the stream stage and node of that column. The sequencer, the core side of the clock-domain crossing and
+the drop counter take the reset of column 0, and the crossbar that of column 2. The core-reset flag of the register
+slave and ``stream_in_ready`` are set with the reset of column 0 and cleared with that of column 3, so no port
+reports the core as running while any partition is still in reset. When ``test_mode`` is high the synchronizers
+are bypassed and both resets follow their pins.
 
 .. list-table::
    :header-rows: 1
@@ -847,11 +895,35 @@ and both resets follow their pins.
 The macros are not cleared by any reset. After a core reset during an update sweep the banks hold a mix of old and
 updated links, and the host reloads the links before the next sweep.
 
-The partition reset is asserted at the second ``core_clk`` edge after ``core_rst_n`` falls and released at the
-fourth or fifth edge after it rises (two synchronizer stages and two pipeline stages). A stream beat presented in
-the first cycle after ``core_rst_n`` rises waits until ``stream_in_ready`` rises. An AHB-Lite transfer presented in
-the first cycle after ``fabric_rst_n`` rises is held with wait states until the slave has left reset and then
-completes normally.
+The reset of column k is asserted at ``core_clk`` edge k+1 after ``core_rst_n`` falls and released at edge k+3 or
+k+4 after it rises (two synchronizer stages and k+1 sequencer stages).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - reset
+     - asserted at edge
+     - released at edge
+   * - column 0: partitions 0 and 4, sequencer, clock-domain crossing
+     - 1
+     - 3 or 4
+   * - column 1: partitions 1 and 5
+     - 2
+     - 4 or 5
+   * - column 2: partitions 2 and 6, crossbar
+     - 3
+     - 5 or 6
+   * - column 3: partitions 3 and 7
+     - 4
+     - 6 or 7
+   * - core-reset flag, ``stream_in_ready`` held low
+     - 1
+     - 6 or 7
+
+A stream beat presented in the first cycle after ``core_rst_n`` rises waits until ``stream_in_ready`` rises. An
+AHB-Lite transfer presented in the first cycle after ``fabric_rst_n`` rises is held with wait states until the slave
+has left reset and then completes normally.
 
 Reset minimum lengths
 ---------------------
@@ -865,7 +937,7 @@ Reset minimum lengths
      - what it must cover
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles
-     - two synchronizer and two pipeline stages, the partition reset, and the synchronization of the core-reset
+     - two synchronizer and four sequencer stages, the partition reset, and the synchronization of the core-reset
        flag into the fabric domain (about three ``fabric_clk`` cycles, 6.6 core cycles), so that a pending START is
        always answered with ERROR
    * - ``fabric_rst_n``

@@ -27,6 +27,7 @@ module gfi_top (
 );
 
   wire          fabric_rst_sync_n;
+  wire          core_sync_n;
   wire          core_rst_sync_n;
   wire          core_in_reset;
 
@@ -61,6 +62,18 @@ module gfi_top (
   wire          seq_cmd_kind;
   wire          seq_cmd_parity;
   wire [1:0]    seq_cmd_group;
+  wire [7:0]    group_done;
+  wire [7:0]    drop;
+  wire [3:0]    column_rst_n;
+  wire [31:0]   column_grid;
+  wire [95:0]   column_eps;
+  wire [95:0]   column_c0;
+  wire [95:0]   column_c1;
+  wire [3:0]    column_sweep_active;
+  wire [3:0]    column_cmd_valid;
+  wire [3:0]    column_cmd_kind;
+  wire [3:0]    column_cmd_parity;
+  wire [7:0]    column_cmd_group;
   wire [7:0]    seq_group_done;
   wire [7:0]    seq_drop;
 
@@ -101,9 +114,12 @@ module gfi_top (
     .fabric_rst_n      (fabric_rst_n),
     .test_mode         (test_mode),
     .fabric_rst_sync_n (fabric_rst_sync_n),
-    .core_rst_sync_n   (core_rst_sync_n),
+    .core_sync_n       (core_sync_n),
     .core_in_reset     (core_in_reset)
   );
+
+  // the west end of the spine leaves reset with column 0
+  assign core_rst_sync_n = column_rst_n[0];
 
   // register slave and command crossing
   ahb_slave u_ahb_slave (
@@ -184,13 +200,42 @@ module gfi_top (
     .seq_cmd_kind     (seq_cmd_kind),
     .seq_cmd_parity   (seq_cmd_parity),
     .seq_cmd_group    (seq_cmd_group),
-    .seq_group_done   (seq_group_done)
+    .group_done       (group_done)
+  );
+
+  sequencer_stages u_sequencer_stages (
+    .core_clk            (core_clk),
+    .core_release_n      (core_sync_n),
+    .seq_grid            (seq_grid),
+    .seq_eps             (seq_eps),
+    .seq_c0              (seq_c0),
+    .seq_c1              (seq_c1),
+    .seq_sweep_active    (seq_sweep_active),
+    .seq_cmd_valid       (seq_cmd_valid),
+    .seq_cmd_kind        (seq_cmd_kind),
+    .seq_cmd_parity      (seq_cmd_parity),
+    .seq_cmd_group       (seq_cmd_group),
+    .group_done          (group_done),
+    .drop                (drop),
+    .column_rst_n        (column_rst_n),
+    .column_grid         (column_grid),
+    .column_eps          (column_eps),
+    .column_c0           (column_c0),
+    .column_c1           (column_c1),
+    .column_sweep_active (column_sweep_active),
+    .column_cmd_valid    (column_cmd_valid),
+    .column_cmd_kind     (column_cmd_kind),
+    .column_cmd_parity   (column_cmd_parity),
+    .column_cmd_group    (column_cmd_group),
+    .partition_done      (seq_group_done),
+    .partition_drop      (seq_drop)
   );
 
   // spine
+  // the crossbar stands between columns 1 and 2
   halo_xbar u_halo_xbar (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (column_rst_n[2]),
     .scan_enable   (scan_enable),
     .req_in_valid  (req_out_valid),
     .req_in_ready  (req_out_ready),
@@ -217,7 +262,7 @@ module gfi_top (
 
   stream_dist u_stream_dist (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_sync_n),
+    .core_rst_n       (column_rst_n),
     .core_in_reset    (core_in_reset),
     .scan_enable      (scan_enable),
     .stream_in_valid  (stream_in_valid),
@@ -232,7 +277,7 @@ module gfi_top (
     .part_out_valid   (part_out_valid),
     .part_out_ready   (part_out_ready),
     .part_out_data    (part_out_data),
-    .seq_drop         (seq_drop),
+    .drop             (drop),
     .drop_step        (drop_step),
     .drop_gray        (drop_gray)
   );
@@ -240,7 +285,7 @@ module gfi_top (
   // partitions
   gfi_partition u_partition_0 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_sync_n),
+    .core_rst_n         (column_rst_n[0]),
     .stream_in_valid    (part_in_valid[0]),
     .stream_in_ready    (part_in_ready[0]),
     .stream_in_data     (part_in_data[255:0]),
@@ -269,15 +314,15 @@ module gfi_top (
     .halo_rsp_in_last   (rsp_in_last[0]),
     .halo_rsp_in_data   (rsp_in_data[127:0]),
     .seq_partition_id   (3'd0),
-    .seq_grid           (seq_grid),
-    .seq_eps            (seq_eps),
-    .seq_c0             (seq_c0),
-    .seq_c1             (seq_c1),
-    .seq_sweep_active   (seq_sweep_active),
-    .seq_cmd_valid      (seq_cmd_valid),
-    .seq_cmd_kind       (seq_cmd_kind),
-    .seq_cmd_parity     (seq_cmd_parity),
-    .seq_cmd_group      (seq_cmd_group),
+    .seq_grid           (column_grid[7:0]),
+    .seq_eps            (column_eps[23:0]),
+    .seq_c0             (column_c0[23:0]),
+    .seq_c1             (column_c1[23:0]),
+    .seq_sweep_active   (column_sweep_active[0]),
+    .seq_cmd_valid      (column_cmd_valid[0]),
+    .seq_cmd_kind       (column_cmd_kind[0]),
+    .seq_cmd_parity     (column_cmd_parity[0]),
+    .seq_cmd_group      (column_cmd_group[1:0]),
     .seq_group_done     (seq_group_done[0]),
     .seq_drop           (seq_drop[0]),
     .scan_enable        (scan_enable),
@@ -288,7 +333,7 @@ module gfi_top (
 
   gfi_partition u_partition_1 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_sync_n),
+    .core_rst_n         (column_rst_n[1]),
     .stream_in_valid    (part_in_valid[1]),
     .stream_in_ready    (part_in_ready[1]),
     .stream_in_data     (part_in_data[511:256]),
@@ -317,15 +362,15 @@ module gfi_top (
     .halo_rsp_in_last   (rsp_in_last[1]),
     .halo_rsp_in_data   (rsp_in_data[255:128]),
     .seq_partition_id   (3'd1),
-    .seq_grid           (seq_grid),
-    .seq_eps            (seq_eps),
-    .seq_c0             (seq_c0),
-    .seq_c1             (seq_c1),
-    .seq_sweep_active   (seq_sweep_active),
-    .seq_cmd_valid      (seq_cmd_valid),
-    .seq_cmd_kind       (seq_cmd_kind),
-    .seq_cmd_parity     (seq_cmd_parity),
-    .seq_cmd_group      (seq_cmd_group),
+    .seq_grid           (column_grid[15:8]),
+    .seq_eps            (column_eps[47:24]),
+    .seq_c0             (column_c0[47:24]),
+    .seq_c1             (column_c1[47:24]),
+    .seq_sweep_active   (column_sweep_active[1]),
+    .seq_cmd_valid      (column_cmd_valid[1]),
+    .seq_cmd_kind       (column_cmd_kind[1]),
+    .seq_cmd_parity     (column_cmd_parity[1]),
+    .seq_cmd_group      (column_cmd_group[3:2]),
     .seq_group_done     (seq_group_done[1]),
     .seq_drop           (seq_drop[1]),
     .scan_enable        (scan_enable),
@@ -336,7 +381,7 @@ module gfi_top (
 
   gfi_partition u_partition_2 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_sync_n),
+    .core_rst_n         (column_rst_n[2]),
     .stream_in_valid    (part_in_valid[2]),
     .stream_in_ready    (part_in_ready[2]),
     .stream_in_data     (part_in_data[767:512]),
@@ -365,15 +410,15 @@ module gfi_top (
     .halo_rsp_in_last   (rsp_in_last[2]),
     .halo_rsp_in_data   (rsp_in_data[383:256]),
     .seq_partition_id   (3'd2),
-    .seq_grid           (seq_grid),
-    .seq_eps            (seq_eps),
-    .seq_c0             (seq_c0),
-    .seq_c1             (seq_c1),
-    .seq_sweep_active   (seq_sweep_active),
-    .seq_cmd_valid      (seq_cmd_valid),
-    .seq_cmd_kind       (seq_cmd_kind),
-    .seq_cmd_parity     (seq_cmd_parity),
-    .seq_cmd_group      (seq_cmd_group),
+    .seq_grid           (column_grid[23:16]),
+    .seq_eps            (column_eps[71:48]),
+    .seq_c0             (column_c0[71:48]),
+    .seq_c1             (column_c1[71:48]),
+    .seq_sweep_active   (column_sweep_active[2]),
+    .seq_cmd_valid      (column_cmd_valid[2]),
+    .seq_cmd_kind       (column_cmd_kind[2]),
+    .seq_cmd_parity     (column_cmd_parity[2]),
+    .seq_cmd_group      (column_cmd_group[5:4]),
     .seq_group_done     (seq_group_done[2]),
     .seq_drop           (seq_drop[2]),
     .scan_enable        (scan_enable),
@@ -384,7 +429,7 @@ module gfi_top (
 
   gfi_partition u_partition_3 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_sync_n),
+    .core_rst_n         (column_rst_n[3]),
     .stream_in_valid    (part_in_valid[3]),
     .stream_in_ready    (part_in_ready[3]),
     .stream_in_data     (part_in_data[1023:768]),
@@ -413,15 +458,15 @@ module gfi_top (
     .halo_rsp_in_last   (rsp_in_last[3]),
     .halo_rsp_in_data   (rsp_in_data[511:384]),
     .seq_partition_id   (3'd3),
-    .seq_grid           (seq_grid),
-    .seq_eps            (seq_eps),
-    .seq_c0             (seq_c0),
-    .seq_c1             (seq_c1),
-    .seq_sweep_active   (seq_sweep_active),
-    .seq_cmd_valid      (seq_cmd_valid),
-    .seq_cmd_kind       (seq_cmd_kind),
-    .seq_cmd_parity     (seq_cmd_parity),
-    .seq_cmd_group      (seq_cmd_group),
+    .seq_grid           (column_grid[31:24]),
+    .seq_eps            (column_eps[95:72]),
+    .seq_c0             (column_c0[95:72]),
+    .seq_c1             (column_c1[95:72]),
+    .seq_sweep_active   (column_sweep_active[3]),
+    .seq_cmd_valid      (column_cmd_valid[3]),
+    .seq_cmd_kind       (column_cmd_kind[3]),
+    .seq_cmd_parity     (column_cmd_parity[3]),
+    .seq_cmd_group      (column_cmd_group[7:6]),
     .seq_group_done     (seq_group_done[3]),
     .seq_drop           (seq_drop[3]),
     .scan_enable        (scan_enable),
@@ -432,7 +477,7 @@ module gfi_top (
 
   gfi_partition u_partition_4 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_sync_n),
+    .core_rst_n         (column_rst_n[0]),
     .stream_in_valid    (part_in_valid[4]),
     .stream_in_ready    (part_in_ready[4]),
     .stream_in_data     (part_in_data[1279:1024]),
@@ -461,15 +506,15 @@ module gfi_top (
     .halo_rsp_in_last   (rsp_in_last[4]),
     .halo_rsp_in_data   (rsp_in_data[639:512]),
     .seq_partition_id   (3'd4),
-    .seq_grid           (seq_grid),
-    .seq_eps            (seq_eps),
-    .seq_c0             (seq_c0),
-    .seq_c1             (seq_c1),
-    .seq_sweep_active   (seq_sweep_active),
-    .seq_cmd_valid      (seq_cmd_valid),
-    .seq_cmd_kind       (seq_cmd_kind),
-    .seq_cmd_parity     (seq_cmd_parity),
-    .seq_cmd_group      (seq_cmd_group),
+    .seq_grid           (column_grid[7:0]),
+    .seq_eps            (column_eps[23:0]),
+    .seq_c0             (column_c0[23:0]),
+    .seq_c1             (column_c1[23:0]),
+    .seq_sweep_active   (column_sweep_active[0]),
+    .seq_cmd_valid      (column_cmd_valid[0]),
+    .seq_cmd_kind       (column_cmd_kind[0]),
+    .seq_cmd_parity     (column_cmd_parity[0]),
+    .seq_cmd_group      (column_cmd_group[1:0]),
     .seq_group_done     (seq_group_done[4]),
     .seq_drop           (seq_drop[4]),
     .scan_enable        (scan_enable),
@@ -480,7 +525,7 @@ module gfi_top (
 
   gfi_partition u_partition_5 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_sync_n),
+    .core_rst_n         (column_rst_n[1]),
     .stream_in_valid    (part_in_valid[5]),
     .stream_in_ready    (part_in_ready[5]),
     .stream_in_data     (part_in_data[1535:1280]),
@@ -509,15 +554,15 @@ module gfi_top (
     .halo_rsp_in_last   (rsp_in_last[5]),
     .halo_rsp_in_data   (rsp_in_data[767:640]),
     .seq_partition_id   (3'd5),
-    .seq_grid           (seq_grid),
-    .seq_eps            (seq_eps),
-    .seq_c0             (seq_c0),
-    .seq_c1             (seq_c1),
-    .seq_sweep_active   (seq_sweep_active),
-    .seq_cmd_valid      (seq_cmd_valid),
-    .seq_cmd_kind       (seq_cmd_kind),
-    .seq_cmd_parity     (seq_cmd_parity),
-    .seq_cmd_group      (seq_cmd_group),
+    .seq_grid           (column_grid[15:8]),
+    .seq_eps            (column_eps[47:24]),
+    .seq_c0             (column_c0[47:24]),
+    .seq_c1             (column_c1[47:24]),
+    .seq_sweep_active   (column_sweep_active[1]),
+    .seq_cmd_valid      (column_cmd_valid[1]),
+    .seq_cmd_kind       (column_cmd_kind[1]),
+    .seq_cmd_parity     (column_cmd_parity[1]),
+    .seq_cmd_group      (column_cmd_group[3:2]),
     .seq_group_done     (seq_group_done[5]),
     .seq_drop           (seq_drop[5]),
     .scan_enable        (scan_enable),
@@ -528,7 +573,7 @@ module gfi_top (
 
   gfi_partition u_partition_6 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_sync_n),
+    .core_rst_n         (column_rst_n[2]),
     .stream_in_valid    (part_in_valid[6]),
     .stream_in_ready    (part_in_ready[6]),
     .stream_in_data     (part_in_data[1791:1536]),
@@ -557,15 +602,15 @@ module gfi_top (
     .halo_rsp_in_last   (rsp_in_last[6]),
     .halo_rsp_in_data   (rsp_in_data[895:768]),
     .seq_partition_id   (3'd6),
-    .seq_grid           (seq_grid),
-    .seq_eps            (seq_eps),
-    .seq_c0             (seq_c0),
-    .seq_c1             (seq_c1),
-    .seq_sweep_active   (seq_sweep_active),
-    .seq_cmd_valid      (seq_cmd_valid),
-    .seq_cmd_kind       (seq_cmd_kind),
-    .seq_cmd_parity     (seq_cmd_parity),
-    .seq_cmd_group      (seq_cmd_group),
+    .seq_grid           (column_grid[23:16]),
+    .seq_eps            (column_eps[71:48]),
+    .seq_c0             (column_c0[71:48]),
+    .seq_c1             (column_c1[71:48]),
+    .seq_sweep_active   (column_sweep_active[2]),
+    .seq_cmd_valid      (column_cmd_valid[2]),
+    .seq_cmd_kind       (column_cmd_kind[2]),
+    .seq_cmd_parity     (column_cmd_parity[2]),
+    .seq_cmd_group      (column_cmd_group[5:4]),
     .seq_group_done     (seq_group_done[6]),
     .seq_drop           (seq_drop[6]),
     .scan_enable        (scan_enable),
@@ -576,7 +621,7 @@ module gfi_top (
 
   gfi_partition u_partition_7 (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_sync_n),
+    .core_rst_n         (column_rst_n[3]),
     .stream_in_valid    (part_in_valid[7]),
     .stream_in_ready    (part_in_ready[7]),
     .stream_in_data     (part_in_data[2047:1792]),
@@ -605,15 +650,15 @@ module gfi_top (
     .halo_rsp_in_last   (rsp_in_last[7]),
     .halo_rsp_in_data   (rsp_in_data[1023:896]),
     .seq_partition_id   (3'd7),
-    .seq_grid           (seq_grid),
-    .seq_eps            (seq_eps),
-    .seq_c0             (seq_c0),
-    .seq_c1             (seq_c1),
-    .seq_sweep_active   (seq_sweep_active),
-    .seq_cmd_valid      (seq_cmd_valid),
-    .seq_cmd_kind       (seq_cmd_kind),
-    .seq_cmd_parity     (seq_cmd_parity),
-    .seq_cmd_group      (seq_cmd_group),
+    .seq_grid           (column_grid[31:24]),
+    .seq_eps            (column_eps[95:72]),
+    .seq_c0             (column_c0[95:72]),
+    .seq_c1             (column_c1[95:72]),
+    .seq_sweep_active   (column_sweep_active[3]),
+    .seq_cmd_valid      (column_cmd_valid[3]),
+    .seq_cmd_kind       (column_cmd_kind[3]),
+    .seq_cmd_parity     (column_cmd_parity[3]),
+    .seq_cmd_group      (column_cmd_group[7:6]),
     .seq_group_done     (seq_group_done[7]),
     .seq_drop           (seq_drop[7]),
     .scan_enable        (scan_enable),

@@ -5,14 +5,13 @@ module reset_sync (
   input  wire fabric_rst_n,
   input  wire test_mode,
   output wire fabric_rst_sync_n,
-  output reg  core_rst_sync_n,
+  output wire core_sync_n,
   output reg  core_in_reset
 );
 
-  wire fabric_release_n;
-  wire core_release_n;
-  wire core_sync_n;
-  reg  core_stage_n;
+  wire       fabric_release_n;
+  wire       core_release_n;
+  reg  [1:0] release_count;
 
   // fabric domain
   sync_2ff #(.WIDTH(1)) u_fabric_sync (
@@ -35,13 +34,18 @@ module reset_sync (
 
   assign core_sync_n = test_mode ? core_rst_n : core_release_n;
 
-  // partition reset pipeline
-  // the flag and the reset leave the same stage on the same edge, so no port or status shows the core as
-  // running while any partition is still held in reset
+  // core-reset flag
+  // The partition resets leave the column stages one to four cycles after the synchronizer. The flag is set
+  // with the first column and cleared with the last, once the synchronizer has been high for four cycles, so
+  // no port or status shows the core as running while any partition is still held in reset. A count is used
+  // here because a delay line would copy the registers of the column stages, and synthesis would merge them.
   always @(posedge core_clk) begin
-    core_stage_n <= core_sync_n;
-    core_rst_sync_n <= core_stage_n;
-    core_in_reset <= ~core_stage_n;
+    if (!core_sync_n) begin
+      release_count <= 2'd0;
+    end else if (release_count != 2'd3) begin
+      release_count <= release_count + 2'd1;
+    end
+    core_in_reset <= ~core_sync_n | (release_count != 2'd3);
   end
 
 endmodule

@@ -1,6 +1,6 @@
 module stream_dist (
   input  wire          core_clk,
-  input  wire          core_rst_n,
+  input  wire [3:0]    core_rst_n,
   input  wire          core_in_reset,
   input  wire          scan_enable,
   input  wire          stream_in_valid,
@@ -15,7 +15,7 @@ module stream_dist (
   input  wire [7:0]    part_out_valid,
   output wire [7:0]    part_out_ready,
   input  wire [2047:0] part_out_data,
-  input  wire [7:0]    seq_drop,
+  input  wire [7:0]    drop,
   output reg           drop_step,
   output reg  [7:0]    drop_gray
 );
@@ -30,7 +30,6 @@ module stream_dist (
   wire [3:0]    out_main_full;
   wire [3:0]    out_take;
 
-  reg  [7:0]    drop_pulse;
   reg  [3:0]    drop_sum;
   reg  [4:0]    drop_pending;
   reg  [7:0]    drop_binary;
@@ -89,7 +88,7 @@ module stream_dist (
       assign main_free = ~main_valid | take;
 
       always @(posedge core_clk) begin
-        if (!core_rst_n) begin
+        if (!core_rst_n[k]) begin
           main_route <= 3'b000;
           skid_route <= 3'b000;
         end else if (main_free) begin
@@ -169,7 +168,7 @@ module stream_dist (
         assign merge_data = ({256{grant_lower}} & part_out_data[256*k +: 256]) | ({256{grant_upper}} & part_out_data[256*(k+4) +: 256]);
 
         always @(posedge core_clk) begin
-          if (!core_rst_n) begin
+          if (!core_rst_n[k]) begin
             turn <= 1'b0;
           end else if (merge_valid) begin
             turn <= grant_lower;
@@ -195,7 +194,7 @@ module stream_dist (
 
         // a grant to the east stream off its turn fills an idle slot and does not count
         always @(posedge core_clk) begin
-          if (!core_rst_n) begin
+          if (!core_rst_n[k]) begin
             turn <= TURN_LOWER;
             east_run <= 3'd0;
           end else if (grant_lower) begin
@@ -223,7 +222,7 @@ module stream_dist (
       assign main_free = ~main_valid | out_take[k];
 
       always @(posedge core_clk) begin
-        if (!core_rst_n) begin
+        if (!core_rst_n[k]) begin
           main_valid <= 1'b0;
           skid_valid <= 1'b0;
         end else if (main_free) begin
@@ -267,21 +266,19 @@ module stream_dist (
   // drop counter
   // drops from partitions at different distances can land in one cycle, so they are summed into a pending count
   // and the Gray counter steps at most once a cycle. The pending count stays below the number of beats held in
-  // the spine and port registers, far below its limit of 31
+  // the spine and port registers, far below its limit of 31. The column stages register the drop pulses.
   assign drop_step_now = (drop_pending != 5'd0);
   assign drop_next = drop_binary + 8'd1;
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      drop_pulse <= 8'd0;
+    if (!core_rst_n[0]) begin
       drop_sum <= 4'd0;
       drop_pending <= 5'd0;
       drop_binary <= 8'd0;
       drop_gray <= 8'd0;
       drop_step <= 1'b0;
     end else begin
-      drop_pulse <= seq_drop;
-      drop_sum <= {3'd0, drop_pulse[0]} + {3'd0, drop_pulse[1]} + {3'd0, drop_pulse[2]} + {3'd0, drop_pulse[3]} + {3'd0, drop_pulse[4]} + {3'd0, drop_pulse[5]} + {3'd0, drop_pulse[6]} + {3'd0, drop_pulse[7]};
+      drop_sum <= {3'd0, drop[0]} + {3'd0, drop[1]} + {3'd0, drop[2]} + {3'd0, drop[3]} + {3'd0, drop[4]} + {3'd0, drop[5]} + {3'd0, drop[6]} + {3'd0, drop[7]};
       drop_pending <= drop_pending + {1'b0, drop_sum} - {4'd0, drop_step_now};
       drop_step <= drop_step_now;
       if (drop_step_now) begin

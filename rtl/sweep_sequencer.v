@@ -10,24 +10,16 @@ module sweep_sequencer (
   output reg        seq_cmd_kind,
   output reg        seq_cmd_parity,
   output reg  [1:0] seq_cmd_group,
-  input  wire [7:0] seq_group_done
+  input  wire [7:0] group_done
 );
 
-  reg  [7:0] group_done;
   reg  [7:0] done_cleared;
   wire       barrier;
 
-  // partition done flags, registered at the spine
-  always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      group_done <= 8'd0;
-    end else begin
-      group_done <= seq_group_done;
-    end
-  end
-
-  // a partition's done flag counts only after it was seen low following the command, because the flag of the
-  // previous group is still high for a few cycles after the command leaves
+  // The done flags come back through the column stages, up to four cycles late, and each partition gets its
+  // command up to four cycles after it leaves here. A partition's flag therefore counts only after it was
+  // seen low following the command, because the flag of the previous group is still high for up to nine
+  // cycles after the command leaves.
   assign barrier = &(done_cleared & group_done);
 
   always @(posedge core_clk) begin
