@@ -150,7 +150,9 @@ Top ports
      - chain outputs
 
 ``scan_in`` and ``scan_out`` bits 7:0 are the top's own chains (bit 7 the ``fabric_clk`` chain), and bit
-8 + 16p + c is chain c of partition p. In functional mode ``scan_enable`` and ``test_mode`` are low.
+8 + 16p + c is chain c of partition p. A partition chain passes one register of the top before its ``scan_out``
+pin, so it is one flop longer at the top's pins than inside the partition. In functional mode ``scan_enable`` and
+``test_mode`` are low.
 
 
 Stream

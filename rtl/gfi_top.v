@@ -76,6 +76,8 @@ module gfi_top (
   wire [7:0]    column_cmd_group;
   wire [7:0]    seq_group_done;
   wire [7:0]    seq_drop;
+  wire [127:0]  partition_scan_out;
+  reg  [127:0]  scan_retime;
 
   wire [7:0]    part_in_valid;
   wire [7:0]    part_in_ready;
@@ -328,7 +330,7 @@ module gfi_top (
     .scan_enable        (scan_enable),
     .test_mode          (test_mode),
     .scan_in            (scan_in[23:8]),
-    .scan_out           (scan_out[23:8])
+    .scan_out           (partition_scan_out[15:0])
   );
 
   gfi_partition u_partition_1 (
@@ -376,7 +378,7 @@ module gfi_top (
     .scan_enable        (scan_enable),
     .test_mode          (test_mode),
     .scan_in            (scan_in[39:24]),
-    .scan_out           (scan_out[39:24])
+    .scan_out           (partition_scan_out[31:16])
   );
 
   gfi_partition u_partition_2 (
@@ -424,7 +426,7 @@ module gfi_top (
     .scan_enable        (scan_enable),
     .test_mode          (test_mode),
     .scan_in            (scan_in[55:40]),
-    .scan_out           (scan_out[55:40])
+    .scan_out           (partition_scan_out[47:32])
   );
 
   gfi_partition u_partition_3 (
@@ -472,7 +474,7 @@ module gfi_top (
     .scan_enable        (scan_enable),
     .test_mode          (test_mode),
     .scan_in            (scan_in[71:56]),
-    .scan_out           (scan_out[71:56])
+    .scan_out           (partition_scan_out[63:48])
   );
 
   gfi_partition u_partition_4 (
@@ -520,7 +522,7 @@ module gfi_top (
     .scan_enable        (scan_enable),
     .test_mode          (test_mode),
     .scan_in            (scan_in[87:72]),
-    .scan_out           (scan_out[87:72])
+    .scan_out           (partition_scan_out[79:64])
   );
 
   gfi_partition u_partition_5 (
@@ -568,7 +570,7 @@ module gfi_top (
     .scan_enable        (scan_enable),
     .test_mode          (test_mode),
     .scan_in            (scan_in[103:88]),
-    .scan_out           (scan_out[103:88])
+    .scan_out           (partition_scan_out[95:80])
   );
 
   gfi_partition u_partition_6 (
@@ -616,7 +618,7 @@ module gfi_top (
     .scan_enable        (scan_enable),
     .test_mode          (test_mode),
     .scan_in            (scan_in[119:104]),
-    .scan_out           (scan_out[119:104])
+    .scan_out           (partition_scan_out[111:96])
   );
 
   gfi_partition u_partition_7 (
@@ -664,8 +666,17 @@ module gfi_top (
     .scan_enable        (scan_enable),
     .test_mode          (test_mode),
     .scan_in            (scan_in[135:120]),
-    .scan_out           (scan_out[135:120])
+    .scan_out           (partition_scan_out[127:112])
   );
+
+  // partition scan outputs
+  // Each partition chain gets one flop near its partition before the east pins, about 900 um away for the
+  // west columns. These flops lengthen the partition chains and stay out of the top's own chains.
+  always @(posedge core_clk) begin
+    scan_retime <= partition_scan_out;
+  end
+
+  assign scan_out[135:8] = scan_retime;
 
   // the top's own chains are inserted in layout
   assign scan_out[7:0] = 8'd0;
