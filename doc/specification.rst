@@ -681,12 +681,19 @@ Stream distribution
 
 The stream distribution (``stream_dist``) carries the 256-bit beats between the west port and the partitions
 along the spine, with one input stage and one output node in each column k, which serve partitions k and k+4.
-Every stage and node is a two-entry skid buffer: a main register that drives the next hop and a skid register that
-takes a beat arriving while the main register is held, so each hop passes one beat a cycle for as long as the hop
-after it takes beats. An input stage returns its registered skid state as the ready to the stage before it. An
-output node takes the beat of node k+1 by its own grant, which it forms from registered valid flags and its
-registered skid state. No ready or grant path therefore spans more than one hop. The data registers load through
-clock gates.
+Every stage and node holds two beats, so each hop passes one beat a cycle for as long as the hop after it takes
+beats. An input stage is a two-entry queue: a beat is written into the free entry and read from the head entry,
+which drives the partitions and the next stage. An input stage returns its registered full state as the ready to
+the stage before it. An output node is a skid buffer, with a main register that drives the next hop and a skid
+register that takes a beat arriving while the main register is held. It takes the beat of node k+1 by its own
+grant, which it forms from registered valid flags and its registered skid state. No ready or grant path therefore
+spans more than one hop. The data registers load through clock gates.
+
+A partition's ``stream_in_ready`` depends on the header of the beat that it is offered. The clock gates of an input
+stage are therefore opened by the accept of a beat alone, which depends only on registered state and, at stage 0,
+on ``stream_in_valid``. The take by a partition changes only the head pointer and the entry flags. A gate enable
+that waited for the take would run from the head register through the partition and back to the gate in one
+cycle.
 
 Input stage k decodes the partition field of the beat it receives. It offers a beat for partition k or k+4 to that
 partition and passes every other beat to stage k+1. Output node k merges partitions k and k+4 with the main
@@ -708,7 +715,7 @@ one beat in eight, in the order 0 4 1 5 2 6 3 7.
      - output nodes k to 0
      - k + 1
 
-The spine holds 16 beat registers (4,096 data flops). ``stream_in_ready`` is the inverse of the skid state of input
+The spine holds 16 beat registers (4,096 data flops). ``stream_in_ready`` is the inverse of the full state of input
 stage 0, held low while the core-reset flag is set (section Resets). ``stream_out_valid`` and ``stream_out_data``
 come from the main register of output node 0.
 

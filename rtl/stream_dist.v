@@ -23,7 +23,7 @@ module stream_dist (
   // in stages
   wire [767:0]  in_main_bus;
   wire [2:0]    in_forward;
-  wire [3:0]    in_skid_full;
+  wire [3:0]    in_full;
 
   // out stages
   wire [1023:0] out_main_bus;
@@ -36,31 +36,38 @@ module stream_dist (
   wire          drop_step_now;
   wire [7:0]    drop_next;
 
-  assign stream_in_ready = ~in_skid_full[0] & ~core_in_reset;
+  assign stream_in_ready = ~in_full[0] & ~core_in_reset;
 
   // spine stage k serves partition k (lower row) and partition k+4 (upper row). Route bit 0 sends the beat to
-  // partition k, bit 1 to partition k+4 and bit 2 on to stage k+1; a route of zero is an empty register
+  // partition k, bit 1 to partition k+4 and bit 2 on to stage k+1; a route of zero is an empty entry
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_in
-      reg  [255:0] main_data;
-      reg  [255:0] skid_data;
-      reg  [2:0]   main_route;
-      reg  [2:0]   skid_route;
-      wire         main_clk;
-      wire         skid_clk;
+      reg  [255:0] entry0_data;
+      reg  [255:0] entry1_data;
+      reg  [2:0]   entry0_route;
+      reg  [2:0]   entry1_route;
+      reg          write_pointer;
+      reg          read_pointer;
+      wire         entry0_clk;
+      wire         entry1_clk;
       wire [255:0] data;
       wire         accept;
       wire [2:0]   part;
       wire [2:0]   route;
       wire         forward_ready;
-      wire         main_valid;
-      wire         skid_valid;
-      wire         main_free;
+      wire         full;
+      wire [2:0]   head_route;
+      wire [255:0] head_data;
       wire         take;
 
-      assign main_valid = |main_route;
-      assign skid_valid = |skid_route;
+      // Two-entry queue read at its head. A partition's stream_in_ready depends on the beat that it is
+      // offered, so the data clock gates open on the accept alone and a take only moves the read pointer. A
+      // gate enable that waited for the take would run from the head register through the partition and back
+      // in one cycle.
+      assign full = (|entry0_route) & (|entry1_route);
+      assign head_route = read_pointer ? entry1_route : entry0_route;
+      assign head_data = read_pointer ? entry1_data : entry0_data;
 
       // stage input
       if (k == 0) begin : g_port
@@ -68,7 +75,7 @@ module stream_dist (
         assign accept = stream_in_valid & stream_in_ready;
       end else begin : g_spine
         assign data = in_main_bus[256*(k-1) +: 256];
-        assign accept = in_forward[k-1] & ~skid_valid;
+        assign accept = in_forward[k-1] & ~full;
       end
 
       // header decode
@@ -80,57 +87,70 @@ module stream_dist (
         assign route[0] = accept & (part == k);
         assign route[1] = accept & (part == k + 4);
         assign route[2] = accept & (part != k) & (part != k + 4);
-        assign forward_ready = ~in_skid_full[k+1];
+        assign forward_ready = ~in_full[k+1];
       end
 
-      assign take = (main_route[0] & part_in_ready[k]) | (main_route[1] & part_in_ready[k+4]) | (main_route[2] & forward_ready);
+      assign take = (head_route[0] & part_in_ready[k]) | (head_route[1] & part_in_ready[k+4]) | (head_route[2] & forward_ready);
 
-      assign main_free = ~main_valid | take;
-
+      // an accept always writes the free entry, and a take always empties the other one
       always @(posedge core_clk) begin
         if (!core_rst_n[k]) begin
-          main_route <= 3'b000;
-          skid_route <= 3'b000;
-        end else if (main_free) begin
-          main_route <= skid_valid ? skid_route : route;
-          skid_route <= 3'b000;
-        end else if (accept) begin
-          skid_route <= route;
+          entry0_route <= 3'b000;
+          entry1_route <= 3'b000;
+          write_pointer <= 1'b0;
+          read_pointer <= 1'b0;
+        end else begin
+          if (accept & ~write_pointer) begin
+            entry0_route <= route;
+          end else if (take & ~read_pointer) begin
+            entry0_route <= 3'b000;
+          end
+          if (accept & write_pointer) begin
+            entry1_route <= route;
+          end else if (take & read_pointer) begin
+            entry1_route <= 3'b000;
+          end
+          if (accept) begin
+            write_pointer <= ~write_pointer;
+          end
+          if (take) begin
+            read_pointer <= ~read_pointer;
+          end
         end
       end
 
-      clock_gate u_main_gate (
+      clock_gate u_entry0_gate (
         .clk         (core_clk),
-        .enable      (main_free & (skid_valid | accept)),
+        .enable      (accept & ~write_pointer),
         .test_enable (scan_enable),
-        .gated_clk   (main_clk)
+        .gated_clk   (entry0_clk)
       );
 
-      clock_gate u_skid_gate (
+      clock_gate u_entry1_gate (
         .clk         (core_clk),
-        .enable      (accept & ~main_free),
+        .enable      (accept & write_pointer),
         .test_enable (scan_enable),
-        .gated_clk   (skid_clk)
+        .gated_clk   (entry1_clk)
       );
 
-      always @(posedge main_clk) begin
-        main_data <= skid_valid ? skid_data : data;
+      always @(posedge entry0_clk) begin
+        entry0_data <= data;
       end
 
-      always @(posedge skid_clk) begin
-        skid_data <= data;
+      always @(posedge entry1_clk) begin
+        entry1_data <= data;
       end
 
       if (k < 3) begin : g_forward
-        assign in_main_bus[256*k +: 256] = main_data;
-        assign in_forward[k] = main_route[2];
+        assign in_main_bus[256*k +: 256] = head_data;
+        assign in_forward[k] = head_route[2];
       end
 
-      assign in_skid_full[k] = skid_valid;
-      assign part_in_valid[k] = main_route[0];
-      assign part_in_valid[k+4] = main_route[1];
-      assign part_in_data[256*k +: 256] = main_data;
-      assign part_in_data[256*(k+4) +: 256] = main_data;
+      assign in_full[k] = full;
+      assign part_in_valid[k] = head_route[0];
+      assign part_in_valid[k+4] = head_route[1];
+      assign part_in_data[256*k +: 256] = head_data;
+      assign part_in_data[256*(k+4) +: 256] = head_data;
     end
   endgenerate
 
