@@ -13,6 +13,8 @@ module gfi_top_tb;
   localparam int FABRIC_RESET_CYCLES = 16;
 
   localparam int START_ANSWER_CYCLES = 8;
+  localparam int IN_RESET_EDGES = 2;
+  localparam int IN_RELEASE_EDGES = 6;
   localparam int OUT_RESET_EDGES = 6;
   localparam int BUSY_SYNC_CYCLES = 4;
   localparam int DROP_SYNC_CYCLES = 8;
@@ -218,10 +220,11 @@ module gfi_top_tb;
     if (core_low_edges == 1)
       out_open = 1'b0;
 
-    // the partitions are in reset from the second edge until the fourth edge after release, so the fourth
-    // edge still samples stream_in_ready low; the output stage of the spine is given a few edges more, since
-    // only its state in reset is specified
-    if (core_low_edges >= 3 || core_high_edges >= 1 && core_high_edges <= 4 && core_resets > 0) begin
+    // the core-reset flag is set at the first edge and cleared at the sixth edge after release, when the last
+    // partition column leaves reset, so the second edge and the sixth edge after release still sample
+    // stream_in_ready low; the output stage of the spine is given a few edges more, since only its state in
+    // reset is specified
+    if (core_low_edges >= IN_RESET_EDGES || core_high_edges >= 1 && core_high_edges <= IN_RELEASE_EDGES && core_resets > 0) begin
       if (stream_in_ready)
         bench_fail($sformatf("stream_in_ready high in core reset (%0d edges low, %0d high)", core_low_edges,
                              core_high_edges));
