@@ -987,10 +987,11 @@ functional enables in capture. The scan ports are declared in the RTL. The RTL t
 top's chains replace these ties in layout.
 
 Each partition chain reaches its ``scan_out`` pin through one register of the top (``scan_retime``, clocked by
-``core_clk``), which is placed near its partition. The east pins lie up to 900 um from the scan ports of the west
-columns, and from a partition's own chain end that wire missed the 909 ps bound of the pins in ``func`` by 235 ps.
-From a top register the wire takes about 640 ps at the slow corner (run T3, placement parasitics) and the register
-about 90 ps more, so one register suffices, and in ``shift`` the wire is far inside the 10 ns period. At the top's
+``core_clk``), which is placed between its partition and the east pins. The east pins lie up to 900 um from the
+scan ports of the west columns, and from a partition's own chain end that wire missed the 909 ps bound of the pins
+in ``func`` by 235 ps. From a top register the whole wire takes about 640 ps at the slow corner (run T3, placement
+parasitics) and the register about 90 ps more, so one register suffices, and in ``shift`` the wire is far inside
+the 10 ns period. At the top's
 pins each partition chain is therefore one flop longer than inside the partition. These registers belong to the
 partition chains and are never stitched into the top's chains, so the top's chains hold only the top's other flops.
 In layout the scan input of each of these registers is tied to its data input, so that it passes the chain in both
