@@ -670,8 +670,8 @@ module gfi_top (
   );
 
   // partition scan outputs
-  // Each partition chain gets one flop near its partition before the east pins, about 900 um away for the
-  // west columns. These flops lengthen the partition chains and stay out of the top's own chains.
+  // Each partition chain gets one flop between its partition and the east pins, which lie about 900 um away
+  // for the west columns. These flops lengthen the partition chains and stay out of the top's own chains.
   always @(posedge core_clk) begin
     scan_retime <= partition_scan_out;
   end
