@@ -435,8 +435,9 @@ dx = parity xor k[0] xor k[1] xor k[3].
      - waits for the barrier
 
 The sequencer starts group g+1 only when all eight partitions are DONE with group g, and a sweep ends only when all
-eight are DONE with group 3. Inside a group the engine visits the sites in the order of its program, which need
-not follow the slot order.
+eight are DONE with group 3. Commands reach the partitions and their done flags return through the sequencer stages
+(section Sequencer stages), so the partitions of different columns start a group up to three cycles apart. Inside a
+group the engine visits the sites in the order of its program, which need not follow the slot order.
 
 An HMC step is run as a force sweep of each parity followed by an update sweep of each parity, with the host
 choosing EPS for each sweep, so the half steps at the ends of a leapfrog trajectory are host choices. The host
@@ -680,12 +681,19 @@ Stream distribution
 
 The stream distribution (``stream_dist``) carries the 256-bit beats between the west port and the partitions
 along the spine, with one input stage and one output node in each column k, which serve partitions k and k+4.
-Every stage and node is a two-entry skid buffer: a main register that drives the next hop and a skid register that
-takes a beat arriving while the main register is held, so each hop passes one beat a cycle for as long as the hop
-after it takes beats. An input stage returns its registered skid state as the ready to the stage before it. An
-output node takes the beat of node k+1 by its own grant, which it forms from registered valid flags and its
-registered skid state. No ready or grant path therefore spans more than one hop. The data registers load through
-clock gates.
+Every stage and node holds two beats, so each hop passes one beat a cycle for as long as the hop after it takes
+beats. An input stage is a two-entry queue: a beat is written into the free entry and read from the head entry,
+which drives the partitions and the next stage. An input stage returns its registered full state as the ready to
+the stage before it. An output node is a skid buffer, with a main register that drives the next hop and a skid
+register that takes a beat arriving while the main register is held. It takes the beat of node k+1 by its own
+grant, which it forms from registered valid flags and its registered skid state. No ready or grant path therefore
+spans more than one hop. The data registers load through clock gates.
+
+A partition's ``stream_in_ready`` depends on the header of the beat that it is offered. The clock gates of an input
+stage are therefore opened by the accept of a beat alone, which depends only on registered state and, at stage 0,
+on ``stream_in_valid``. The take by a partition changes only the head pointer and the entry flags. A gate enable
+that waited for the take would run from the head register through the partition and back to the gate in one
+cycle.
 
 Input stage k decodes the partition field of the beat it receives. It offers a beat for partition k or k+4 to that
 partition and passes every other beat to stage k+1. Output node k merges partitions k and k+4 with the main
@@ -707,9 +715,52 @@ one beat in eight, in the order 0 4 1 5 2 6 3 7.
      - output nodes k to 0
      - k + 1
 
-The spine holds 16 beat registers (4,096 data flops). ``stream_in_ready`` is the inverse of the skid state of input
-stage 0, held low while the core domain is in reset. ``stream_out_valid`` and ``stream_out_data`` come from the main
-register of output node 0.
+The spine holds 16 beat registers (4,096 data flops). ``stream_in_ready`` is the inverse of the full state of input
+stage 0, held low while the core-reset flag is set (section Resets). ``stream_out_valid`` and ``stream_out_data``
+come from the main register of output node 0.
+
+
+Sequencer stages
+================
+
+The sequencer and the shadow configuration stand at the west end of the spine, up to 900 um from the partition
+pins of column 3. Their outputs and the synchronized core reset reach the partitions through a chain of four
+register stages (``sequencer_stages``), one in each column k, which serves partitions k and k+4. Stage 0 registers
+the sequencer's outputs and the reset synchronizer, and stage k registers the outputs of stage k-1, so no hop is
+longer than one column pitch (248.4 um). Column k therefore sees each output and the reset k+1 cycles after they
+leave the sequencer, and both partitions of a column see them in the same cycle.
+
+The done flags and drop pulses return along the same stages. Stage k registers ``seq_group_done`` and ``seq_drop``
+of its two partitions together with the flags that stage k+1 returns, and stage 0 hands all eight to the sequencer
+and to the drop counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - path
+     - registers
+     - cycles, column k
+   * - ``seq_grid``, ``seq_eps``, ``seq_c0``, ``seq_c1``, ``seq_sweep_active``, ``seq_cmd_*`` from the sequencer
+       to partitions k and k+4
+     - stages 0 to k
+     - k + 1
+   * - partition reset from the reset synchronizer
+     - stages 0 to k
+     - k + 1
+   * - ``seq_group_done`` and ``seq_drop`` of partitions k and k+4 to the sequencer and the drop counter
+     - stages k to 0
+     - k + 1
+
+Because every output takes the same path to a column, the order of configuration, sweep state and commands at a
+partition is the one that the sequencer produced. A partition's done flag falls in the cycle after its command and
+reaches the sequencer low up to nine cycles after the command left it. The sequencer counts a flag toward the
+barrier only after it has seen it low following the command, so the flags of the previous group cannot end a
+group. The stages add at most seven cycles to a group, less than 0.25 cycles a link in the testbench figure.
+
+A stream beat and the sweep state travel to column k in the same number of cycles, so a momentum beat taken from
+``stream_in`` in or after the cycle in which the sequencer starts a sweep is held at its partition until the
+command, never dropped. The START answer reaches the host at least two ``fabric_clk`` cycles after that cycle.
 
 
 Top floorplan
@@ -720,8 +771,9 @@ west to east in orientation R0, and the upper row holds ``u_partition_4`` to ``u
 x axis (MX), so that partitions k and k+4 face each other across the spine in column k. Partitions in a row are
 10 um apart (at most 12 um).
 
-The spine carries the halo crossbar at its centre, one stream stage per column, and the sequencer, the register
-slave and the clock-domain crossing at its west end. Its height is set by the wires that cross it at the crossbar:
+The spine carries the halo crossbar at its centre, one stream stage and one sequencer stage per column, and the
+sequencer, the register slave and the clock-domain crossing at its west end. Its height is set by the wires that
+cross it at the crossbar:
 
 .. list-table::
    :header-rows: 1
@@ -805,9 +857,9 @@ the west edge this saves about 400 um of trunk.
    * - total
      - 595
 
-The spine registers (crossbar, stream stages and sequencer) sit at the root of the H-tree. Their leaf tree is
-balanced to the clock latency of the partition, taken from its abstract, so that they are clocked together with
-the partition port registers. Clocked from the root they would be 200 to 350 ps early, and every crossbar and
+The spine registers (crossbar, stream stages, sequencer and its stages) sit at the root of the H-tree. Their leaf
+tree is balanced to the clock latency of the partition, taken from its abstract, so that they are clocked together
+with the partition port registers. Clocked from the root they would be 200 to 350 ps early, and every crossbar and
 stream hop into a near partition would need hold buffers on about 1,200 bits. The beat registers of the stream
 stages and the response registers of the crossbar are clocked through 40 clock gates on that leaf tree.
 
@@ -822,10 +874,13 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low, asynchronous at the pins, and may be asserted alone or
 together. Each has its own synchronizer with asynchronous assertion and synchronous release. The core reset then
-passes through a register pipeline along the spine, so the reset of each partition is synchronous. The core-reset
-flag of the register slave and ``stream_in_ready`` come from the last stage of that pipeline, so no port reports the
-core as running while any partition is still in reset. When ``test_mode`` is high the synchronizers are bypassed
-and both resets follow their pins.
+passes along the spine through the sequencer stages, one register in each column, so the reset of each partition
+is synchronous and no reset wire spans more than a column pitch. The reset of column k serves partitions k and
+k+4 and the stream stage and node of that column. The sequencer, the core side of the clock-domain crossing and
+the drop counter take the reset of column 0, and the crossbar that of column 2. The core-reset flag of the register
+slave and ``stream_in_ready`` are set with the reset of column 0 and cleared with that of column 3, so no port
+reports the core as running while any partition is still in reset. When ``test_mode`` is high the synchronizers
+are bypassed and both resets follow their pins.
 
 .. list-table::
    :header-rows: 1
@@ -847,11 +902,35 @@ and both resets follow their pins.
 The macros are not cleared by any reset. After a core reset during an update sweep the banks hold a mix of old and
 updated links, and the host reloads the links before the next sweep.
 
-The partition reset is asserted at the second ``core_clk`` edge after ``core_rst_n`` falls and released at the
-fourth or fifth edge after it rises (two synchronizer stages and two pipeline stages). A stream beat presented in
-the first cycle after ``core_rst_n`` rises waits until ``stream_in_ready`` rises. An AHB-Lite transfer presented in
-the first cycle after ``fabric_rst_n`` rises is held with wait states until the slave has left reset and then
-completes normally.
+The reset of column k is asserted at ``core_clk`` edge k+1 after ``core_rst_n`` falls and released at edge k+3 or
+k+4 after it rises (two synchronizer stages and k+1 sequencer stages).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - reset
+     - asserted at edge
+     - released at edge
+   * - column 0: partitions 0 and 4, sequencer, clock-domain crossing
+     - 1
+     - 3 or 4
+   * - column 1: partitions 1 and 5
+     - 2
+     - 4 or 5
+   * - column 2: partitions 2 and 6, crossbar
+     - 3
+     - 5 or 6
+   * - column 3: partitions 3 and 7
+     - 4
+     - 6 or 7
+   * - core-reset flag, ``stream_in_ready`` held low
+     - 1
+     - 6 or 7
+
+A stream beat presented in the first cycle after ``core_rst_n`` rises waits until ``stream_in_ready`` rises. An
+AHB-Lite transfer presented in the first cycle after ``fabric_rst_n`` rises is held with wait states until the slave
+has left reset and then completes normally.
 
 Reset minimum lengths
 ---------------------
@@ -865,7 +944,7 @@ Reset minimum lengths
      - what it must cover
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles
-     - two synchronizer and two pipeline stages, the partition reset, and the synchronization of the core-reset
+     - two synchronizer and four sequencer stages, the partition reset, and the synchronization of the core-reset
        flag into the fabric domain (about three ``fabric_clk`` cycles, 6.6 core cycles), so that a pending START is
        always answered with ERROR
    * - ``fabric_rst_n``
@@ -904,8 +983,19 @@ balanced in length.
 
 The mode ``shift`` runs both clocks at 10 ns from one tester clock, with ``scan_enable`` and ``test_mode`` high. The
 test enable of each clock gate is driven by ``scan_enable``, so the gates are open during shift and follow their
-functional enables in capture. The scan ports are declared in the RTL. The RTL ties ``scan_out`` to 0 and the
-chains replace these ties in layout.
+functional enables in capture. The scan ports are declared in the RTL. The RTL ties ``scan_out[7:0]`` to 0 and the
+top's chains replace these ties in layout.
+
+Each partition chain reaches its ``scan_out`` pin through one register of the top (``scan_retime``, clocked by
+``core_clk``), which is placed between its partition and the east pins. The east pins lie up to 900 um from the
+scan ports of the west columns, and from a partition's own chain end that wire missed the 909 ps bound of the pins
+in ``func`` by 235 ps. From a top register the whole wire takes about 640 ps at the slow corner (run T3, placement
+parasitics) and the register about 90 ps more, so one register suffices, and in ``shift`` the wire is far inside
+the 10 ns period. At the top's
+pins each partition chain is therefore one flop longer than inside the partition. These registers belong to the
+partition chains and are never stitched into the top's chains, so the top's chains hold only the top's other flops.
+In layout the scan input of each of these registers is tied to its data input, so that it passes the chain in both
+shift and capture.
 
 
 Threshold voltage mix
