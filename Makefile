@@ -24,7 +24,7 @@ orfs = mkdir -p $(call build_dir,$(1)) && cd $(call build_dir,$(1)) && \
 rtl = $(sort $(wildcard rtl/*.v))
 # modules that only the top instantiates; the partition's synthesis does not read them into its netlist
 top_rtl = $(addprefix rtl/,gfi_top.v ahb_slave.v fabric_to_core.v sweep_sequencer.v halo_xbar.v stream_dist.v \
-  reset_sync.v sync_2ff.v)
+  reset_sync.v sync_2ff.v sequencer_stages.v)
 level_rtl = $(if $(filter gfi_partition,$(1)),$(filter-out $(top_rtl),$(rtl)),$(rtl))
 synth_inputs = $(call level_rtl,$(1)) constraints/$(1)_func.sdc flow/$(1)/config.mk
 floorplan_scripts = macro_place partition_pins keepouts partition_pdn scan_swap

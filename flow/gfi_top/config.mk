@@ -54,6 +54,8 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/place_post_global.tcl
 export SCAN_CHAINS = 8
 export SCAN_DOMAINS = core_clk 7 fabric_clk 1
 export SCAN_PORT_EDGE = east
+# the retiming flops on the partitions' scan outputs already stand in the partition chains
+export SCAN_KEEP = scan_retime*
 
 # routing layers (read from the floorplan on)
 export MIN_ROUTING_LAYER = M2

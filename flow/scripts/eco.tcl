@@ -26,6 +26,25 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Every input port drives one buffer. The scan inputs are stitched after the flow has buffered its ports, and
+# hold repair puts delay cells right at others.
+set buffered 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set box [$port getBBox]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name port_buffer_$buffered -net_name port_buffered_$buffered
+  incr buffered
+  utl::info FLW 301 "buffer on input port [$port getName]"
+}
+
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
@@ -55,8 +74,26 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# The router can stop on a pin without an access point (DRT-1231) on nets that kept their wires. Every
+# signal wire is then taken up and the nets are routed again from their guides.
+if {[catch {detailed_route {*}$route_args} message]} {
+  utl::warn FLW 302 "detailed routing stopped ($message), routing every signal net again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -23,7 +23,7 @@ if {$counted != $chains} {
   utl::error FLW 122 "SCAN_DOMAINS gives $counted chains, SCAN_CHAINS $chains"
 }
 
-# clock port behind a clock pin, through buffers and inverters
+# clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -37,6 +37,10 @@ proc clock_source {iterm} {
       }
     }
     if {$driver eq ""} break
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
+    }
     set inputs {}
     foreach pin [[$driver getInst] getITerms] {
       if {[$pin isInputSignal]} {

@@ -13,10 +13,17 @@ proc port_net {block name} {
 set scan_enable [port_net $block scan_enable]
 
 # flop swap
+# SCAN_KEEP names flops that stay plain: they already stand in a chain's path as functional registers.
+set keep_pattern [expr {[info exists ::env(SCAN_KEEP)] ? $::env(SCAN_KEEP) : ""}]
 set swapped 0
+set plain 0
 set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {$keep_pattern ne "" && [string match $keep_pattern [$inst getName]]} {
+    incr plain
+    continue
+  }
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master_name -> size flavour]} {
     if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
       lappend kept "[$inst getName] ($master_name)"
@@ -40,6 +47,9 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 111 "replaced $swapped flops by scan flops"
+if {$keep_pattern ne ""} {
+  utl::info FLW 114 "$plain flops matching $keep_pattern kept plain"
+}
 foreach flop $kept {
   utl::warn FLW 112 "flop without scan twin left out of the chains: $flop"
 }
