@@ -133,4 +133,6 @@ Test
 The block has 136 scan chains: chains 0 to 6 of the top on ``core_clk``, chain 7 of the top on ``fabric_clk``, and
 16 chains per partition on ``core_clk``, partition p chain c on bit 8 + 16p + c. Shift runs with ``scan_enable``
 and ``test_mode`` high. Every scan flop has only an inverting output, so a bit that passes through a chain of L
-flops comes out inverted when L is odd.
+flops comes out inverted when L is odd. Each partition chain reaches its top pin through one plain register of
+the top (``scan_retime``), placed between the partition and the east pins, so at the top's pins it is one flop
+longer than inside the partition and that flop does not invert.
