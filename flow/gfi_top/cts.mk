@@ -7,4 +7,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers keep the spine trees short enough to hang a level above the column nodes.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+# The partition keeps its own 20 ps. At the top most hold endpoints are scan inputs between neighbours.
+export HOLD_SLACK_MARGIN = 10
