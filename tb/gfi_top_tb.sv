@@ -662,6 +662,31 @@ module gfi_top_tb;
   // momenta of groups 0 to groups-1 of sweep k, all partitions of a group before the next group
   int illegal_per_group = 0;
 
+  // Staggered starts hold back the last beat of each partition and send it at a set cycle, in the order below.
+  // Partitions 1 to 6 then send halo requests to partition 0 within a few cycles of each other, which fills its
+  // four-entry queue and holds a request at the crossbar output and another at the crossbar input of partition
+  // 1. The cycles follow the order of the program's halo requests at GRID 0x45 and must be found again when
+  // the program changes.
+  bit staggered = 1'b0;
+  localparam int STAGGER_PARTITION [0:7] = '{6, 5, 3, 1, 4, 2, 0, 7};
+  localparam int STAGGER_CYCLE [0:7] = '{4, 928, 1117, 1828, 1898, 2005, 2100, 2104};
+
+  task automatic release_last_beats(int k, int g);
+    logic [255:0] b;
+    longint t0;
+    int p;
+    wait_in_idle();
+    t0 = ccycle;
+    for (int i = 0; i < 8; i++) begin
+      p = STAGGER_PARTITION[i];
+      while (ccycle < t0 + STAGGER_CYCLE[i])
+        @(posedge core_clk);
+      b = moms_in[beat_index(k, g, periodic ? 0 : p, 63)];
+      b[253:251] = 3'(p);
+      push(b, LEGAL);
+    end
+  endtask
+
   task automatic push_sweep(int k, int groups);
     int order[512];
     int j;
@@ -680,12 +705,16 @@ module gfi_top_tb;
           order[j] = t;
         end
       for (int i = 0; i < 512; i++) begin
+        if (staggered && order[i] % 64 == 63)
+          continue;
         b = moms_in[beat_index(k, g, periodic ? 0 : order[i] / 64, order[i] % 64)];
         b[253:251] = 3'(order[i] / 64);
         push(b, LEGAL);
         if (illegal_per_group > 0 && rand_below(512) < illegal_per_group)
           push(illegal_beat(b, rand_below(5)), DROP);
       end
+      if (staggered)
+        release_last_beats(k, g);
     end
   endtask
 
@@ -1019,7 +1048,7 @@ module gfi_top_tb;
 
   // a force group on a lattice made of copies of window 0, with the complements of the case's coefficients;
   // with periodic boundaries every partition must return the same results, and together with the workload
-  // every bit of C0 and C1 is used at both levels
+  // every bit of C0 and C1 is used at both levels. The partitions start staggered.
   task automatic periodic_sweep(int k);
     for (int p = 0; p < 8; p++)
       for (int mu = 0; mu < 4; mu++)
@@ -1028,10 +1057,12 @@ module gfi_top_tb;
     load_links();
     write_config(case_params[1][23:0], ~case_params[2][23:0], ~case_params[3][23:0], case_params[0][7:0]);
     periodic = 1'b1;
+    staggered = 1'b1;
     foreach (periodic_seen[n])
       periodic_seen[n] = 1'b0;
     run_sweep(k, 1, DURING_NONE, 1'b1);
     periodic = 1'b0;
+    staggered = 1'b0;
   endtask
 
   // resets in each cycle of a START handshake; kind 0 core alone, 1 fabric alone, 2 both
