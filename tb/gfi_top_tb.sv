@@ -19,6 +19,12 @@ module gfi_top_tb;
   localparam int BUSY_SYNC_CYCLES = 4;
   localparam int DROP_SYNC_CYCLES = 8;
   localparam int GROUP_LIMIT = 400000;
+
+  // engine cycles of an update group at one lane, from the reference model (Yachats-GFI Specification, Cycle
+  // budget per link), and the port cycles that the partition bench allows around them
+  localparam int UPDATE_ENGINE_CYCLES = 15618;
+  localparam int UPDATE_PORT_CYCLES = 16;
+  localparam int MERGE_WAIT_CYCLES = 7;
   localparam longint RUN_LIMIT = 6000000;
 
   localparam logic [7:0] CONTROL = 8'h00;
@@ -163,6 +169,21 @@ module gfi_top_tb;
   logic [255:0] periodic_out [0:255];
   bit periodic_seen [0:255];
 
+  // last momentum of each group and partition taken at stream_in
+  longint last_in [0:3][0:7];
+
+  // An update group has no halo traffic, so its engine cycles are exact. With the output always ready, the
+  // first result of a partition follows its last momentum by the engine cycles, k + 1 cycles each way through
+  // the spine at column k, the partition's own port cycles and at most seven cycles of the output merge.
+  task automatic check_update_cycles(int g, int p);
+    longint c;
+    c = ccycle - last_in[g][p] - 2 * (p % 4 + 1);
+    if (sweep_kind(cur_k) && `GFI_LANES == 1 && out_ready_pct == 100 &&
+        (c < UPDATE_ENGINE_CYCLES || c > UPDATE_ENGINE_CYCLES + UPDATE_PORT_CYCLES + MERGE_WAIT_CYCLES))
+      bench_fail($sformatf("update group %0d of partition %0d: %0d engine cycles to the first result, model %0d", g, p,
+                           c, UPDATE_ENGINE_CYCLES));
+  endtask
+
   task automatic check_out_beat();
     int p;
     int n;
@@ -179,6 +200,8 @@ module gfi_top_tb;
           bench_fail($sformatf("partition %0d sends group %0d while partition %0d has %0d beats of group %0d out", p,
                                g, q, out_count[q] - 64*(g-1), g - 1));
     idx = beat_index(cur_k, g, p, n % 64);
+    if (n % 64 == 0)
+      check_update_cycles(g, p);
     if (periodic) begin
       // every partition returns the results of the first one to send that slot, with its own number
       if (!periodic_seen[n]) begin
@@ -256,9 +279,11 @@ module gfi_top_tb;
         if (in_q[0].cls == DROP) begin
           drops_sent++;
           drops_counted++;
-        end
-        else
+        end else begin
           legal_taken++;
+          if (hdr_kind(stream_in_data) == 2'd0)
+            last_in[site_group(hdr_site(stream_in_data))][hdr_partition(stream_in_data)] = ccycle;
+        end
         void'(in_q.pop_front());
       end
       if (!stream_in_valid || took) begin
