@@ -19,6 +19,12 @@ module gfi_top_tb;
   localparam int BUSY_SYNC_CYCLES = 4;
   localparam int DROP_SYNC_CYCLES = 8;
   localparam int GROUP_LIMIT = 400000;
+
+  // engine cycles of an update group at one lane, from the reference model (Yachats-GFI Specification, Cycle
+  // budget per link), and the port cycles that the partition bench allows around them
+  localparam int UPDATE_ENGINE_CYCLES = 15618;
+  localparam int UPDATE_PORT_CYCLES = 16;
+  localparam int MERGE_WAIT_CYCLES = 7;
   localparam longint RUN_LIMIT = 6000000;
 
   localparam logic [7:0] CONTROL = 8'h00;
@@ -163,6 +169,21 @@ module gfi_top_tb;
   logic [255:0] periodic_out [0:255];
   bit periodic_seen [0:255];
 
+  // last momentum of each group and partition taken at stream_in
+  longint last_in [0:3][0:7];
+
+  // An update group has no halo traffic, so its engine cycles are exact. With the output always ready, the
+  // first result of a partition follows its last momentum by the engine cycles, k + 1 cycles each way through
+  // the spine at column k, the partition's own port cycles and at most seven cycles of the output merge.
+  task automatic check_update_cycles(int g, int p);
+    longint c;
+    c = ccycle - last_in[g][p] - 2 * (p % 4 + 1);
+    if (sweep_kind(cur_k) && `GFI_LANES == 1 && out_ready_pct == 100 &&
+        (c < UPDATE_ENGINE_CYCLES || c > UPDATE_ENGINE_CYCLES + UPDATE_PORT_CYCLES + MERGE_WAIT_CYCLES))
+      bench_fail($sformatf("update group %0d of partition %0d: %0d engine cycles to the first result, model %0d", g, p,
+                           c, UPDATE_ENGINE_CYCLES));
+  endtask
+
   task automatic check_out_beat();
     int p;
     int n;
@@ -179,6 +200,8 @@ module gfi_top_tb;
           bench_fail($sformatf("partition %0d sends group %0d while partition %0d has %0d beats of group %0d out", p,
                                g, q, out_count[q] - 64*(g-1), g - 1));
     idx = beat_index(cur_k, g, p, n % 64);
+    if (n % 64 == 0)
+      check_update_cycles(g, p);
     if (periodic) begin
       // every partition returns the results of the first one to send that slot, with its own number
       if (!periodic_seen[n]) begin
@@ -256,9 +279,11 @@ module gfi_top_tb;
         if (in_q[0].cls == DROP) begin
           drops_sent++;
           drops_counted++;
-        end
-        else
+        end else begin
           legal_taken++;
+          if (hdr_kind(stream_in_data) == 2'd0)
+            last_in[site_group(hdr_site(stream_in_data))][hdr_partition(stream_in_data)] = ccycle;
+        end
         void'(in_q.pop_front());
       end
       if (!stream_in_valid || took) begin
@@ -662,6 +687,31 @@ module gfi_top_tb;
   // momenta of groups 0 to groups-1 of sweep k, all partitions of a group before the next group
   int illegal_per_group = 0;
 
+  // Staggered starts hold back the last beat of each partition and send it at a set cycle, in the order below.
+  // Partitions 1 to 6 then send halo requests to partition 0 within a few cycles of each other, which fills its
+  // four-entry queue and holds a request at the crossbar output and another at the crossbar input of partition
+  // 1. The cycles follow the order of the program's halo requests at GRID 0x45 and must be found again when
+  // the program changes.
+  bit staggered = 1'b0;
+  localparam int STAGGER_PARTITION [0:7] = '{6, 5, 3, 1, 4, 2, 0, 7};
+  localparam int STAGGER_CYCLE [0:7] = '{4, 928, 1117, 1828, 1898, 2005, 2100, 2104};
+
+  task automatic release_last_beats(int k, int g);
+    logic [255:0] b;
+    longint t0;
+    int p;
+    wait_in_idle();
+    t0 = ccycle;
+    for (int i = 0; i < 8; i++) begin
+      p = STAGGER_PARTITION[i];
+      while (ccycle < t0 + STAGGER_CYCLE[i])
+        @(posedge core_clk);
+      b = moms_in[beat_index(k, g, periodic ? 0 : p, 63)];
+      b[253:251] = 3'(p);
+      push(b, LEGAL);
+    end
+  endtask
+
   task automatic push_sweep(int k, int groups);
     int order[512];
     int j;
@@ -680,12 +730,16 @@ module gfi_top_tb;
           order[j] = t;
         end
       for (int i = 0; i < 512; i++) begin
+        if (staggered && order[i] % 64 == 63)
+          continue;
         b = moms_in[beat_index(k, g, periodic ? 0 : order[i] / 64, order[i] % 64)];
         b[253:251] = 3'(order[i] / 64);
         push(b, LEGAL);
         if (illegal_per_group > 0 && rand_below(512) < illegal_per_group)
           push(illegal_beat(b, rand_below(5)), DROP);
       end
+      if (staggered)
+        release_last_beats(k, g);
     end
   endtask
 
@@ -1019,7 +1073,7 @@ module gfi_top_tb;
 
   // a force group on a lattice made of copies of window 0, with the complements of the case's coefficients;
   // with periodic boundaries every partition must return the same results, and together with the workload
-  // every bit of C0 and C1 is used at both levels
+  // every bit of C0 and C1 is used at both levels. The partitions start staggered.
   task automatic periodic_sweep(int k);
     for (int p = 0; p < 8; p++)
       for (int mu = 0; mu < 4; mu++)
@@ -1028,10 +1082,12 @@ module gfi_top_tb;
     load_links();
     write_config(case_params[1][23:0], ~case_params[2][23:0], ~case_params[3][23:0], case_params[0][7:0]);
     periodic = 1'b1;
+    staggered = 1'b1;
     foreach (periodic_seen[n])
       periodic_seen[n] = 1'b0;
     run_sweep(k, 1, DURING_NONE, 1'b1);
     periodic = 1'b0;
+    staggered = 1'b0;
   endtask
 
   // resets in each cycle of a START handshake; kind 0 core alone, 1 fabric alone, 2 both
