@@ -21,20 +21,20 @@ report_tns
 
 # cell state before the swaps
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The global router follows every swap (it crashes in a swap without an incremental session), although no
-# net needs new wires.
+# The global router follows every swap, and crashes without an incremental session, whose dirty nets then
+# lose their wires (555 open nets in run P8). So this session only chooses the swaps, and a plain session
+# applies them to the routed database, where a swap leaves the wires alone.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 
-global_route -end_incremental
-
-# Only the threshold flavour may change: a new cell, a moved cell or another width would need routing.
-set swapped 0
+set swaps [open $::env(RESULTS_DIR)/5_route_eco_swaps.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -43,7 +43,11 @@ foreach inst [$block getInsts] {
   if {[dict get $before $name] ne [list [[$inst getMaster] getWidth] [$inst getLocation]]} {
     utl::error FLW 304 "the ECO moved or resized $name"
   }
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    puts $swaps [list $name [[$inst getMaster] getName]]
+  }
 }
+close $swaps
 if {[llength [$block getInsts]] != [dict size $before]} {
   utl::error FLW 305 "the ECO removed cells"
 }
@@ -51,5 +55,5 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+exec $::env(OPENROAD_EXE) -no_init -exit $::env(FLOW_SCRIPTS)/eco_apply.tcl >@ stdout 2>@ stderr
