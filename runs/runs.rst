@@ -54,8 +54,8 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - not run
      - 467,765 (1057.6 x 442.3 die)
    * - B2 (b2_mutant_survivors.rst)
-     - both levels, e7344b4
-     - bench, coverage, mutants (all pass)
+     - both levels, e7344b4; top bench again at 3eee2f3
+     - bench, coverage, mutants (all passed at e7344b4; at 3eee2f3 the top catches 24 of 30, see pending)
      -
      -
      -
@@ -116,3 +116,39 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0
      - 0 router violations; sign-off drc see pending
      - 39,576
+   * - T4 (t4_top_clock.rst)
+     - gfi_top, RTL of T3, early views from P6
+     - clock tree, then global route (0 overflow)
+     - -317.8 (after the tree), -361 (global route)
+     - -6.2 (after the tree), -27.1 (global route)
+     - +39.9 (slow, after the tree), +9.2 (both corners, global route)
+     - 0
+     - not run
+     - 442,285
+   * - P7 (p7_partition_route.rst)
+     - gfi_partition, 94f5b2c
+     - detailed route, ended by the kernel (out of memory)
+     - -1.5 (after the tree), -83.0 (global route)
+     - 0 (after the tree)
+     - +8.6 (slow, after the tree)
+     - 0
+     - not run
+     - 39,576
+   * - P8 (p8_partition_route.rst)
+     - gfi_partition, 90e103c with the ECO stage of efd7256
+     - final, GDS, whole sign-off
+     - -4.6 (after the tree), -50.7 (global route), -81.0 (routed), -20.2 (after the ECO)
+     - -0.02 (after the tree), -8.6 (routed), -0.25 (after the ECO)
+     - +20.2 (slow, after the tree), -29.2 (routed, not repaired)
+     - 0
+     - 0 router violations; sign-off see the record
+     - 39,576
+   * - T5 (t5_top_route.rst)
+     - gfi_top, 6abde17 and later flow commits, early views from P8
+     - see the record
+     - -14.1 (after the tree)
+     - -0.02 (after the tree)
+     - +20.1 (slow, after the tree)
+     - 0
+     - see the record
+     - 442,285
