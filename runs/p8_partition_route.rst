@@ -53,3 +53,42 @@ Tried first on P8's routed database (four threads):
 The last 20 ps are the momentum SRAM's read data through the momentum expansion into the matrix elements, a
 path that needs a register stage in the RTL. Hold (-29.2 ps at the fast corner) needs buffers, so it waits for
 an ECO that can route, or for the next layout.
+
+The swaps in the resizer's session took the wires off 555 nets: the resizer opens an incremental global
+routing session, whose callbacks drop the wires of every net of a swapped cell. Sign-off's LVS and parasitics
+checks found the open nets on the first final database. The stage now only chooses the swaps there and applies
+them to the routed database in a plain session, and it stops if any net has lost its wires. The final report
+then read ``wns max -20.24``, ``tns max -247.93``.
+
+Sign-off
+========
+
+``signoff run signoff/gfi_partition.toml -j 6 --record`` on the final database (about 42 minutes beside the
+top's router and a CI run) gave 20 checks passed, with LVS, DRC (258 rules on 87 of 432 windows), parasitics,
+gate simulation of every bench run, equivalence, power and IR among them. The checks that failed were those
+whose pending rows no longer had anything under them; the rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -20.2 ps at SS (25 endpoints), hold -29.2 ps at FF (16 endpoints in func, 48 in shift)
+   * - clocks
+     - clock slew 217.5 ps at TT against 60 ps (2,391 of 10,493 pins, gated matrix element leaves); port
+       registers 46.1 ps from the mean arrival at SS against 45.5 ps (10 of 1,507)
+   * - electrical
+     - 67 pins over 320 ps at SS (the scan_enable inputs of the matrix element clock gates, 503 ps); 9 scan
+       ports with no buffer
+   * - power, IR (estimates, since the SRAM views are typical only)
+     - 63.9 mW on the workload at TT; static drop 0.31% on VDD and 0.34% on VSS (at most 0.5%)
+
+The clock slew misses sit on leaf nets behind the matrix elements' clock gates: one net of 13 flops spans
+45 x 43 um, because the flops of one element are placed by their data paths, and the small leaf clusters set
+for run P7 do not reach a gated net of so few sinks. ``make scan_shift-gfi_partition`` passed on the final
+netlist (16 chains, 1,312 bits each), ``make utilization`` gave 86,966 cells and 39.9% of the free core, and
+``make slvt_share`` 0.8% SLVT (632 of 82,684).
+
+.. image:: pictures/p8_gfi_partition_final.png
+   :width: 600
