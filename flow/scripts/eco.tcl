@@ -56,4 +56,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-exec $::env(OPENROAD_EXE) -no_init -exit $::env(FLOW_SCRIPTS)/eco_apply.tcl >@ stdout 2>@ stderr
+exec $::env(OPENROAD_EXE) -no_init -exit $::env(PROJECT_ROOT)/flow/scripts/eco_apply.tcl >@ stdout 2>@ stderr

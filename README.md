@@ -7,12 +7,13 @@ sixth-order Taylor exponential followed by reunitarization. Eight copies of one 
 the sweep sequencer, an eight-port halo crossbar and the stream distribution. The target is ASAP7 at 1.1 GHz
 (0.909 ns at SS, 0.63 V, 100 C).
 
-![gfi_partition after the clock tree, run P6](doc/gfi_partition_layout.png)
+![gfi_partition after the final stage, run P8](runs/pictures/p8_gfi_partition_final.png)
 
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
-that pass against it, with coverage and mutant checks in CI. The partition meets setup after its clock tree and
-is routed to a GDS (run P6), with its first sign-off run made by groups; the top is built through its clock tree
-on early partition views and misses timing on paths that need register stages. Open items stand in `signoff/pending` with their figures.
+that pass against it, with coverage and mutant checks in CI. The partition is routed to a GDS with its whole
+sign-off on record (run P8): 20 checks pass, among them LVS, DRC, parasitics, gate simulation, equivalence,
+power and IR, while slack (-20 ps setup, -29 ps hold), clock slew and port buffers are open. The top is routed
+to a GDS on the partition's views (run T5). Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
