@@ -20,7 +20,7 @@ export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/gfi_partition.lef
 export ADDITIONAL_LIBS = $(wildcard $(PARTITION_VIEWS)/gfi_partition_slow.lib)
 # Before the partition has a layout, the top's GDS holds an empty partition cell.
 export ADDITIONAL_GDS = $(wildcard $(PARTITION_GDS))
-export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),,gfi_partition)
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(ADDITIONAL_GDS),,|gfi_partition)
 
 # libraries and corners
 export ASAP7_USE_VT = LVT SLVT
