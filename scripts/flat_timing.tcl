@@ -74,6 +74,41 @@ if {[info exists ::env(FLAT_EXTRA)]} {
 proc level_spef {name} {
   return [expr {[regexp {^u_partition_\d+/} $name] ? "FLAT_PARTITION_SPEF" : "FLAT_TOP_SPEF"}]
 }
+# A load counts only as a leaf pin or a port. The search follows the net through partition pins both ways,
+# since a net of the top that reaches only an unread partition input (test_mode) has no load in the flat view.
+proc leaf_loads {net} {
+  set seen [dict create [get_full_name $net] 1]
+  set queue [list $net]
+  set loads 0
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set next {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin is_hierarchical]} {
+        lappend next {*}[get_nets -quiet [get_full_name $pin]]
+      } elseif {[get_property $pin direction] ne "output"} {
+        incr loads
+      }
+    }
+    foreach pin [get_pins -quiet [get_full_name $net]] {
+      if {[get_property $pin is_hierarchical]} {
+        lappend next {*}[get_nets -quiet -of_objects $pin]
+      }
+    }
+    foreach other $next {
+      if {![dict exists $seen [get_full_name $other]]} {
+        dict set seen [get_full_name $other] 1
+        lappend queue $other
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] ne "input"} {
+        incr loads
+      }
+    }
+  }
+  return $loads
+}
 proc has_loads {name} {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
@@ -84,7 +119,7 @@ proc has_loads {name} {
   if {$net eq "" || $net eq "NULL"} {
     return 0
   }
-  return [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}]
+  return [expr {[leaf_loads $net] > 0}]
 }
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set handle [open $out/annotation.rpt]
