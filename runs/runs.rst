@@ -145,10 +145,10 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 39,576
    * - T5 (t5_top_route.rst)
      - gfi_top, 6abde17 and later flow commits, early views from P8
-     - see the record
-     - -14.1 (after the tree)
-     - -0.02 (after the tree)
-     - +20.1 (slow, after the tree)
+     - final, GDS (merged by hand); sign-off ended with the machine
+     - -14.1 (after the tree), -113.7 (routed), -55.5 (after the ECO)
+     - -0.02 (after the tree), -0.32 (after the ECO)
+     - +20.1 (slow, after the tree), -34.0 (routed and after the ECO)
      - 0
-     - see the record
+     - 0 router violations; no sign-off
      - 442,285

@@ -65,3 +65,26 @@ Routing
 =======
 
 Global routing took 4 minutes with no overflow (16.9% of the resources).
+
+Detailed routing converged to no violations in about 95 minutes (20,290 after its first pass), at about
+15 GB. On extracted parasitics the routed top read -113.7 ps of setup and -34.0 ps of hold. The ECO stage's
+threshold swaps (120 cells) took setup to -55.5 ps (TNS -0.32 ns); hold stayed at -34.0 ps, since the stage
+swaps cells and adds no buffers, and the flow's own report counted 229 hold misses.
+
+Final stage and GDS
+===================
+
+The final stage wrote the database, netlist and SPEF, and its GDS merge stopped on the fakeram cells: the top's
+``GDS_ALLOW_EMPTY`` had replaced the platform's fakeram pattern. The GDS was then merged with ORFS's
+``do-gds`` by hand, and the setting now extends the platform's pattern (commit 768f058).
+
+What did not finish
+===================
+
+The whole sign-off of the top (``signoff run signoff/gfi_top.toml -j 6 --record``) and the top's scan shift
+simulation were started on this database and ended with the machine before they reported, so T5 has no
+sign-off record. The flat timing check ran and failed on four nets of the top's ``test_mode`` buffer chain,
+which reach only the partitions' unread ``test_mode`` inputs and so have no parasitics inside them; the
+check counted hierarchical pins as loads, and now counts only leaf pins and ports (commit e862ba0).
+Insertion and skew need that flat run and were not measured. The databases of T5 were lost with the machine;
+the next top run rebuilds them from the committed files.
