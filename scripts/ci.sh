@@ -40,8 +40,7 @@ signoff run signoff/gfi_top.toml --only lock,design,bench,coverage,mutants -j 4 
 top_function=$!
 
 step model-program "${PYTHON:-python3}" model/check_pipeline.py --program-only
-# Global placement repeats exactly only at one thread count. At six threads it diverged on this RTL
-# (GPL-0305); eight is the count of the layout runs.
+# Global placement repeats exactly only at one thread count; eight is the count of the layout runs.
 step partition-place make --no-print-directory ci-place NUM_CORES=8
 step partition-floorplan-bad make --no-print-directory check-floorplan-bad
 step partition-early signoff run signoff/gfi_partition.toml --early build/gfi_partition/base/results/3_3_place_gp.odb \
