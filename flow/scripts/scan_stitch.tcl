@@ -164,3 +164,56 @@ foreach {clock count} $domains {
   }
 }
 utl::info FLW 121 "stitched $total scan flops into $chains chains"
+
+# The flow buffers its ports before global placement, while the scan ports still meet only tie cells or
+# nothing. A scan port that the chains join straight to a flop gets a buffer of its own here, beside the port,
+# so that no port meets logic unbuffered; the resizer sizes it in the next step.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc port_buffer {block bterm master} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set flop_pins {}
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flop_pins $iterm
+    }
+  }
+  if {[llength $flop_pins] == 0} {
+    return 0
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master "scan_port_buffer_$name"]
+  set inner [odb::dbNet_create $block "scan_port_net_$name"]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $flop_pins {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  return 1
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in*} [$bterm getName]] || [string match {scan_out*} [$bterm getName]]} {
+    incr buffered [port_buffer $block $bterm $port_buffer_master]
+  }
+}
+global_connect
+utl::info FLW 125 "$buffered scan ports buffered"
