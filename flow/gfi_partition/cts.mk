@@ -10,3 +10,7 @@ export CTS_CLUSTER_DIAMETER = 15
 export SETUP_SLACK_MARGIN = 0
 
 export HOLD_SLACK_MARGIN = 20
+# Hold repair after the tree works on placement parasitics. In run P8 the SRAM write data and the scan inputs
+# lost 49 ps of hold between the tree (+20.2 ps) and the routed database (-29.2 ps), and the ECO stage can add
+# no buffer, so the tree stage repairs to a margin of 40 ps.
+export CTS_HOLD_MARGIN = 40
