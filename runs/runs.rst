@@ -97,7 +97,7 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - -89.1 (not repaired)
      - 0
      - not run
-     - 442,285 (1026.4 x 430.9 die)
+     - 438,359 (core; die 1026.4 x 430.9, 442,287)
    * - T3 (t3_top_cts.rst)
      - gfi_top, 492e6d3 with the tree fixes, early views from P6
      - clock tree, then global route (0 overflow)
@@ -106,7 +106,7 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - -924.6
      - 0
      - not run
-     - 442,285
+     - 438,359
    * - P6 (p6_partition_route.rst)
      - gfi_partition, 69179cc
      - final (ECO stage skipped), whole sign-off by groups
@@ -124,7 +124,7 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - +39.9 (slow, after the tree), +9.2 (both corners, global route)
      - 0
      - not run
-     - 442,285
+     - 438,359
    * - P7 (p7_partition_route.rst)
      - gfi_partition, 94f5b2c
      - detailed route, ended by the kernel (out of memory)
@@ -151,4 +151,4 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - +20.1 (slow, after the tree), -34.0 (routed and after the ECO)
      - 0
      - 0 router violations; no sign-off
-     - 442,285
+     - 438,359

@@ -10,41 +10,47 @@ the sweep sequencer, an eight-port halo crossbar and the stream distribution. Th
 ![gfi_partition after the final stage, run P8](runs/pictures/p8_gfi_partition_final.png)
 
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
-that pass against it, with coverage and mutant checks in CI. The partition is routed to a GDS with its whole
+that pass against it, with coverage and mutant checks in CI. The partition was routed to a GDS with its whole
 sign-off on record (run P8): 20 checks pass, among them LVS, DRC, parasitics, gate simulation, equivalence,
-power and IR, while slack (-20 ps setup, -29 ps hold), clock slew and port buffers are open. The top is routed
-to a GDS on the partition's views (run T5). Open items stand in `signoff/pending` with their figures.
+power and IR, while slack (-20 ps setup, -29 ps hold), clock slew and port buffers are open. The top was routed
+to a GDS on the partition's views (run T5), but its whole sign-off run ended with the machine before it
+reported. Run P9 (partition) and run T6 (top) rebuild both levels with the fixes that those runs called for.
+Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
+Figures that rest on the SRAM views are estimates, because the fakeram Liberty models are typical-only.
+
 | target | limit | measured | source |
 |---|---|---|---|
-| core cycles per link times lanes (`link_cycles_times_lanes`) | at most 1,600 | 1,539 (lanes 1) | top bench, run `+test=workload`, CI function sign-off at 69179cc |
-| core cycles per link, partition alone | at most 1,600 | 1,516 | partition bench, run `+test=workload`, same run |
+| core cycles per link times lanes (`link_cycles_times_lanes`) | at most 1,600 | 1,539 (lanes 1) | top bench, run `+test=workload`, CI function sign-off at e8d05c0 |
+| core cycles per link, partition alone | at most 1,600 | 1,516 | partition bench, run `+test=workload`, same CI run |
 | engine cycles per link before halo waits (schedule gate) | at most 1,550 | 1,506 | reference model, `model/run_model.py` |
 | lanes | 1 to 2 | 1 | two lanes reach only 1,730 cycles times lanes in the model |
 | halo link round trip without contention | at most 11 cycles | word 1 at the client in cycle 10 | `make halo_round_trip` on the top bench's workload |
-| partition size, synthesized cells | at most 72,000 (planned 48,000) | 70,035 | sign-off's size check on the P6 synthesis |
-| partition outline | 1.4:1 at 52% | core 235.3 x 168.2 um, 51.6% after global placement | P6 |
-| setup at SS, partition after the clock tree | 0 ps | -0.1 ps (placement parasitics) | P6 |
-| setup at SS, partition after global route | 0 ps | -90.8 ps (TNS -7.2 ns) | P6 |
-| setup and hold at sign-off, routed partition (no ECO yet) | 0 ps | -171.1 ps at SS, -40.6 ps at FF | P6, sign-off by groups |
-| detailed-route violations and DRC, partition | 0 | 0 (router and sign-off's routing check); DRC deck clean on 87 of 432 windows | P6, sign-off by groups |
-| LVS, partition | clean | pass | P6, sign-off by groups |
-| partition utilization of the free core | | 39.6% (86,184 cells) | `make utilization` on P6 |
-| global-route overflow, partition | 0 | 0 | P6 |
-| partition clock latency, registers and SRAM pins (slow, placement parasitics) | | 278 to 440 ps | P6 |
-| top size, synthesized cells | at most 48,000 (planned 32,000) | 33,140 | sign-off's size check on the top's synthesis at b3aedf2 |
-| top outline | two rows of four, spine about 85 um | 1026.4 x 430.9 um, spine 86.4 um, channels 10.42 um | T2 |
-| top setup at SS after the clock tree | 0 ps | -158.9 ps (older top RTL, early partition views) | T2 |
-| clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | 584 ps (estimate: early views, placement parasitics) | T2 |
-| skew across partitions | at most 100 ps | 4 ps (same estimate) | T2 |
-| SLVT share of cells | at most 25% | 0.3% (partition) | `make slvt_share` on P6 |
-| scan chains, partition | 16 in one clock domain | 16 of 647 or 648 flops, shift simulation passes | `make scan_shift-gfi_partition` |
-| scan chains, top | 8 by clock domain | 7 core_clk chains of 1,562 or 1,563 flops and one fabric_clk chain of 110 | T2 |
-| static IR drop | 0.5% partition, 1.5% top | not measured yet (SRAM power is an estimate) | |
-
-Figures that rest on the SRAM views are estimates, because the fakeram Liberty models are typical-only.
+| line and branch coverage, partition | at least 90% | 96.7% lines, 95.5% branches | CI function sign-off at e8d05c0 |
+| line and branch coverage, top | at least 90% | 96.8% lines, 95.4% branches | same run |
+| mutants caught, partition | at least 85% (control 70%) | 29 of 30 (control 20 of 20) | same run |
+| mutants caught, top | at least 85% (control 70%) | **24 of 30, open** (control 17 of 20) | same run; survivors in `runs/b2_mutant_survivors.rst` |
+| partition size, synthesized cells | at most 72,000 (planned 48,000) | 69,305 | run P8's synthesis |
+| partition outline | 1.4:1 at 52% | die 237.978 x 170.910 um (40,673 um2), core 235.3 x 168.2 um | P8, P9 |
+| partition setup at SS, sign-off | 0 ps | **-20.2 ps** (25 endpoints, TNS -0.25 ns) | P8, whole sign-off after the ECO stage |
+| partition hold at FF, sign-off | 0 ps | **-29.2 ps** (16 endpoints in func, 48 in shift) | P8, whole sign-off |
+| partition clock slew at TT | at most 60 ps | **217.5 ps** (2,391 of 10,493 pins) | P8, whole sign-off |
+| partition LVS, DRC, antenna, parasitics | clean | pass (DRC deck on 87 of 432 windows) | P8, whole sign-off |
+| partition power on the workload at TT (estimate) | | 63.9 mW | P8, whole sign-off |
+| partition static IR drop (estimate) | at most 0.5% | 0.31% VDD, 0.34% VSS | P8, whole sign-off |
+| partition utilization of the free core | | 39.9% (86,966 cells) | `make utilization` on P8 |
+| SLVT share of cells | at most 25% | 0.8% partition (P8), 4.0% top (T5) | `make slvt_share` |
+| scan chains, partition | 16 in one clock domain | 16 chains of 655 or 656 flops; shift simulation passed on P8's final netlist | P8, P9 placement |
+| top outline | two rows of four, spine about 85 um | die 1026.378 x 430.920 um (442,287 um2; core 438,359 um2), spine 86.4 um, channels 10.42 um | T2 to T5 |
+| top setup at SS after the ECO stage (flow's report) | 0 ps | **-55.5 ps** (TNS -0.32 ns) | T5, early partition views |
+| top hold at FF (flow's report) | 0 ps | **-34.0 ps** | T5 |
+| top detailed-route violations | 0 | 0 | T5 |
+| clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | 537 to 552 ps at the columns (estimate: early views, placement parasitics) | T5 after the tree; the flat run is still to be made |
+| skew across partitions | at most 100 ps | not measured on a routed top yet | |
+| scan chains, top | 8 by clock domain | 7 core_clk chains of 1,244 or 1,245 flops and one fabric_clk chain of 110 | T5 |
+| static IR drop, top | at most 1.5% | not measured yet | |
 
 ## Tools
 
@@ -85,25 +91,22 @@ models outside CI, rumur (Debian package).
 
 ## Not yet done
 
-The partition is routed to a GDS with no router violations (run P6), without the ECO stage, and its sign-off
-was run by groups: its final netlist fails the workload because four SRAM clock pins were hung behind clock
-gates (the script is mended, not yet rerun), and setup misses by 171 ps in the instruction register's decodes.
-The top was routed only globally, on early partition views (runs T2 and T3); it has no GDS and no sign-off run. The top still needs register stages that only the RTL can give: the sequencer's configuration
-outputs and core reset reach the far partitions in one cycle, and the partitions' scan outputs miss their
-bound to the east pins. Setup at the partition's global route misses by 91 ps in the lane's link operand and
-in clock-gate enables fed from the instruction register.
-
-The project's own checks are written, and each fails on its broken case (`make checks-bad`): scan shift, the
-four-state reset simulation and the halo round trip pass today; flat timing, insertion and skew, utilization
-and the SLVT share wait for the final databases and fail plainly until then. The interface document's halo
-timing table gives word 1 at the client in cycle 11, while the round-trip check measures cycle 10; the table's
-server leg is one cycle longer than the one measured, and has not been corrected yet.
-
-Mutants that survive the benches, with the reason no port shows them, are listed in
-`runs/b2_mutant_survivors.rst`; one of them, an overwrite of a held request in the crossbar, is a gap in the
-tests. The functional ECO (round to nearest, ties to even, in the write-back conversion) has its expected results
-in `tests/cases/smoke_eco` but no patch yet; the timing ECO stage (`make gfi_partition-eco`) exists and has not
-run on a routed database yet.
+- The top has no whole sign-off run on record: run T5's ended with the machine. Run T6 rebuilds it.
+- The partition's slack at sign-off misses (run P8: -20.2 ps setup after the ECO stage, in the momentum SRAM's
+  read data into the matrix elements, which needs a register stage in the RTL; -29.2 ps hold on the SRAM write
+  data and scan inputs, which the ECO stage cannot mend since it swaps threshold flavours only). An ECO stage
+  that adds buffers and routes them was tried on run P8 and left 2.9 million router violations; its cause was
+  not found.
+- The partition's clock slew (218 ps at TT against 60 ps on 2,391 pins in run P8) and its unbuffered scan
+  ports have fixes in the flow (long clock leaves cut with copies of their drivers, scan port buffers), which
+  run P9 measures.
+- The top's mutant score is 24 of 30 against 26; of the six survivors four change no output by reading of the
+  RTL and two are not reached from the ports (see `runs/b2_mutant_survivors.rst`).
+- The flat timing, insertion and skew checks have not passed on a routed top yet: on run T5 the flat timing
+  check failed on four nets counted wrongly as loaded, a fault of the check that is now mended.
+- The functional ECO (round to nearest, ties to even, in the write-back conversion) has its expected results
+  in `tests/cases/smoke_eco` but no patch yet.
+- The RTL is not yet declared frozen.
 
 The top bench's runs take about 36 to 44 s together depending on the machine's load, near the 40 s that keeps
 gate simulation and mutant runs quick.
