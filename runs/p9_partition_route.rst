@@ -32,3 +32,65 @@ eight threads:
 The repair that the placer kept at an overflow of 0.19 raised it to 0.34, and it never came down while the
 density penalty grew by twelve orders; this is the divergence that CI met at six threads (GPL-0305), not a
 matter of the thread count. Both runs were stopped, and the placer now reverts its repairs.
+
+Placement then converged (timing-driven iterations at overflow 0.63 and 0.195, both virtual), and the
+floorplan check passed on the placed database with 16 chains of 655 or 656 flops and all 32 scan ports
+buffered (``FLW-0125``).
+
+Clock tree
+==========
+
+The tree stage was run three times on that placement.
+
+1. With a buffer below each group of a cut leaf (430 leaves over 24 um or 12 registers, 2,400 buffers), the
+   buffered leaves came one buffer later than the rest: after repair ``report-stage`` read setup -29.0 ps and
+   hold -51.8 ps, on scan inputs between neighbours of which one had the extra buffer. Two link banks had
+   been hung on one leaf and read 153 ps of clock slew at their clock pins.
+2. With leaves cut only over 36 um (379 leaves, 2,290 buffers) the skew stayed, and the run was stopped while
+   the setup repair worked on a chain of 35 slew buffers on ``u_engine.operand_slot_held[0]`` that the resize
+   step after placement builds (-597 ps before repair, mended by repair in every try).
+3. The third version copied the leaf's driver for each further group, so that every register stays at the
+   same depth of the tree, and hung at most one SRAM on a leaf:
+
+.. code-block:: text
+
+   [INFO FLW-0150] 379 clock leaf nets cut, with 1911 copies of their drivers
+       final |      79 |    1294 |      170 |     29 |    56 |    +0.1% |  -30.515 |   -37101.2 |    -2063.0 |    227 | u_ctrl.phase_compute$_SDFF_PP0_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 17 hold buffers.
+
+On that database, before repair and with placement parasitics at the slow corner, every register and SRAM
+clock pin had under 40 ps of slew (10,335 pins under 20 ps, 165 from 20 to 40). ``make report-stage``
+after repair (slow corner, placement parasitics):
+
+.. code-block:: text
+
+   worst slack max -26.25   tns max -1243.84   worst slack min -8.74
+   setup endpoints flop D            149  worst -26.2 ps  u_engine.fetch_pointer[0]$_SDFFE_PN0P_/D <- u_engine.reserved[1]$_SDFFE_PP0P_/QN
+   setup endpoints clock gate ENA      5  worst -23.8 ps  u_engine.u_registers.g_scalar[3].u_gate.u_icg/ENA <- u_engine.rebuilt[0]$_SDFFE_PP0P_/QN
+   setup endpoints sram addr_in        8  worst  -8.9 ps  u_link_read.link_bank_2.u_macro/addr_in[1] <- _119777_/QN
+   261.62  431.61 latency    (registers to SRAM clock pins)
+
+The hold repair stopped after 17 buffers, well short of its 40 ps margin (it reported the margin unmet
+without naming a cause).
+
+Global routing of that tree had no overflow (40.6% of the resources), and the flow's report read setup
+-312.9 ps and TNS -210.8 ns:
+
+.. code-block:: text
+
+                 56.94   19.62  411.28 ^ momentum_stage.u_macro/clk (fakeram7_64x256)
+     4   67.34   36.46  239.80  651.08 v momentum_stage.u_macro/rd_out[37] (fakeram7_64x256)
+                 48.61  439.65 1090.72 v _078395_/A (XOR2x2_ASAP7_75t_SL)
+   ...
+    25  102.65   15.99   20.71  180.12 ^ clkbuf_0_u_engine.u_registers.g_matrix[2].g_element[6].element_clk/Y (BUFx12_ASAP7_75t_L)
+                879.12  293.12  473.24 ^ clkbuf_2_2_0_u_engine.u_registers.g_matrix_2_.g_element_6_.element_clk_copy4/A (BUFx8_ASAP7_75t_L)
+                                -252.74   slack (VIOLATED)   (hold)
+
+Two faults show. The momentum SRAM's read data runs unbuffered from the SRAM at x = 35 um to the momentum
+expansion at x = 156 um (465 um of route guides on bit 37, 440 ps of wire): in P8 the placer's kept repairs
+had buffered such nets, and the resize step after placement buffers only for slew and capacitance. And the
+copies of a matrix element's leaf drivers, 25 of them spread over the element, load its gated root net with
+103 fF, whose far end then sees 879 ps of slew. The route stage was stopped before detailed routing. The leaf
+cutting is now off (the code stays, behind ``LONG_LEAF_SPAN``), and nets over 100 um are buffered before the
+tree (``PRE_CTS_MAX_WIRE``); the tree stage was run again on the same placement.

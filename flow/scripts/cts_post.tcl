@@ -65,16 +65,18 @@ foreach entry $::sram_clock_pins {
   }
 }
 
-# Long leaves. Run P8 read up to 218 ps of clock slew at TT on 2,391 register clock pins (limit 60 ps): the
-# tree builder's leaf nets, and small gated nets that it leaves whole, span up to 45 x 43 um. Every leaf net,
-# the output of a clock gate or of a tree buffer, whose registers span more than LONG_LEAF_SPAN um (half
-# perimeter) is cut by halving its registers along the longer side until each group spans at most
-# LEAF_GROUP_SPAN um and holds at most LEAF_GROUP_SINKS registers. The leaf's driver keeps the first group,
-# and a copy of it (same cell, same inputs, so the same depth in the tree) at each other group's centre
-# drives that group. A first try that put a buffer below each group in place of a copy (379 nets, 2,290
-# buffers) made those leaves one buffer later than the rest, and left -29 ps of setup and -27 ps of hold
-# after repair, against -4.6 and +20.2 ps in run P8.
-set long_span [expr {[info exists ::env(LONG_LEAF_SPAN)] ? $::env(LONG_LEAF_SPAN) : 36}]
+# Long leaves (off unless LONG_LEAF_SPAN is set). Run P8 read up to 218 ps of clock slew at TT on 2,391
+# register clock pins (limit 60 ps): leaf nets of the tree, above all those behind the matrix elements' clock
+# gates, span up to 45 x 43 um. With LONG_LEAF_SPAN set, every leaf net (the output of a clock gate or of a
+# tree buffer) whose registers span more than that many um (half perimeter) is cut by halving its registers
+# along the longer side until each group spans at most LEAF_GROUP_SPAN um and holds at most LEAF_GROUP_SINKS
+# registers; the leaf's driver keeps the first group, and a copy of it (same cell, same inputs) at each other
+# group's centre drives that group. Run P9 tried it at 36 um: every register clock pin then had under 40 ps
+# of slew on placement parasitics, but a matrix element's gated root net then fed 25 copies spread over the
+# element (103 fF), and global routing read 879 ps of slew and 293 ps of wire at the far copies (hold
+# -253 ps). A buffer below each group instead made the cut leaves a buffer later than the rest (setup -29 ps,
+# hold -52 ps after repair). Neither is kept; the slew needs the matrix elements' registers placed together.
+set long_span [expr {[info exists ::env(LONG_LEAF_SPAN)] ? $::env(LONG_LEAF_SPAN) : 1e9}]
 set gated_span [expr {[info exists ::env(LEAF_GROUP_SPAN)] ? $::env(LEAF_GROUP_SPAN) : 24}]
 set gated_sinks [expr {[info exists ::env(LEAF_GROUP_SINKS)] ? $::env(LEAF_GROUP_SINKS) : 12}]
 set dbu [$block getDbUnitsPerMicron]
