@@ -94,3 +94,32 @@ copies of a matrix element's leaf drivers, 25 of them spread over the element, l
 103 fF, whose far end then sees 879 ps of slew. The route stage was stopped before detailed routing. The leaf
 cutting is now off (the code stays, behind ``LONG_LEAF_SPAN``), and nets over 100 um are buffered before the
 tree (``PRE_CTS_MAX_WIRE``); the tree stage was run again on the same placement.
+
+Second tree and global route
+============================
+
+With nets over 100 um buffered before the tree (534 long wires, 780 buffers) and no leaf cutting, the setup
+repair after the tree ended at -16.7 ps (TNS -0.62 ns, 114 endpoints); the hold repair again stopped short of
+its margin. Global routing had no overflow (39.4%), but the flow's report read -150.5 ps and TNS -108 ns:
+
+.. code-block:: text
+
+     2    1.57   32.99   66.69  442.88 ^ u_engine.operand_slot_held[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    64   77.59   75.82   21.35  646.98 v _068969_/Y (INVx8_ASAP7_75t_SL)
+                307.85  102.23  749.21 v load_slew27705/A (BUFx16f_ASAP7_75t_SL)
+                                -150.46   slack (VIOLATED)
+
+The engine's operand selects, buffered on placement estimates, run long on the routed layers: P8, whose placer
+kept its own timing repairs, read -50.7 ps here. Detailed routing was stopped again, and the route stage now
+repairs on the global routes (``SKIP_INCREMENTAL_REPAIR = 0``).
+
+With the repair on the global routes (215 buffers in, 61 out, 544 cells resized, then 1,001 hold buffers to
+the 20 ps margin), the flow's report after global routing read:
+
+.. code-block:: text
+
+   [INFO FLW-0009] Clock core_clk slack -33.994
+   tns max -1546.32
+
+against -50.7 ps in P8 at the same point. The worst paths run between neighbouring matrix elements and into
+a scalar clock gate's enable.

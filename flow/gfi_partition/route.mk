@@ -1,7 +1,10 @@
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre_global.tcl
-# Repair after global routing reroutes incrementally after every change, which took over 40 minutes here.
-# Timing is met after the tree, and the ECO stage repairs on extracted parasitics after detailed routing.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on global-route parasitics. It was skipped while timing held after the tree (it once took over 40
+# minutes), but in run P9 placement parasitics read -16.7 ps after the tree and global routing -150.5 ps
+# (TNS -108 ns): the engine's operand selects, buffered on placement estimates, run long on the routed
+# layers. The repair now runs on the global routes, without its last-gasp pass.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_LAST_GASP = 1
 # Hold repair in the ECO stage keeps the clock-tree stage's margin.
 export HOLD_SLACK_MARGIN = 20
