@@ -123,3 +123,72 @@ the 20 ps margin), the flow's report after global routing read:
 
 against -50.7 ps in P8 at the same point. The worst paths run between neighbouring matrix elements and into
 a scalar clock gate's enable.
+
+Detailed routing, ECO and final
+===============================
+
+Detailed routing converged to no violations in 61 minutes (45,150 after its first pass, peak 32.5 GB). A
+top route started beside it was ended by the kernel, as its OOM score had been set to make it. On extracted
+parasitics the routed database read:
+
+.. code-block:: text
+
+   worst slack max -132.42   worst slack min -3.77   tns max -55326.26
+       final |       0 |    1027 |        0 |      0 |     0 |    +0.0% |  -61.651 |   -36374.7 |    -4823.4 |    340 | u_engine.u_registers.g_port\[0\].lane_addend\[18\]$_SDFF_PN0_/D
+   [INFO FLW-0310] applied 1027 threshold swaps
+
+Setup lost 98 ps between global routing (-34.0 ps) and the extracted database, against 30 ps in P8, and the
+ECO stage's 1,027 threshold swaps took it to -61.7 ps (TNS -4.8 ns, 340 endpoints). Hold, which the repair on
+global routes took to its 20 ps margin, read -3.8 ps after routing, against -29.2 ps in P8. The final stage
+wrote the GDS, and the views were written one corner a session.
+
+Own checks on the final database: ``make scan_shift-gfi_partition`` passed (16 chains, 1,312 bits each,
+1,970 cycles), ``make utilization`` gave 90,996 cells and 44.0% of the free core, and ``make slvt_share``
+3.7% SLVT on the partition (3,210 of 86,714 standard cells; the top's database does not exist yet, so the
+check as a whole fails).
+
+Sign-off
+========
+
+``signoff run signoff/gfi_partition.toml -j 6 --record`` on the final database (36 minutes, beside a CI run)
+ended ``SIGNOFF OPEN``: 25 checks pass, among them LVS, DRC (0 markers judged on 87 of 432 windows), routing,
+parasitics, gate simulation of every bench run, equivalence, RTL comparison, power and IR; slack, clocks and
+electrical are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - P9
+     - P8
+   * - setup at SS
+     - -61.7 ps (299 of 22,218 endpoints, 4.33 ns in all)
+     - -20.2 ps (25 endpoints, 0.25 ns)
+   * - hold at FF
+     - -3.8 ps (one endpoint, the momentum SRAM's write data)
+     - -29.2 ps (16 endpoints in func, 48 in shift)
+   * - clock slew at TT
+     - 241.6 ps against 60 (2,967 of 10,493 pins)
+     - 217.5 ps (2,391 pins)
+   * - port registers about the mean arrival at SS
+     - 64.1 ps against 45.5 (579 of 1,506)
+     - 46.1 ps (10 of 1,507)
+   * - slew at SS
+     - 262 pins over 320 ps (worst the scan_out[10] port buffer's input, 388 ps; the matrix element gates' SE
+       inputs 336 ps at TT)
+     - 67 pins (503 ps)
+   * - unbuffered ports
+     - none
+     - 9 scan ports
+   * - power, IR (estimates, since the SRAM views are typical only)
+     - 64.9 mW on the workload at TT; static drop 0.35%
+     - 63.9 mW; 0.31% VDD, 0.34% VSS
+
+The worst clock slew is on ``clknet_2_3_0_u_engine.u_registers.g_matrix[2].g_element[1].element_clk``, a leaf
+of 14 registers behind one matrix element's clock gate spanning 46.6 x 31.3 um, driven by a BUFx8 (read on the
+final database). The cure that this run points to is placing each matrix element's registers together, or a
+buffer below each group of a gated leaf with the rest of the tree delayed to match; neither is done yet.
+
+Against P8, P9 has hold nearly closed and its ports buffered, and is worse in setup, clock slew, port skew and
+slew. The setup loss comes with the placer's reverted repairs; the route stage's repair on global routes won
+back most of it before detailed routing (-34.0 ps), but the extracted database lost 98 ps more.

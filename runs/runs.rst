@@ -152,3 +152,21 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0
      - 0 router violations; no sign-off
      - 438,359
+   * - P9 (p9_partition_route.rst)
+     - gfi_partition, 90e103c with the flow of 5a52cf4
+     - final, GDS, whole sign-off
+     - -16.7 (after the tree), -34.0 (global route, repaired), -132.4 (routed), -61.7 (after the ECO; sign-off)
+     - -0.62 (after the tree), -1.55 (global route), -55.3 (routed), -4.33 (sign-off)
+     - -3.8 (FF, sign-off)
+     - 0
+     - 0 router violations; sign-off DRC 0 on 87 of 432 windows
+     - 39,576
+   * - T6 (t6_top_route.rst)
+     - gfi_top, bbfd2d0 with the flow of fb312a3, early views from P9
+     - global route (repaired); no detailed route
+     - -87.2 (after the tree), -104.9 (global route)
+     - -2.57 (after the tree), -4.62 (global route)
+     - +20.9 (after the tree)
+     - 0
+     - not run
+     - 438,359

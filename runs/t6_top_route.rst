@@ -39,3 +39,23 @@ Routing beside the partition
 
 A first detailed route of T6 ran beside P9's (32.4 GB) and was ended by the kernel at 17.9 GB, as intended:
 the top's router had the higher OOM score, so that the partition's run went on.
+
+Global route
+============
+
+The top's global route with the repair on its routes was then run by hand as ORFS's ``do-5_1_grt`` step
+(six threads), without the detailed route, which could not finish in the session once the partition's had
+run; the Makefile's route stage therefore has no key for it, and the next ``make gfi_top-route`` runs the whole
+stage again:
+
+.. code-block:: text
+
+   Total         18490263       3142791           17.00%             0 /  0 /  0
+   [INFO RSZ-0051] Resized 234 instances: 36 up, 0 up match, 0 down, 198 VT
+   [INFO RSZ-0032] Inserted 846 hold buffers.
+   worst slack max -104.94   tns max -4616.24
+   worst path: u_stream_dist.g_in[1].read_pointer$_SDFFE_PN0P_ -> u_partition_1 (stream input, early view)
+
+No overflow (17.0% of the resources). The worst paths enter the partitions' stream inputs from the stream
+distribution's read pointers, timed against the early views' input arcs; they are to be read again on the
+released views of run P9. T6 stops here in this session: no detailed route, GDS or sign-off.

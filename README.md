@@ -7,15 +7,15 @@ sixth-order Taylor exponential followed by reunitarization. Eight copies of one 
 the sweep sequencer, an eight-port halo crossbar and the stream distribution. The target is ASAP7 at 1.1 GHz
 (0.909 ns at SS, 0.63 V, 100 C).
 
-![gfi_partition after the final stage, run P8](runs/pictures/p8_gfi_partition_final.png)
+![gfi_partition after the final stage, run P9](runs/pictures/p9_gfi_partition_final.png)
 
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
-that pass against it, with coverage and mutant checks in CI. The partition was routed to a GDS with its whole
-sign-off on record (run P8): 20 checks pass, among them LVS, DRC, parasitics, gate simulation, equivalence,
-power and IR, while slack (-20 ps setup, -29 ps hold), clock slew and port buffers are open. The top was routed
-to a GDS on the partition's views (run T5), but its whole sign-off run ended with the machine before it
-reported. Run P9 (partition) and run T6 (top) rebuild both levels with the fixes that those runs called for.
-Open items stand in `signoff/pending` with their figures.
+that pass against it, with coverage and mutant checks in CI. The partition is routed to a GDS with its whole
+sign-off on record (run P9, `SIGNOFF OPEN`): 25 checks pass, among them LVS, DRC, routing, parasitics, gate
+simulation, equivalence, power and IR, while slack (-61.7 ps setup, -3.8 ps hold), clock slew (242 ps against
+60) and slew are open. The top was routed to a GDS on the partition's views once (run T5), but its whole
+sign-off run ended with the machine before it reported; its rebuild on this machine (run T6) has reached
+global routing. Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -32,19 +32,21 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | line and branch coverage, top | at least 90% | 96.8% lines, 95.4% branches | same run |
 | mutants caught, partition | at least 85% (control 70%) | 29 of 30 (control 20 of 20) | same run |
 | mutants caught, top | at least 85% (control 70%) | **24 of 30, open** (control 17 of 20) | same run; survivors in `runs/b2_mutant_survivors.rst` |
-| partition size, synthesized cells | at most 72,000 (planned 48,000) | 69,305 | run P8's synthesis |
+| partition size, synthesized cells | at most 72,000 (planned 48,000) | 69,305 | sign-off's size check, P9 |
 | partition outline | 1.4:1 at 52% | die 237.978 x 170.910 um (40,673 um2), core 235.3 x 168.2 um | P8, P9 |
-| partition setup at SS, sign-off | 0 ps | **-20.2 ps** (25 endpoints, TNS -0.25 ns) | P8, whole sign-off after the ECO stage |
-| partition hold at FF, sign-off | 0 ps | **-29.2 ps** (16 endpoints in func, 48 in shift) | P8, whole sign-off |
-| partition clock slew at TT | at most 60 ps | **217.5 ps** (2,391 of 10,493 pins) | P8, whole sign-off |
-| partition LVS, DRC, antenna, parasitics | clean | pass (DRC deck on 87 of 432 windows) | P8, whole sign-off |
-| partition power on the workload at TT (estimate) | | 63.9 mW | P8, whole sign-off |
-| partition static IR drop (estimate) | at most 0.5% | 0.31% VDD, 0.34% VSS | P8, whole sign-off |
-| partition utilization of the free core | | 39.9% (86,966 cells) | `make utilization` on P8 |
-| SLVT share of cells | at most 25% | 0.8% partition (P8), 4.0% top (T5) | `make slvt_share` |
-| scan chains, partition | 16 in one clock domain | 16 chains of 655 or 656 flops; shift simulation passed on P8's final netlist | P8, P9 placement |
+| partition setup at SS, sign-off | 0 ps | **-61.7 ps** (299 endpoints, TNS -4.33 ns) | P9, whole sign-off after the ECO stage (P8: -20.2 ps) |
+| partition hold at FF, sign-off | 0 ps | **-3.8 ps** (one endpoint) | P9, whole sign-off (P8: -29.2 ps) |
+| partition clock slew at TT | at most 60 ps | **241.6 ps** (2,967 of 10,493 pins) | P9, whole sign-off (P8: 217.5 ps) |
+| partition port registers about the mean clock arrival at SS | at most 45.5 ps | **64.1 ps** (579 of 1,506) | P9, whole sign-off |
+| partition slew at SS | at most 320 ps | **388 ps** (262 pins) | P9, whole sign-off |
+| partition LVS, DRC, routing, parasitics | clean | pass (DRC deck on 87 of 432 windows; the kit has no antenna rules) | P9, whole sign-off |
+| partition power on the workload at TT (estimate) | | 64.9 mW | P9, whole sign-off |
+| partition static IR drop (estimate) | at most 0.5% | 0.35% | P9, whole sign-off |
+| partition utilization of the free core | | 44.0% (90,996 cells) | `make utilization` on P9 |
+| SLVT share of cells | at most 25% | 3.7% partition (P9), 4.0% top (T5) | `make slvt_share` |
+| scan chains, partition | 16 in one clock domain | 16 chains of 655 or 656 flops; shift simulation passes on P9's final netlist | `make scan_shift-gfi_partition`, P9 |
 | top outline | two rows of four, spine about 85 um | die 1026.378 x 430.920 um (442,287 um2; core 438,359 um2), spine 86.4 um, channels 10.42 um | T2 to T5 |
-| top setup at SS after the ECO stage (flow's report) | 0 ps | **-55.5 ps** (TNS -0.32 ns) | T5, early partition views |
+| top setup at SS after the ECO stage (flow's report) | 0 ps | **-55.5 ps** (TNS -0.32 ns) | T5, early partition views; T6 reached global route at -104.9 ps |
 | top hold at FF (flow's report) | 0 ps | **-34.0 ps** | T5 |
 | top detailed-route violations | 0 | 0 | T5 |
 | clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | 537 to 552 ps at the columns (estimate: early views, placement parasitics) | T5 after the tree; the flat run is still to be made |
@@ -91,15 +93,18 @@ models outside CI, rumur (Debian package).
 
 ## Not yet done
 
-- The top has no whole sign-off run on record: run T5's ended with the machine. Run T6 rebuilds it.
-- The partition's slack at sign-off misses (run P8: -20.2 ps setup after the ECO stage, in the momentum SRAM's
-  read data into the matrix elements, which needs a register stage in the RTL; -29.2 ps hold on the SRAM write
-  data and scan inputs, which the ECO stage cannot mend since it swaps threshold flavours only). An ECO stage
-  that adds buffers and routes them was tried on run P8 and left 2.9 million router violations; its cause was
-  not found.
-- The partition's clock slew (218 ps at TT against 60 ps on 2,391 pins in run P8) and its unbuffered scan
-  ports have fixes in the flow (long clock leaves cut with copies of their drivers, scan port buffers), which
-  run P9 measures.
+- The top has no whole sign-off run on record: run T5's ended with the machine, and run T6 reached global
+  routing in this session. The partition's released views and GDS of run P9 are what the top's final stage and
+  sign-off need.
+- The partition's slack misses at sign-off (run P9: -61.7 ps setup after the threshold-swap ECO, -3.8 ps
+  hold). Run P9 reverts the placer's own timing repairs, since with them kept global placement diverged; the
+  route stage now repairs on global routes, which took setup there from -150.5 to -34.0 ps, but the extracted
+  database lost another 98 ps. An ECO stage that adds buffers and routes them was tried on run P8 and left
+  2.9 million router violations; its cause was not found.
+- The partition's clock slew (242 ps at TT against 60 ps) sits on the matrix elements' gated leaves, whose
+  registers are placed apart; cutting the leaves with copies of their drivers overloaded the gated roots, and
+  a buffer below each group skewed the tree (run P9). Port-register skew (64.1 ps against 45.5) and data slew
+  (388 ps against 320) are open too.
 - The top's mutant score is 24 of 30 against 26; of the six survivors four change no output by reading of the
   RTL and two are not reached from the ports (see `runs/b2_mutant_survivors.rst`).
 - The flat timing, insertion and skew checks have not passed on a routed top yet: on run T5 the flat timing
