@@ -1,6 +1,6 @@
-=====================================================================
-P9: the partition with split gated leaves, scan port buffers and a hold margin
-=====================================================================
+========================================================================================================
+P9: the partition with scan port buffers, long nets buffered before the tree and repair on global routes
+========================================================================================================
 
 P9 takes the partition RTL of run P8 (commit 90e103c; no partition RTL has changed since) from synthesis to
 GDS with eight threads on a new machine, with these flow changes against P8:
@@ -14,6 +14,10 @@ GDS with eight threads on a new machine, with these flow changes against P8:
   60 ps);
 - hold is repaired after the tree to a margin of 40 ps instead of 20 (P8 lost 49 ps of hold between the tree
   and the routed database on the SRAM write data and the scan inputs).
+
+During the run the leaf cutting was turned off again (below), the hold margin after the tree turned out not to
+take effect, and two changes were added: nets over 100 um are buffered before the tree, and the route stage
+repairs on the global routes. The final database is the one with these.
 
 Global placement
 ================

@@ -1,6 +1,6 @@
-===================================================================
+=======================================================================
 T6: the top on run P9's early views, with the placer's repairs reverted
-===================================================================
+=======================================================================
 
 T6 builds the top of commit bbfd2d0 (the RTL of run T5) on a new machine with eight threads, on early
 partition views of run P9: ``make -o gfi_partition-views gfi_top-route NUM_CORES=8
