@@ -154,6 +154,7 @@ class Chains:
         # chain elements: pin in, pin out, inverting, stages
         loads = {}
         scan_flops = set()
+        retiming = set()
         for master, instance, pins in module.instances:
             steps = []
             if "SI" in pins:
@@ -166,6 +167,11 @@ class Chains:
                 steps.append(("A", "Y", 1, 0, instance))
             elif re.match(r"(DLL|DHL)", master):
                 steps.append(("D", "Q", 0, 0, instance))
+            elif re.match(r"DFF", master):
+                # a plain flop on a chain net is a retiming stage, such as the top's scan-out registers
+                retiming.add(instance)
+                output = "QN" if "QN" in pins else "Q"
+                steps.append(("D", output, int(output == "QN"), 1, instance))
             elif master in self.modules:
                 inner = self.trace(master)
                 inner_module = self.modules[master]
@@ -222,6 +228,8 @@ class Chains:
                             found.append((instance, find(net_out), count + inverting, stages))
                         else:
                             frontier.append((find(net_out), count + inverting, depth + 1))
+                if len(found) > 1:
+                    found = [item for item in found if item[0] not in retiming] or found
                 if not found:
                     fail(f"{name} chain {index} breaks after {length} flops at net {net}")
                 if len(found) > 1:
