@@ -149,9 +149,11 @@ for {set round 0} {$round < 10} {incr round} {
       set first [get_pins [lindex $loads 0]]
       set net [get_full_name [get_nets -of_objects $first]]
       lassign [[sta::sta_to_db_pin $first] getAvgXY] found x y
+      # nets and cells take numbers from one count, so their names must differ in more than the number:
+      # run T6's netlist had cell clock_balance_..67998 driving net clock_balance_..67997 and named both
       set buffer [insert_buffer -net $net -load_pins $loads -buffer_cell $delay_cell \
         -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_balance_$label -net_name clock_balance_$label]
+        -buffer_name clock_balance_$label -net_name clock_balance_${label}_net]
       set loads [list [get_full_name $buffer]/A]
     }
   }

@@ -61,7 +61,7 @@ foreach port {test_mode scan_enable} {
       lappend pins $next
     }
     set buffer [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $chain_cell \
-      -location [list $x $y] -buffer_name ${port}_chain -net_name ${port}_chain]
+      -location [list $x $y] -buffer_name ${port}_chain -net_name ${port}_chain_net]
     set next [get_full_name $buffer]/A
     incr stages
   }
