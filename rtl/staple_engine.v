@@ -93,11 +93,11 @@ reg  [39:0]  lir;
 reg  [1:0]   bl_slot;
 reg          bl_pending;
 
-// whole-matrix loads
+// whole-matrix loads, selects copied for each element
 reg          load_pending;
-reg  [1:0]   load_source;
+reg  [17:0]  load_source;
 reg  [2:0]   load_register;
-reg  [1:0]   load_slot;
+reg  [17:0]  load_slot;
 
 // prefetcher
 reg          fetch_active;
@@ -788,8 +788,16 @@ end
 always @(posedge clk) begin
     if (issue_ldl | issue_cld | issue_mld) begin
         load_register <= dst;
-        load_slot <= head;
-        load_source <= issue_ldl ? SOURCE_LINK : issue_cld ? SOURCE_CACHE : SOURCE_MOMENTUM;
+    end
+end
+
+// Each select drives 432 bits, so each of the nine 48-bit elements takes its own copy, element e in bits
+// 2e+1:2e. Keep stops synthesis from merging the copies back into one register.
+(* keep *)
+always @(posedge clk) begin
+    if (issue_ldl | issue_cld | issue_mld) begin
+        load_slot <= {9{head}};
+        load_source <= {9{issue_ldl ? SOURCE_LINK : issue_cld ? SOURCE_CACHE : SOURCE_MOMENTUM}};
     end
 end
 
@@ -1164,18 +1172,40 @@ endfunction
 
 // The lane reads the link element a cycle after the term, so the slot is registered with the term. A slot
 // released by the last term is written again three cycles later at the earliest, so its words are still there.
-wire [1:0] operand_slot = lane_idle ? head : bl_slot;
-reg  [1:0] operand_slot_held;
+wire [1:0]  operand_slot = lane_idle ? head : bl_slot;
+reg  [17:0] operand_slot_held;
 
+// one copy for each element, kept as the load selects
+(* keep *)
 always @(posedge clk) begin
-    operand_slot_held <= operand_slot;
+    operand_slot_held <= {9{operand_slot}};
 end
 
-assign link_operand = link_matrix(slot_rows[216*operand_slot_held +: 216], slot_third[144*operand_slot_held +: 144]);
+// link words of the four slots
+wire [1727:0] slot_matrix;
 
-wire [431:0] link_load = link_matrix(slot_rows[216*load_slot +: 216], slot_third[144*load_slot +: 144]);
+generate
+    for (g = 0; g < 4; g = g + 1) begin : g_slot_matrix
+        assign slot_matrix[432*g+431:432*g] = link_matrix(slot_rows[216*g+215:216*g], slot_third[144*g+143:144*g]);
+    end
+endgenerate
 
-assign load_data = (load_source == SOURCE_LINK) ? link_load :
-                   (load_source == SOURCE_CACHE) ? cache_matrix : expanded;
+// element selects
+generate
+    for (g = 0; g < 9; g = g + 1) begin : g_element_select
+        wire [1:0]  operand_select = operand_slot_held[2*g+1:2*g];
+        wire [1:0]  load_select = load_slot[2*g+1:2*g];
+        wire [1:0]  source = load_source[2*g+1:2*g];
+        wire [47:0] link_load = slot_matrix[432*load_select+48*g +: 48];
+        wire [47:0] cache_load = cache_matrix[48*g+47:48*g];
+        wire [47:0] momentum_load = expanded[48*g+47:48*g];
+
+        assign link_operand[48*g+47:48*g] = slot_matrix[432*operand_select+48*g +: 48];
+
+        // The source bits drive the multiplexer selects directly, with no compare in front: bit 1 picks the
+        // momentum, bit 0 the cache. Code 3 is never loaded.
+        assign load_data[48*g+47:48*g] = source[1] ? momentum_load : source[0] ? cache_load : link_load;
+    end
+endgenerate
 
 endmodule
