@@ -9,6 +9,10 @@ export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP = 1
 export SKIP_INCREMENTAL_REPAIR = 0
+# The repair on global routes keeps a 20% slew margin (route_pre_global.tcl); the clock nets keep their rules.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_pre_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_post_global.tcl
+export GRT_SLEW_MARGIN = 20
 
 # The detailed router stops after 20 passes.
 export DETAILED_ROUTE_END_ITERATION = 20

@@ -75,7 +75,9 @@ foreach entry $::sram_clock_pins {
 # of slew on placement parasitics, but a matrix element's gated root net then fed 25 copies spread over the
 # element (103 fF), and global routing read 879 ps of slew and 293 ps of wire at the far copies (hold
 # -253 ps). A buffer below each group instead made the cut leaves a buffer later than the rest (setup -29 ps,
-# hold -52 ps after repair). Neither is kept; the slew needs the matrix elements' registers placed together.
+# hold -52 ps after repair). Neither is kept. Run P10 built the gated subtrees again at the same depth, with
+# leaves of at most six registers on the root's net: the root nets then spanned up to 86 x 66 um and clocked
+# their far leaves 330 ps late on global routes. The slew needs the matrix elements' registers placed together.
 set long_span [expr {[info exists ::env(LONG_LEAF_SPAN)] ? $::env(LONG_LEAF_SPAN) : 1e9}]
 set gated_span [expr {[info exists ::env(LEAF_GROUP_SPAN)] ? $::env(LEAF_GROUP_SPAN) : 24}]
 set gated_sinks [expr {[info exists ::env(LEAF_GROUP_SINKS)] ? $::env(LEAF_GROUP_SINKS) : 12}]

@@ -66,6 +66,8 @@ report_checks -path_delay max -fields {fanout cap slew} -digits 1
 if {$stage >= 4} {
   report_clock_skew -setup
   report_clock_latency
+  source [file join [file dirname [info script]] clock_pin_slew.tcl]
+  report_clock_pin_slew
 }
 
 # hold
