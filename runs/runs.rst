@@ -162,11 +162,29 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0 router violations; sign-off DRC 0 on 87 of 432 windows
      - 39,576
    * - T6 (t6_top_route.rst)
-     - gfi_top, bbfd2d0 with the flow of fb312a3, early views from P9
-     - global route (repaired); no detailed route
-     - -87.2 (after the tree), -104.9 (global route)
-     - -2.57 (after the tree), -4.62 (global route)
-     - +20.9 (after the tree)
+     - gfi_top, bbfd2d0 with the flow of fb312a3 and the net rename of 5be3a11, early views from P9
+     - final, GDS, whole sign-off
+     - -87.2 (after the tree), -104.9 (global route), -132.8 (routed, flow's report), -237.3 (sign-off)
+     - -2.57 (after the tree), -4.62 (global route), -30.5 (sign-off)
+     - -72.0 (FF, sign-off), -293.0 (shift, SS)
+     - 0
+     - 0 router violations; sign-off see the record
+     - 438,359
+   * - P10 (p10_partition_tree.rst)
+     - gfi_partition, P9's placement with gated clock trees built again
+     - global route (repaired), stopped
+     - -39.0 (after the tree), -109.5 (global route)
+     - -8.01 (after the tree), -4.59 (global route)
+     - -330.5 (global route before repair)
      - 0
      - not run
-     - 438,359
+     - 39,576
+   * - P11 (p11_partition_select.rst)
+     - gfi_partition, c10313f with the flow of 8746a14
+     - global route (repaired); detailed route stopped
+     - -10.4 (after the tree), -20.5 (global route)
+     - -0.05 (after the tree), -0.02 (global route)
+     - +14.8 (after the tree), +20.0 (global route, to the margin)
+     - 0
+     - not run
+     - 39,576

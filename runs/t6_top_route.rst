@@ -58,4 +58,88 @@ stage again:
 
 No overflow (17.0% of the resources). The worst paths enter the partitions' stream inputs from the stream
 distribution's read pointers, timed against the early views' input arcs; they are to be read again on the
-released views of run P9. T6 stops here in this session: no detailed route, GDS or sign-off.
+released views of run P9.
+
+Detailed route, ECO and final
+=============================
+
+The detailed route was run from that global route as ORFS's own steps (eight threads), and the stage key
+written as the route stage would have. It took 86 minutes and 18.5 GB and ended clean:
+
+.. code-block:: text
+
+   Completing 100% with 0 violations.
+   Total wire length = 1800963 um.
+   Total number of vias = 702949.
+
+The ECO stage then swapped 80 cells to faster thresholds; the flow's report read -132.8 ps setup and
+-31.7 ps hold on the extracted database, on both sides of the swaps.
+
+Net names
+=========
+
+The first whole sign-off run of T6 could not read the netlist:
+
+.. code-block:: text
+
+   ERROR: ... final.v:142637: ... clock_balance_u_halo_xbar_g_input_0_u_rsp_main_gate_u_icg67997
+   fail SS: 180 of 60275 loaded nets have no or partial parasitics (unrouted or open?): scan_enable_chain52412, ...
+
+``insert_buffer`` numbers its cells and nets from one count, and the clock-balance and scan-enable chain
+scripts gave both the same base name, so cell ``..67998`` drove net ``..67997`` and another cell bore that
+net's name. Yosys and Verilator refuse such a netlist, and the parasitic annotation missed the 180 nets.
+The scripts now give the nets their own suffix, and the ECO stage renames any net that bears a cell's name
+(184 nets in T6, run again from the routed database in a checkout of the same commit). The GDS is unchanged
+by the rename.
+
+Sign-off
+========
+
+``signoff run signoff/gfi_top.toml -j 6 --record`` on the renamed database, with two configuration fixes
+that a short ``--only structure,crossings`` run had shown: the drop count's Gray register lives in the stream
+distribution (synthesis shares its top bit with the binary count), and the partitions' tied stream bits and
+the scan inputs in func mode take static crossing entries; the AHB-Lite slave's unused upper data byte and
+``htrans[0]`` are listed as allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, placement, equiv, crossings, grid, bench, coverage, rtl, parasitics,
+       corners, constrained, sdc, exceptions, lvs, power
+     - pass (power 528 mW at TT on the workload, an estimate; each partition counts with P9's 64.9 mW)
+   * - slack
+     - setup -237.3 ps at SS, hold -72.0 ps at FF, shift-mode hold -293.0 ps
+   * - clocks
+     - clock slew 82.9 ps at TT on 3 of 9,063 pins
+   * - electrical
+     - 1,434 pins over the slew limit at SS (517.7 ps), 57 over the capacitance limit
+   * - macros
+     - T6 was built on the early LEF, which differs from the released one in 10 items
+   * - ir
+     - 40.8% (VDD) and 37.0% (VSS), with one feed point a bump
+   * - routing, drc, gatesim, mutants
+     - see below
+
+The drop is spread over the whole top (the best cell sees 108 mV), so it is not an open strap. Each bump
+was fed at one point of a 1.6 um M9 strap, which crowds its 31 mA into one node; the sources now spread each
+bump's 16 um pad along its strap.
+
+Own checks
+==========
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 136 chains, 2490 bits each, 3737 cycles
+   flat_timing: slow func setup WNS -0.424 ns TNS -103.164 ns, hold worst -0.055 ns
+   flat_timing: fast func setup WNS -0.186 ns TNS -0.304 ns, hold worst -0.087 ns
+   flat_timing: slow shift setup WNS 0.000 ns TNS 0.000 ns, hold worst -0.293 ns
+   slow: insertion up to 700.0 ps (at most 595), skew across the partitions 199.9 ps (at most 100)
+   fast: insertion up to 504.7 ps (at most 595), skew across the partitions 162.6 ps (at most 100)
+   slvt_share: gfi_top: 57087 standard cells, 53893 LVT, 3194 SLVT, 0 RVT, SLVT 5.6%
+
+The shift check now traces through the top's scan-out registers, which it had taken for a break in the
+chain. The latest sinks in the flat run are the matrix element registers behind the long gated leaves
+(see P10): each partition spreads its own sinks over 146 ps at SS, more than the whole skew budget.
+

@@ -10,12 +10,13 @@ the sweep sequencer, an eight-port halo crossbar and the stream distribution. Th
 ![gfi_partition after the final stage, run P9](runs/pictures/p9_gfi_partition_final.png)
 
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
-that pass against it, with coverage and mutant checks in CI. The partition is routed to a GDS with its whole
-sign-off on record (run P9, `SIGNOFF OPEN`): 25 checks pass, among them LVS, DRC, routing, parasitics, gate
-simulation, equivalence, power and IR, while slack (-61.7 ps setup, -3.8 ps hold), clock slew (242 ps against
-60) and slew are open. The top was routed to a GDS on the partition's views once (run T5), but its whole
-sign-off run ended with the machine before it reported; its rebuild on this machine (run T6) has reached
-global routing. Open items stand in `signoff/pending` with their figures.
+that pass against it, with coverage and mutant checks in CI. Both levels are routed to a GDS with a whole
+sign-off run on record, and both runs end `SIGNOFF OPEN`. The partition (run P9) passes 25 checks, among
+them LVS, DRC, routing, parasitics, gate simulation, equivalence, power and IR, while slack (-61.7 ps setup,
+-3.8 ps hold), clock slew (242 ps against 60) and slew are open. The top (run T6, on the partition's views)
+passes LVS, equivalence, crossings, structure, parasitics and the grid, while slack (-237 ps setup,
+-72 ps hold), IR drop, slew, clock slew, insertion and skew are open. Open items stand in
+`signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -43,16 +44,20 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | partition power on the workload at TT (estimate) | | 64.9 mW | P9, whole sign-off |
 | partition static IR drop (estimate) | at most 0.5% | 0.35% | P9, whole sign-off |
 | partition utilization of the free core | | 44.0% (90,996 cells) | `make utilization` on P9 |
-| SLVT share of cells | at most 25% | 3.7% partition (P9), 4.0% top (T5) | `make slvt_share` |
+| SLVT share of cells | at most 25% | 3.7% partition (P9), 5.6% top (T6) | `make slvt_share` |
 | scan chains, partition | 16 in one clock domain | 16 chains of 655 or 656 flops; shift simulation passes on P9's final netlist | `make scan_shift-gfi_partition`, P9 |
 | top outline | two rows of four, spine about 85 um | die 1026.378 x 430.920 um (442,287 um2; core 438,359 um2), spine 86.4 um, channels 10.42 um | T2 to T5 |
-| top setup at SS after the ECO stage (flow's report) | 0 ps | **-55.5 ps** (TNS -0.32 ns) | T5, early partition views; T6 reached global route at -104.9 ps |
-| top hold at FF (flow's report) | 0 ps | **-34.0 ps** | T5 |
-| top detailed-route violations | 0 | 0 | T5 |
-| clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | 537 to 552 ps at the columns (estimate: early views, placement parasitics) | T5 after the tree; the flat run is still to be made |
-| skew across partitions | at most 100 ps | not measured on a routed top yet | |
-| scan chains, top | 8 by clock domain | 7 core_clk chains of 1,244 or 1,245 flops and one fabric_clk chain of 110 | T5 |
-| static IR drop, top | at most 1.5% | not measured yet | |
+| top setup at SS, sign-off | 0 ps | **-237.3 ps** (623 endpoints, 30.5 ns in all) | T6, whole sign-off on P9's released views (T5, flow's report: -55.5 ps) |
+| top hold, sign-off | 0 ps | **-72.0 ps** at FF in func, **-293.0 ps** at SS in shift | T6, whole sign-off |
+| top detailed-route violations | 0 | 0 | T5, T6 |
+| top LVS, equivalence, crossings, parasitics | clean | pass | T6, whole sign-off |
+| top power on the workload at TT (estimate) | | 528 mW | T6, whole sign-off |
+| clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | **700.0 ps** at SS, 504.7 ps at FF | `make insertion_skew` on T6 with P9 |
+| skew across partitions | at most 100 ps | **199.9 ps** at SS, 162.6 ps at FF | same run |
+| flat timing across the hierarchy | 0 ps | **-424 ps** setup at SS, **-87 ps** hold at FF, **-293 ps** hold in shift | `make flat_timing` on T6 with P9 |
+| scan chains, top | 8 by clock domain | 7 core_clk chains of 1,244 or 1,245 flops and one fabric_clk chain of 110; shift simulation passes through all 136 port chains (2,490 bits) | T6, `make scan_shift-gfi_top` |
+| static IR drop, top (estimate) | at most 1.5% | **40.8%** with one feed point a bump; pad-wide feeds not yet run | T6, whole sign-off |
+| partition setup after the tree and on global routes, select registers copied | | -10.4 ps after the tree, -20.5 ps on global routes (TNS -0.02 ns) | P11, commit c10313f, not routed in detail |
 
 ## Tools
 
@@ -93,25 +98,25 @@ models outside CI, rumur (Debian package).
 
 ## Not yet done
 
-- The top has no whole sign-off run on record: run T5's ended with the machine, and run T6 reached global
-  routing in this session. The partition's released views and GDS of run P9 are what the top's final stage and
-  sign-off need.
-- The partition's slack misses at sign-off (run P9: -61.7 ps setup after the threshold-swap ECO, -3.8 ps
-  hold). Run P9 reverts the placer's own timing repairs, since with them kept global placement diverged; the
-  route stage now repairs on global routes, which took setup there from -150.5 to -34.0 ps, but the extracted
-  database lost another 98 ps. An ECO stage that adds buffers and routes them was tried on run P8 and left
-  2.9 million router violations; its cause was not found.
+- Neither level is signed off. The open figures are in the table above and in `signoff/pending`.
 - The partition's clock slew (242 ps at TT against 60 ps) sits on the matrix elements' gated leaves, whose
-  registers are placed apart; cutting the leaves with copies of their drivers overloaded the gated roots, and
-  a buffer below each group skewed the tree (run P9). Port-register skew (64.1 ps against 45.5) and data slew
-  (388 ps against 320) are open too.
+  48 registers the placer spreads over up to 86 x 66 um. Three cures on the tree side failed (runs P9 and
+  P10); the next is to place each element's registers together. The same spread sets the top's insertion
+  (700 ps against 595) and skew (200 ps against 100).
+- The partition's setup misses at sign-off (run P9: -61.7 ps). The select registers of the staple engine
+  are now copied for each matrix element (commit c10313f), which took setup after the tree from -19.2 to
+  -10.4 ps and on the global routes from -34.0 to -20.5 ps (run P11); that RTL has not been routed in detail
+  or signed off.
+- The top's slack misses on the halo crossbar's response paths into the partitions and on the event
+  synchronizers in shift mode (run T6), whose hold the flow does not repair in shift mode. T6 was built on
+  the partition's early views and timed on its released ones.
+- The top's IR drop (40.8%) was measured with one feed point a bump; the sources now spread each pad along
+  its strap, and that has not been run.
 - The top's mutant score is 24 of 30 against 26; of the six survivors four change no output by reading of the
   RTL and two are not reached from the ports (see `runs/b2_mutant_survivors.rst`).
-- The flat timing, insertion and skew checks have not passed on a routed top yet: on run T5 the flat timing
-  check failed on four nets counted wrongly as loaded, a fault of the check that is now mended.
 - The functional ECO (round to nearest, ties to even, in the write-back conversion) has its expected results
   in `tests/cases/smoke_eco` but no patch yet.
-- The RTL is not yet declared frozen.
+- The RTL is ready to freeze at commit c10313f; the freeze has not been declared.
 
 The top bench's runs take about 36 to 44 s together depending on the machine's load, near the 40 s that keeps
 gate simulation and mutant runs quick.
