@@ -14,3 +14,19 @@ gfi_partition-base,setup_slack_ns,-0.061651
 gfi_partition-base,synth_cells,69305
 gfi_partition-base,timed_endpoints,45238
 gfi_partition-base,wire_length_um,961095
+gfi_top-base,bench_lanes,1
+gfi_top-base,bench_link_cycles,1539
+gfi_top-base,cell_area_um2,9375.32
+gfi_top-base,core_area_um2,438359
+gfi_top-base,die_area_um2,442287
+gfi_top-base,excepted_endpoints,754
+gfi_top-base,exceptions,13
+gfi_top-base,hold_slack_ns,-0.29299
+gfi_top-base,link_cycles_times_lanes,1539
+gfi_top-base,max_delays_ns,0.909
+gfi_top-base,period_ns,0.909
+gfi_top-base,power_mw,528.026
+gfi_top-base,setup_slack_ns,-0.237343
+gfi_top-base,synth_cells,33282
+gfi_top-base,timed_endpoints,44294
+gfi_top-base,wire_length_um,1.80096e+06

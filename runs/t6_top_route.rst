@@ -119,12 +119,15 @@ the scan inputs in func mode take static crossing entries; the AHB-Lite slave's 
      - T6 was built on the early LEF, which differs from the released one in 10 items
    * - ir
      - 40.8% (VDD) and 37.0% (VSS), with one feed point a bump
-   * - routing, drc, gatesim, mutants
-     - see below
+   * - routing, drc, gatesim
+     - pass (the DRC deck ran on 907 of the die's 4,532 windows)
+   * - mutants
+     - 24 of 30 caught, against 26
 
 The drop is spread over the whole top (the best cell sees 108 mV), so it is not an open strap. Each bump
-was fed at one point of a 1.6 um M9 strap, which crowds its 31 mA into one node; the sources now spread each
-bump's 16 um pad along its strap.
+was fed at one point of a 1.6 um M9 strap, which crowds its 31 mA into one node. With each bump's 16 um pad
+fed along its strap (nine points), ``signoff run --only ir`` read 28.1% on VDD and 25.8% on VSS, so the
+crowding explains a third of it; the rest lies in the top grid below M9, which has not been examined.
 
 Own checks
 ==========

@@ -14,7 +14,7 @@ that pass against it, with coverage and mutant checks in CI. Both levels are rou
 sign-off run on record, and both runs end `SIGNOFF OPEN`. The partition (run P9) passes 25 checks, among
 them LVS, DRC, routing, parasitics, gate simulation, equivalence, power and IR, while slack (-61.7 ps setup,
 -3.8 ps hold), clock slew (242 ps against 60) and slew are open. The top (run T6, on the partition's views)
-passes LVS, equivalence, crossings, structure, parasitics and the grid, while slack (-237 ps setup,
+passes LVS, DRC, routing, gate simulation, equivalence, crossings, structure, parasitics and the grid, while slack (-237 ps setup,
 -72 ps hold), IR drop, slew, clock slew, insertion and skew are open. Open items stand in
 `signoff/pending` with their figures.
 
@@ -56,7 +56,7 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | skew across partitions | at most 100 ps | **199.9 ps** at SS, 162.6 ps at FF | same run |
 | flat timing across the hierarchy | 0 ps | **-424 ps** setup at SS, **-87 ps** hold at FF, **-293 ps** hold in shift | `make flat_timing` on T6 with P9 |
 | scan chains, top | 8 by clock domain | 7 core_clk chains of 1,244 or 1,245 flops and one fabric_clk chain of 110; shift simulation passes through all 136 port chains (2,490 bits) | T6, `make scan_shift-gfi_top` |
-| static IR drop, top (estimate) | at most 1.5% | **40.8%** with one feed point a bump; pad-wide feeds not yet run | T6, whole sign-off |
+| static IR drop, top (estimate) | at most 1.5% | **28.1%** (VDD) with each pad fed along its strap; 40.8% with one feed point a bump | T6, `signoff run --only ir`; whole sign-off |
 | partition setup after the tree and on global routes, select registers copied | | -10.4 ps after the tree, -20.5 ps on global routes (TNS -0.02 ns) | P11, commit c10313f, not routed in detail |
 
 ## Tools
@@ -110,8 +110,8 @@ models outside CI, rumur (Debian package).
 - The top's slack misses on the halo crossbar's response paths into the partitions and on the event
   synchronizers in shift mode (run T6), whose hold the flow does not repair in shift mode. T6 was built on
   the partition's early views and timed on its released ones.
-- The top's IR drop (40.8%) was measured with one feed point a bump; the sources now spread each pad along
-  its strap, and that has not been run.
+- The top's IR drop is 28.1% against 1.5% with each bump's pad fed along its strap (40.8% with one point a
+  bump). The drop lies over the whole top, so the grid's path from M9 down is to be examined.
 - The top's mutant score is 24 of 30 against 26; of the six survivors four change no output by reading of the
   RTL and two are not reached from the ports (see `runs/b2_mutant_survivors.rst`).
 - The functional ECO (round to nearest, ties to even, in the write-back conversion) has its expected results
