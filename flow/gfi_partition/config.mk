@@ -46,24 +46,13 @@ export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
-# placement
-export PLACE_DENSITY = 0.55
-# Timing-driven global placement repairs the netlist at each of its timing iterations. Kept at an overflow
-# of 0.19, the second repair (6,129 buffers in, 5,100 out) raised the overflow to 0.34, where it stayed while
-# the penalty grew until the placer gave up (GPL-0305, seen at six and at eight threads). The repairs inside
-# the placer are therefore reverted; they still weight the nets, and the resize step after placement
-# repairs the netlist on the placed cells.
-export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export SCAN_CHAINS = 16
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre_detail.tcl
-
 # routing layers (read from the floorplan on)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
-# clock tree, routing and finishing settings live in their own files, so that a change there reruns only
-# the stages that read it
+# placement, clock tree, routing and finishing settings live in their own files, so that a change there reruns
+# only the stages that read it
+include $(PROJECT_ROOT)/flow/gfi_partition/place.mk
 include $(PROJECT_ROOT)/flow/gfi_partition/cts.mk
 include $(PROJECT_ROOT)/flow/gfi_partition/route.mk

@@ -1,0 +1,17 @@
+# placement
+export PLACE_DENSITY = 0.55
+# Timing-driven global placement repairs the netlist at each of its timing iterations. Kept at an overflow
+# of 0.19, the second repair (6,129 buffers in, 5,100 out) raised the overflow to 0.34, where it stayed while
+# the penalty grew until the placer gave up (GPL-0305, seen at six and at eight threads). The repairs inside
+# the placer are therefore reverted; they still weight the nets, and the resize step after placement
+# repairs the netlist on the placed cells.
+export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre_detail.tcl
+
+# The registers behind each clock gate of up to 64 registers (the matrix elements' 48 and the scalars') are
+# placed together and held while the rest is placed (place_clump.tcl); run P9 read 241.6 ps of clock slew
+# at TT against 60 ps on the leaves of elements spread over up to 86 x 66 um.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_clump.tcl
+export CLUMP_MAX_REGISTERS = 64
