@@ -107,30 +107,52 @@ halo client's request address mutant of an earlier draw, which the staggered run
 drawn. Coverage rose from 96.3% to 96.8% of lines and from 94.7% to 95.4% of branches. The bench check passes
 without its note on runs over 40 s.
 
+The check was run again on commit 12d47cd with ``signoff run signoff/gfi_top.toml --only mutants -j 3`` (2,626 s).
+It drew the same six survivors over all modules, with the read counter of Z5 now in partition 3, and again caught
+24 of 30 (80%) over all modules and 17 of 20 (85%) in control logic. Its equivalence proofs were not tried,
+because Yosys was killed while it prepared the flattened design, so no survivor was replaced. Each survivor was
+read again against the RTL and the two programs in the ROM. None of them can be made visible by a legal stimulus
+at the top's ports, so no bench check was added and the top's check stays open at 24 of 30. On the same commit the
+bench runs took 106 s at the top and 67 s in the partition, together well over the 40 s that the runs are held to,
+and coverage at the top stands at 96.8% of lines and 95.4% of branches.
+
 The survivors below are not caught.
 
-- rtl/sequencer_stages.v:56, grid[7] of column 0 stuck at 1. Bit 7 is the high bit of gt. START accepts only a
-  GRID whose fields sum to 3, so with bit 7 low gt is 0 or 1 and the mutant makes it 2 or 3. The t coordinate
-  is then wrapped to a wider field, but the owner takes only the t bits that fit in the 3-bit partition number
-  above the x, y and z bits, and the site only bit 0, which are the same. A GRID of 0xc0 already has bit 7 set.
-  The force sweep of case ``halo_t`` (GRID 0xc0, four groups) and its update sweep both pass at the top with the
-  mutant applied by hand. The mutant is equivalent for every accepted GRID, although the proof did not finish.
+- rtl/sequencer_stages.v:56, grid[7] of column 0 stuck at 1. Bit 7 is the high bit of the t field (gt). START
+  accepts only a GRID whose four fields sum to 3, and the shadow copy is loaded only by an accepted START, so
+  the mutant turns a gt of 0 into 2 and a gt of 1 into 3. With gt at 0 the other fields sum to 3, so the t bits
+  are shifted by 3 and fall out of the 3-bit owner, while the site takes only bit 0 of the wrapped t, which the
+  wider mask leaves alone. With gt at 1 the shift is 2, so bit 1 of the wrapped t is the only t bit that reaches
+  the owner, while own_t stays bit 2 of the partition number. The mutant is therefore equivalent for every
+  accepted GRID.
 - rtl/stream_dist.v:111, entry1_route[2] of input stage 3 stuck at 0 on its clear. Stage 3 is the last and
   never routes onward, so that bit is always 0.
-- rtl/microcode_rom.v:877, K1 lost in constant copy 2. Copy 2 serves only the diagonal constant of SETI, and the
-  programs use K2 to K6 there. K1 (1.5) is read through the other copies.
-- rtl/staple_engine.v:477, read_z[5] loaded in every cycle. The read counters of the scalars gate only SEED, the
-  one instruction outside the lane that writes a scalar, and SEED writes only Z0 to Z3.
-- rtl/row_rebuild.v:163, partial_valid of partition 5 without reset. It reloads from operand_valid, which is in
-  reset, while product_valid, its only reader, is held in reset. The column stage holds the reset for at least
-  two cycles after the synchronizer. With test_mode high a reset of one cycle would let one spurious row 2
-  write through, which can set a slot's rebuilt flag, but the next group start clears every flag.
+- rtl/microcode_rom.v:877, K1 lost in constant copy 2 of partition 2. Copy 2 serves only the diagonal constant
+  of SETI, whose scalar codes in both programs are 18 to 22 (K2 to K6). K1 (1.5, code 17) is read through the
+  other copies.
+- rtl/staple_engine.v:477, read_z[5] and the reading flag of Z5 in partition 3 loaded in every cycle. The
+  reading flags of the scalars gate only SEED, the one instruction outside the lane that writes a scalar, and
+  the eight SEED instructions of the ROM (pc 534 to 627) write only Z0 to Z3.
+- rtl/row_rebuild.v:163, partial_valid of partition 5 without reset. It reloads from operand_valid, which is
+  in reset, so it is low from the second cycle of a reset, and product_valid, its only reader, is held in reset
+  until then. The column stages hold every partition reset for at least two cycles, even for a pulse at
+  ``core_rst_n`` shorter than a cycle, because the synchronizer releases two edges late. A reset of one cycle
+  needs ``test_mode`` high, which functional mode excludes, and is far below the specified minimum of 32
+  cycles. It would let one spurious row 2 write through, which can set a slot's rebuilt flag, but the next
+  group start clears every flag.
 - rtl/sweep_sequencer.v:38, bit 4 of done_cleared set at sweep start. The barrier then counts the done flag of
-  partition 4 before it was seen low. That flag is stale only in the cycles right after the command, while the
-  other seven partitions are still loading their 64 momenta.
+  partition 4 before it was seen low. That flag is stale only until the command has reached partition 4 and its
+  cleared flag has come back, while each of the other seven partitions must take its 64 momenta and finish a
+  group before the barrier can pass. With the mutant applied by hand on a scratch copy, the ``workload`` run
+  passes. There the flag of partition 4 falls 3 cycles after a command leaves the sequencer, and the first
+  flag of another partition rises 16,653 cycles after the command of an update group, the shorter kind.
+
+In the control draw, three survivors remain.
+
 - rtl/staple_engine.v:479, the reading flag of Z0 in partition 6 set for 32 cycles by a one-cycle read. It only
   holds back SEED, and the cycle counts of both programs are unchanged.
-- rtl/staple_engine.v:477, the reading flag of Z2 in partition 4 set only by one-cycle reads. It would let SEED
-  write Z2 while a lane still reads it, and no SEED follows a lane read of Z2 that closely in either program.
+- rtl/staple_engine.v:790, load_register of partition 5 loaded from dst in every cycle. A load writes its
+  register in the cycle after its issue, with the value taken at the issue edge, which the mutant takes as
+  well, so the register changes only while no load uses it.
 - rtl/staple_engine.v:299, busy_z left out of counters_clear in partition 6. In both programs every scalar write
   is read later in the same site iteration, so no scalar counter runs when END issues.

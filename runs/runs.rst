@@ -54,8 +54,9 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - not run
      - 467,765 (1057.6 x 442.3 die)
    * - B2 (b2_mutant_survivors.rst)
-     - both levels, e7344b4; top bench again at 3eee2f3
-     - bench, coverage, mutants (all passed at e7344b4; at 3eee2f3 the top catches 24 of 30, see pending)
+     - both levels, e7344b4; top bench again at 3eee2f3, top mutants again at 12d47cd
+     - bench, coverage, mutants (all passed at e7344b4; at 3eee2f3 and 12d47cd the top catches 24 of 30, see
+       pending)
      -
      -
      -
