@@ -592,12 +592,16 @@ inputs that address it, and the granted request enters the output's two-word ski
 
 On the response side the arbitration runs one cycle ahead of the transfer. Each output grants one of the inputs
 whose registered word addresses it, round-robin, and holds the grant in a register. In the next cycle the
-registered grant selects that input's word into the output register and takes it from the input, so the grant's
+registered grant selects that input's word into the output stage and takes it from the input, so the grant's
 fanout to the 131-bit multiplexer and to the input stages never shares a cycle with the arbitration. A grant stays
 with its input from word 0 until the last word has passed, so both words of one response reach the client back to
 back and no other response comes between them. The input whose last word passes is left out of the arbitration in
-that cycle, because its next word is not yet in its register. The response output has a single register, which is
-loaded while it is empty or while the client takes its word.
+that cycle, because its next word is not yet in its register.
+
+Each response output is a skid buffer of two words. A word passes only while the skid register is empty, and it is
+loaded into the output register when that register is empty or its word is taken, otherwise into the skid register.
+``halo_rsp_in_ready`` therefore loads only the registers of its own output and reaches neither the arbitration nor
+the input stages. With ready high the output passes a word every cycle and adds no cycle to the round trip.
 
 Timing
 ------

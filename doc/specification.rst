@@ -861,7 +861,7 @@ The spine registers (crossbar, stream stages, sequencer and its stages) sit at t
 tree is balanced to the clock latency of the partition, taken from its abstract, so that they are clocked together
 with the partition port registers. Clocked from the root they would be 200 to 350 ps early, and every crossbar and
 stream hop into a near partition would need hold buffers on about 1,200 bits. The beat registers of the stream
-stages and the response registers of the crossbar are clocked through 40 clock gates on that leaf tree.
+stages and the response registers of the crossbar are clocked through 48 clock gates on that leaf tree.
 
 Inside a partition the macro clock pins hang on the register tree, not on a separate macro tree. The
 ``fabric_clk`` tree serves only the register slave and the fabric side of the crossing in the west of the spine.

@@ -206,10 +206,15 @@ module halo_xbar (
       reg  [7:0]           rsp_mask;
       reg  [7:0]           rsp_owner;
       reg  [RSP_WIDTH-1:0] rsp_port;
+      reg  [RSP_WIDTH-1:0] rsp_skid;
       reg                  rsp_port_valid;
+      reg                  rsp_skid_valid;
       wire                 rsp_port_clk;
-      wire                 rsp_open;
+      wire                 rsp_skid_clk;
       wire                 rsp_move;
+      wire                 rsp_port_free;
+      wire                 rsp_port_load;
+      wire                 rsp_skid_load;
       wire                 rsp_free;
       wire [7:0]           rsp_candidates;
       wire [7:0]           rsp_masked;
@@ -264,9 +269,10 @@ module halo_xbar (
       // the grant is decided a cycle ahead and held in rsp_owner, which selects the word and takes it from the
       // input. An owner keeps the output from word 0 until the last word has passed, so the two words of a link
       // reach the requester back to back and never interleave with another link. The input whose last word
-      // passes in this cycle is left out of the next decision, because its next word is not yet in place
-      assign rsp_open = ~rsp_port_valid | rsp_out_ready[o];
-      assign rsp_pass[8*o +: 8] = rsp_owner & rsp_request[8*o +: 8] & {8{rsp_open}};
+      // passes in this cycle is left out of the next decision, because its next word is not yet in place.
+      // A word passes while the skid register is empty, so the client's ready reaches only the port and skid
+      // registers of its own output, not the arbitration or the input stages
+      assign rsp_pass[8*o +: 8] = rsp_owner & rsp_request[8*o +: 8] & {8{~rsp_skid_valid}};
       assign rsp_move = |rsp_pass[8*o +: 8];
 
       assign rsp_selected = (rsp_head[RSP_WIDTH*0 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[0]}}) | (rsp_head[RSP_WIDTH*1 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[1]}}) | (rsp_head[RSP_WIDTH*2 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[2]}}) | (rsp_head[RSP_WIDTH*3 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[3]}}) | (rsp_head[RSP_WIDTH*4 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[4]}}) | (rsp_head[RSP_WIDTH*5 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[5]}}) | (rsp_head[RSP_WIDTH*6 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[6]}}) | (rsp_head[RSP_WIDTH*7 +: RSP_WIDTH] & {RSP_WIDTH{rsp_owner[7]}});
@@ -276,11 +282,17 @@ module halo_xbar (
       assign rsp_masked = rsp_candidates & rsp_mask;
       assign rsp_pick = |rsp_masked ? lowest_one(rsp_masked) : lowest_one(rsp_candidates);
 
+      // port and skid loads
+      assign rsp_port_free = ~rsp_port_valid | rsp_out_ready[o];
+      assign rsp_port_load = rsp_port_free & (rsp_skid_valid | rsp_move);
+      assign rsp_skid_load = rsp_move & ~rsp_port_free;
+
       always @(posedge core_clk) begin
         if (!core_rst_n) begin
           rsp_mask <= 8'd0;
           rsp_owner <= 8'd0;
           rsp_port_valid <= 1'b0;
+          rsp_skid_valid <= 1'b0;
         end else begin
           if (rsp_free) begin
             rsp_owner <= rsp_pick;
@@ -288,19 +300,31 @@ module halo_xbar (
               rsp_mask <= above_one(rsp_pick);
             end
           end
-          rsp_port_valid <= rsp_move | ~rsp_open;
+          rsp_port_valid <= ~rsp_port_free | rsp_skid_valid | rsp_move;
+          rsp_skid_valid <= rsp_skid_load | (rsp_skid_valid & ~rsp_port_free);
         end
       end
 
       clock_gate u_rsp_port_gate (
         .clk         (core_clk),
-        .enable      (rsp_move),
+        .enable      (rsp_port_load),
         .test_enable (scan_enable),
         .gated_clk   (rsp_port_clk)
       );
 
+      clock_gate u_rsp_skid_gate (
+        .clk         (core_clk),
+        .enable      (rsp_skid_load),
+        .test_enable (scan_enable),
+        .gated_clk   (rsp_skid_clk)
+      );
+
       always @(posedge rsp_port_clk) begin
-        rsp_port <= rsp_selected;
+        rsp_port <= rsp_skid_valid ? rsp_skid : rsp_selected;
+      end
+
+      always @(posedge rsp_skid_clk) begin
+        rsp_skid <= rsp_selected;
       end
 
       assign rsp_out_valid[o] = rsp_port_valid;
