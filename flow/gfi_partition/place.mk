@@ -9,9 +9,3 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre_detail.tcl
-
-# The registers behind each clock gate of up to 64 registers (the matrix elements' 48 and the scalars') are
-# placed together and held while the rest is placed (place_clump.tcl); run P9 read 241.6 ps of clock slew
-# at TT against 60 ps on the leaves of elements spread over up to 86 x 66 um.
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_clump.tcl
-export CLUMP_MAX_REGISTERS = 64

@@ -7,12 +7,3 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-# Registers that place_clump.tcl held FIRM through global placement are legalised with the rest.
-set freed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-    incr freed
-  }
-}
-puts "place_pre_detail: $freed registers held by place_clump.tcl freed for legalisation"
