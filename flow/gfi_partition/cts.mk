@@ -1,10 +1,15 @@
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+# clock gates are copied for groups of registers within this half perimeter (um) and count
+export GATE_GROUP_SPAN = 24
+export GATE_GROUP_SINKS = 16
 # longest signal net that the step before the tree leaves unbuffered, in um
 export PRE_CTS_MAX_WIRE = 100
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT clock buffers took about 46 ps off the partition's insertion in a trial tree on run P12's placement
+# (median register clock arrival 341 against 387 ps at SS, placement parasitics).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # Leaf clusters of up to 50 um left 188 ps of slew at the typical corner on the far pins of a matrix element's
 # gated net (limit 60 ps), nearly all of it in the wire. Small clusters keep each leaf net short.
 export CTS_CLUSTER_SIZE = 10
