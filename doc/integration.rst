@@ -122,8 +122,8 @@ pins. The top grid adds straps on M7, M8 and M9 and connects M7 to the partition
 supply to the M9 straps of ``gfi_top``.
 
 Static IR drop inside the block is within 2% of the supply: 0.5% in each partition and 1.5% at the top, taken from
-feed points on M9 at about 106 x 122 um pitch that stand for the chip's bumps. The chip's own drop up to those
-points is outside this budget. The analysis takes each ``fakeram_256x128`` at 3 mW and each ``fakeram7_64x256`` at
+96 bumps for each net on M9, about 64 x 72 um apart, that stand for the chip's bumps. The chip's own drop up to
+those bumps is outside this budget. The analysis takes each ``fakeram_256x128`` at 3 mW and each ``fakeram7_64x256`` at
 2.5 mW.
 
 

@@ -967,9 +967,11 @@ Static IR drop is within 2% per rail in total. Because the drops of the levels a
 the partition pins. The analysis takes each ``fakeram_256x128`` at 3 mW and each ``fakeram7_64x256`` at 2.5 mW,
 which is 19.5 mW of macro power per partition and 156 mW in the design.
 
-The top is fed at an array of 8 x 3 points for each supply net, at the centres of a regular 8 x 3 division of the
-outline (cells of about 106 x 122 um), each on the nearest M9 strap of that net. This stands for the chip's supply
-bumps above the block.
+The top is fed from 96 supply bumps for each net, which stand for the chip's bumps above the block. They lie on a
+32 x 6 grid over the outline (cells of about 32 x 72 um), with VDD and VSS alternating along each row and from one
+row to the next, so that the bumps of one net are about 64 um apart along a row. Each bump's 16 um pad sits on the
+nearest M9 strap of its net. M8 and M9 carry no signals, and their straps are 2 um wide (the layers' widest) with
+one pair every 10.8 um.
 
 
 Scan

@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
 """Prints the [power] feed points of signoff/gfi_top.toml.
 
-The supply bumps are an 8 x 3 array for each net, at the centres of a regular division of the die. Each bump's
-16 um pad is moved onto the nearest M9 strap of its net and fed along that strap, one point every 2 um over the
-pad's length, since a single point into a 1.6 um strap crowds the current into one node.
+The supply bumps stand on a 32 x 6 grid over the die, VDD and VSS alternating along each row and from row to
+row, so that each net has 96 bumps. Each bump's 16 um pad is moved onto the nearest M9 strap of its net and fed
+along that strap, one point every 2 um over the pad's length, since a single point into a 2 um strap crowds the
+current into one node.
 """
 
 DIE = (1026.378, 430.920)
-COLUMNS, ROWS = 8, 3
+COLUMNS, ROWS = 32, 6
 PAD = 16.0
 STEP = 2.0
-# M9 strap centres as built by flow/gfi_top/pdn.tcl
-STRAP_PITCH = 43.2
-FIRST_STRAP = {"VDD": 7.350, "VSS": 5.350}
+# M9 strap centres as built by flow/gfi_top/pdn.tcl (width 2.0, spacing 1.0, pitch 10.8, offset 4.0 from the
+# core's edge at 1.35 um; VSS comes first)
+STRAP_PITCH = 10.8
+FIRST_STRAP = {"VSS": 5.350, "VDD": 8.350}
 
 
 def nearest_strap(net, x):
@@ -22,9 +24,12 @@ def nearest_strap(net, x):
 
 def points(net):
     cell_x, cell_y = DIE[0] / COLUMNS, DIE[1] / ROWS
+    parity = 0 if net == "VDD" else 1
     result = []
     for row in range(ROWS):
         for column in range(COLUMNS):
+            if (column + row) % 2 != parity:
+                continue
             x = nearest_strap(net, (column + 0.5) * cell_x)
             y = (row + 0.5) * cell_y
             count = int(PAD / STEP) + 1
