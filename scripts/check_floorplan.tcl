@@ -14,16 +14,22 @@ proc note {message} {
   puts "ok: $message"
 }
 
-# flow settings
-set config {}
-set handle [open $::env(FLOW_CONFIG)]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
-    dict set config $name [string trim $value]
-  }
-}
-close $handle
+# flow settings, from config.mk and the stage files that it includes
 set root [file dirname [file dirname [file dirname [file normalize $::env(FLOW_CONFIG)]]]]
+set config {}
+set files [list $::env(FLOW_CONFIG)]
+while {[llength $files] > 0} {
+  set files [lassign $files file]
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+      dict set config $name [string trim $value]
+    } elseif {[regexp {^include\s+\$\(PROJECT_ROOT\)/(\S+)$} $line -> path]} {
+      lappend files $root/$path
+    }
+  }
+  close $handle
+}
 set handle [open $root/signoff/gfi_partition.limits.toml]
 regexp {top_layer\s*=\s*"(\w+)"} [read $handle] -> top_layer
 close $handle
