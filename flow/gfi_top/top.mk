@@ -25,7 +25,7 @@ cts_inputs += $(if $(filter gfi_top,$(1)),$(wildcard $(PARTITION_VIEWS)/gfi_part
 top_stage_scripts = $(wildcard $(foreach script,$(1),flow/gfi_top/$(script).tcl))
 floorplan_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,partitions pins pdn))
 place_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,place_post_global))
-cts_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,clock_tree clock_balance cts_post) constraints/gfi_top_shift.sdc)
+cts_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,clock_tree clock_balance cts_post))
 final_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,layer_rc))
 
 # top through global placement
