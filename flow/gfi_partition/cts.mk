@@ -1,8 +1,10 @@
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
-# clock gates are copied for groups of registers within this half perimeter (um) and count
-export GATE_GROUP_SPAN = 24
-export GATE_GROUP_SINKS = 16
+# Clock gates are copied for groups of registers within this half perimeter (um) and count. On run P13's
+# placement, groups of 32 within 40 um made 1,374 copies against 2,453 for 16 within 24 um, left 6 clock pins
+# over 60 ps at SS against 54, and halved the congested edges of global routing.
+export GATE_GROUP_SPAN = 40
+export GATE_GROUP_SINKS = 32
 # longest signal net that the step before the tree leaves unbuffered, in um
 export PRE_CTS_MAX_WIRE = 100
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
