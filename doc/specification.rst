@@ -863,7 +863,9 @@ with the partition port registers. Clocked from the root they would be 200 to 35
 stream hop into a near partition would need hold buffers on about 1,200 bits. The beat registers of the stream
 stages and the response registers of the crossbar are clocked through 48 clock gates on that leaf tree.
 
-Inside a partition the macro clock pins hang on the register tree, not on a separate macro tree. The
+Inside a partition the macro clock pins hang on the register tree, not on a separate macro tree. A clock gate
+whose registers are placed far apart (a matrix element's 48 registers follow their data) is copied before the
+tree, one copy for each group of up to 32 registers within 40 um, so that every leaf stays short. The
 ``fabric_clk`` tree serves only the register slave and the fabric side of the crossing in the west of the spine.
 It is asynchronous to ``core_clk`` and is not balanced to it. In scan shift both clocks come from one tester clock
 at 10 ns and are timed together.

@@ -89,3 +89,5 @@ Conclusion
 The clock slew sits on gated leaves whose registers must stay placed by their data. The next run (P13) keeps
 the placement of P11 and copies each clock gate before the tree, once for each group of its registers within
 24 um and 16 registers, so that the tree builder reaches every copy.
+
+.. image:: pictures/p12_gfi_partition_place.png

@@ -189,3 +189,30 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0
      - not run
      - 39,576
+   * - P12 (p12_partition_clump.rst)
+     - gfi_partition, c10313f with the flow of 122ec7d (gated registers placed in blocks)
+     - global route, stopped in its extra iterations
+     - -24.0 (after the tree)
+     - -0.74 (after the tree)
+     - -52.3 (after the tree)
+     - about 20,000 congested edges after five extra iterations
+     - not run
+     - 39,576
+   * - P13 (p13_partition_gate_copies.rst)
+     - gfi_partition, c10313f with the flow of 7b5413a (clock gates copied before the tree)
+     - global route, stopped in its extra iterations
+     - -53.9 (after the tree)
+     - -1.02 (after the tree)
+     - +26.9 (after the tree)
+     - 3,813 congested edges after fifteen extra iterations
+     - not run
+     - 39,576
+   * - T7 (t7_top_grid.rst)
+     - gfi_top, ca2f0fc on P12's early views
+     - global route without repair, stopped
+     - -515.9 (after the tree, on P12's stream arc)
+     - see the record
+     - -48.2 (after the tree, functional), +19.9 (shift, placement parasitics)
+     - see the record
+     - not run
+     - 438,359

@@ -16,7 +16,9 @@ them LVS, DRC, routing, parasitics, gate simulation, equivalence, power and IR, 
 -3.8 ps hold), clock slew (242 ps against 60) and slew are open. The top (run T6, on the partition's views)
 passes LVS, DRC, routing, gate simulation, equivalence, crossings, structure, parasitics and the grid, while slack (-237 ps setup,
 -72 ps hold), IR drop, slew, clock slew, insertion and skew are open. Open items stand in
-`signoff/pending` with their figures.
+`signoff/pending` with their figures. Runs P12 and P13 (the partition's gated clock leaves) and T7 (the top's
+crossbar response path, power grid and shift-mode hold) were taken to global routing and stopped there, so
+neither level has a newer sign-off run.
 
 ## Targets and results
 
@@ -58,6 +60,8 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | scan chains, top | 8 by clock domain | 7 core_clk chains of 1,244 or 1,245 flops and one fabric_clk chain of 110; shift simulation passes through all 136 port chains (2,490 bits) | T6, `make scan_shift-gfi_top` |
 | static IR drop, top (estimate) | at most 1.5% | **28.1%** (VDD) with each pad fed along its strap; 40.8% with one feed point a bump | T6, `signoff run --only ir`; whole sign-off |
 | partition setup after the tree and on global routes, select registers copied | | -10.4 ps after the tree, -20.5 ps on global routes (TNS -0.02 ns) | P11, commit c10313f, not routed in detail |
+| partition clock pins over 60 ps after the tree, clock gates copied (SS, placement parasitics) | | 6 of 10,548 (worst 196.9 ps), against 3,212 in P9; global routing still congested | trial tree on P13's placement, not routed |
+| top crossbar response path from a partition's ready, on global routes | 0 ps | +112.2 ps (T6 sign-off: -237.3 ps) | T7, early views of P12, global routes without repair |
 
 ## Tools
 
@@ -99,24 +103,34 @@ models outside CI, rumur (Debian package).
 ## Not yet done
 
 - Neither level is signed off. The open figures are in the table above and in `signoff/pending`.
-- The partition's clock slew (242 ps at TT against 60 ps) sits on the matrix elements' gated leaves, whose
-  48 registers the placer spreads over up to 86 x 66 um. Three cures on the tree side failed (runs P9 and
-  P10); the next is to place each element's registers together. The same spread sets the top's insertion
-  (700 ps against 595) and skew (200 ps against 100).
+- The partition's clock slew (242 ps at TT against 60 ps) sits on the gated leaves of the matrix elements,
+  whose 48 registers the placer spreads over up to 86 x 66 um by their data. Three cures on the tree side
+  failed (runs P9 and P10). Placing each element's registers in a block (run P12) crowded the register file's
+  read selects beyond what global routing could resolve. Copying each clock gate before the tree for groups
+  of at most 16 registers within 24 um (run P13, now the flow) brought the clock pins over 60 ps at SS from
+  3,212 to 54 on placement parasitics, but its 2,453 copies and their small trees left 3,813 congested edges
+  in the register file on the global routes; P13 was not routed (see its record for a trial with fewer
+  copies). The same spread sets the top's insertion (700 ps against 595) and skew (200 ps against 100).
 - The partition's setup misses at sign-off (run P9: -61.7 ps). The select registers of the staple engine
   are now copied for each matrix element (commit c10313f), which took setup after the tree from -19.2 to
   -10.4 ps and on the global routes from -34.0 to -20.5 ps (run P11); that RTL has not been routed in detail
   or signed off.
-- The top's slack misses on the halo crossbar's response paths into the partitions and on the event
-  synchronizers in shift mode (run T6), whose hold the flow does not repair in shift mode. T6 was built on
-  the partition's early views and timed on its released ones.
-- The top's IR drop is 28.1% against 1.5% with each bump's pad fed along its strap (40.8% with one point a
-  bump). The drop lies over the whole top, so the grid's path from M9 down is to be examined.
+- The halo crossbar's response outputs now have skid registers (commit bb0d494), so the partitions' response
+  ready no longer runs through the arbitration (T6: -237.3 ps; run T7 on global routes: +112.2 ps on that
+  path). The skid is not exercised by the top bench, whose partitions never hold their response ready low
+  (a scratch bench of the crossbar alone did). Shift-mode hold on the event synchronizers (T6: -293.0 ps)
+  needs the fabric clock tree balanced to the core tree: hold buffers for it broke the 909 ps bound on the
+  crossings in run T7 and are not used.
+- The top's IR drop was 28.1% against 1.5% with each bump's pad fed along its strap (40.8% with one point a
+  bump), nearly all of it spreading from 24 bumps a net through M8 and M9 straps of 1.6 um every 43.2 um. The
+  grid now has 2 um straps every 10.8 um and 96 bumps a net (commit f579fd5); no run has reached the IR
+  analysis with it yet.
 - The top's mutant score is 24 of 30 against 26; of the six survivors four change no output by reading of the
   RTL and two are not reached from the ports (see `runs/b2_mutant_survivors.rst`).
 - The functional ECO (round to nearest, ties to even, in the write-back conversion) has its expected results
   in `tests/cases/smoke_eco` but no patch yet.
-- The RTL is ready to freeze at commit c10313f; the freeze has not been declared.
+- The RTL is ready to freeze at commit bb0d494 (the crossbar's response skid on top of c10313f); the freeze
+  has not been declared.
 
-The top bench's runs take about 36 to 44 s together depending on the machine's load, near the 40 s that keeps
-gate simulation and mutant runs quick.
+The top bench's runs take about 36 to 44 s together on a quiet machine and took 106 s beside layout runs (the
+partition's 67 s), against the 40 s that keeps gate simulation and mutant runs quick.
