@@ -78,9 +78,9 @@ the flow's make targets in a scratch folder (``GATE_GROUP_SPAN=40 GATE_GROUP_SIN
    * - hold after the tree
      - +26.9 ps
      - +21.6 ps
-   * - congested edges after 5, 10 and 15 extra iterations of global routing
-     - 5,293, 3,840, 3,813
-     - 2,502, 1,516, 1,211
+   * - congested edges after 5, 10, 15 and 20 extra iterations of global routing
+     - 5,293, 3,840, 3,813, not run
+     - 2,502, 1,516, 1,211, 1,385 (then stopped)
 
 The trial's worst clock pins are again element registers whose group kept a long leaf. Neither version
 routes globally without overflow on this placement. After P13's tree the register file holds 80 to 96% cell
