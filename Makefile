@@ -71,7 +71,7 @@ $(1)-place: $(1)-floorplan
 	$$(call run_stage,$(1),place,floorplan,3_place.odb,$$(call orfs,$(1)) do-place)
 
 $(1)-cts: $(1)-place
-	$$(call run_stage,$(1),cts,place,4_cts.odb,$$(call orfs,$(1)) do-cts)
+	$$(call run_stage,$(1),cts,place,4_cts.odb,$$(call orfs,$(1)) do-cts $$(call cts_after,$(1)))
 
 $(1)-route: $(1)-cts
 	$$(call run_stage,$(1),route,cts,5_route_routed.odb,$$(call orfs,$(1)) do-route && \

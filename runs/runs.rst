@@ -216,3 +216,21 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - see the record
      - not run
      - 438,359
+   * - P14 (p14_partition_spread.rst)
+     - gfi_partition, d2afc52 with a placement density of 0.47
+     - detailed routing, stopped at the end of the session
+     - -578.4 (global routes, stage report; the repair's own figure +0.1)
+     - -157.5 (global routes, stage report)
+     - -153.1 (global routes, stage report, slow corner)
+     - 0
+     - not run
+     - 39,576
+   * - T8 (t8_top_fabric_tree.rst)
+     - gfi_top, d2afc52 with the fabric tree delay and shift-mode hold stage, on P14's early views
+     - detailed routing, stopped at the end of the session
+     - -321.1 (after the repair on global routes)
+     - -10.29 (endpoint TNS, same)
+     - +20.0 (functional, global routes), +19.8 (shift, after the tree)
+     - 0
+     - not run
+     - 438,359

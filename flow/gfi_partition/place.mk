@@ -1,5 +1,8 @@
 # placement
-export PLACE_DENSITY = 0.55
+# At 0.55 the register file's bins held 80 to 96% cell area after the tree (run P13: gate copies, tree buffers
+# and hold buffers land there), and global routing kept over 1,200 congested edges in it. The placeable area
+# is 39.9% full at global placement, so 0.47 spreads every region by about a sixth more.
+export PLACE_DENSITY = 0.47
 # Timing-driven global placement repairs the netlist at each of its timing iterations. Kept at an overflow
 # of 0.19, the second repair (6,129 buffers in, 5,100 out) raised the overflow to 0.34, where it stayed while
 # the penalty grew until the placer gave up (GPL-0305, seen at six and at eight threads). The repairs inside

@@ -183,3 +183,58 @@ for {set column 0} {$column < 4} {incr column} {
       [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
   }
 }
+
+# fabric tree against the core registers
+# In shift both clock pins come from one tester clock and the paths between the domains are timed for hold.
+# The core registers of the top are balanced above to the partitions' latency, while the tree builder gives
+# the fabric registers far less, so in run T7 the fabric-to-core paths missed shift hold by up to 668.6 ps.
+# Hold buffers on those paths broke their 909 ps functional bound (T7), so the fabric tree's root is delayed
+# instead, until the fabric registers' mean latency lies within 10 ps of the top's core registers' mean.
+# The functional constraints bound the crossings without clock latency and time the AHB ports against the
+# fabric registers' mean arrival, so the delay costs no functional slack; the fabric clock's insertion grows
+# by the same amount.
+proc register_latency {clock} {
+  set values {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "gfi_partition"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend values $arrival
+    }
+  }
+  if {[llength $values] == 0} {
+    utl::error FLW 245 "no register of $clock has a clock arrival"
+  }
+  return [mean $values]
+}
+set fabric_root [[$block findBTerm fabric_clk] getNet]
+set fabric_buffers 0
+for {set round 0} {$round < 10} {incr round} {
+  estimate_parasitics -placement
+  set core_mean [register_latency core_clk]
+  set fabric_mean [register_latency fabric_clk]
+  utl::info FLW 244 [format "slow corner: core registers %.1f ps, fabric registers %.1f ps" $core_mean $fabric_mean]
+  set difference [expr {$core_mean - $fabric_mean}]
+  if {$difference < 10} break
+  # The tree's first buffers hang on the port's net; the delay buffers go between them and the port.
+  set loads {}
+  foreach iterm [$fabric_root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_full_name [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  set box [[$block findBTerm fabric_clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set count [expr {max(1, int($difference / 25))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [insert_buffer -net [$fabric_root getName] -load_pins $loads -buffer_cell $delay_cell \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_balance_fabric -net_name clock_balance_fabric_net]
+    set loads [list [get_full_name $buffer]/A]
+    incr fabric_buffers
+  }
+}
+utl::info FLW 246 "fabric clock root delayed by $fabric_buffers buffers"
+detailed_placement
+estimate_parasitics -placement

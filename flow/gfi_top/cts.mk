@@ -9,3 +9,5 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 0
 # The partition keeps its own 20 ps. At the top most hold endpoints are scan inputs between neighbours.
 export HOLD_SLACK_MARGIN = 10
+# shift constraints for the hold repair of shift_hold.tcl
+export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/gfi_top_shift.sdc

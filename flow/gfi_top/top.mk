@@ -25,7 +25,11 @@ cts_inputs += $(if $(filter gfi_top,$(1)),$(wildcard $(PARTITION_VIEWS)/gfi_part
 top_stage_scripts = $(wildcard $(foreach script,$(1),flow/gfi_top/$(script).tcl))
 floorplan_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,partitions pins pdn))
 place_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,place_post_global))
-cts_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,clock_tree clock_balance cts_post))
+cts_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,clock_tree clock_balance cts_post shift_hold) \
+  constraints/gfi_top_shift.sdc)
+# After the tree stage the top's shift-mode hold is repaired in a session of its own (shift_hold.tcl).
+cts_after = $(if $(filter gfi_top,$(1)),&& $(call orfs,gfi_top) run RUN_SCRIPT=$(CURDIR)/flow/gfi_top/shift_hold.tcl \
+  RUN_LOG_NAME_STEM=4_2_shift_hold)
 final_inputs += $(if $(filter gfi_top,$(1)),$(call top_stage_scripts,layer_rc))
 
 # top through global placement

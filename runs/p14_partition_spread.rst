@@ -1,0 +1,61 @@
+=============================================
+P14: the partition placed at a lower density
+=============================================
+
+P14 builds the partition of commit d2afc52 at eight threads with one change: the placement density is 0.47
+instead of 0.55 (``flow/gfi_partition/place.mk``). Run P13 left the register file's 20 um bins 80 to 96% full
+after the tree, against an overall placeable fill of 39.9% at global placement, and global routing kept over
+1,200 congested edges there. The clock gates are copied for groups of up to 32 registers within 40 um and
+the tree uses SLVT buffers, as committed.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P13 trial (0.55, 40 um / 32)
+     - P14 (0.47)
+   * - global placement time
+     - 1,330 s (P13)
+     - 646 s
+   * - gate copies (``FLW-0170``)
+     - 1,374
+     - 1,575
+   * - setup after the tree (``make report-stage``, placement parasitics)
+     - -21.0 ps, TNS -0.22 ns
+     - -11.6 ps, TNS -0.22 ns
+   * - hold after the tree (same report)
+     - +21.6 ps
+     - +1.8 ps
+   * - clock pins over 60 ps at SS after the tree
+     - 6, worst 196.9 ps
+     - 16 of 10,548, worst 226.6 ps (an element register)
+   * - congested edges after 5, 10 and 15 extra iterations of global routing
+     - 2,502, 1,516, 1,211
+     - 276, 48, 9; final overflow 0 (46.36% of the resources)
+
+The repair on the global routes inserted 855 buffers for slew, then reported its last setup line at +0.065 ps
+and added 219 hold buffers. The stage's own summary after the power recovery and the incremental routes reads
+otherwise:
+
+.. code-block:: text
+
+   [INFO FLW-0009] Clock core_clk slack -578.396
+   [INFO FLW-0160] clock pin slew at the slow corner: worst 293.2 ps at
+                   u_engine.u_registers.g_matrix[6].g_element[7].value_n[4]$_DFF_P_/CLK; 19 of 10548 pins over 60 ps
+
+``make report-stage`` on ``5_1_grt.odb`` (global-route parasitics, slow corner) agrees: setup -578.4 ps, TNS
+-157.5 ns, hold -153.1 ps. The worst path starts at ``u_engine.store_select[25]``, whose clock arrives at
+645.8 ps against about 300 ps for most registers, and passes a 504.5 ps stage from ``wire28555`` (a
+BUFx16f driving 18 loads, 70.8 fF) into an AO22x1; 528 SRAM write-data and 658 register endpoints fail
+the same way. The cause was not found before the session ended: the late clock of the store select and the
+long wire stage both appeared after the repair's last figure, so the power recovery or the incremental routes
+after it are the first suspects. Detailed routing had started (1,820 violations near the end of its first
+pass) and was stopped with the session.
+
+Not run
+=======
+
+Detailed routing to completion, the ECO, GDS, the views and the sign-off run of P14.

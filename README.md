@@ -111,6 +111,12 @@ models outside CI, rumur (Debian package).
   3,212 to 54 on placement parasitics, but its 2,453 copies and their small trees left 3,813 congested edges
   in the register file on the global routes; P13 was not routed (see its record for a trial with fewer
   copies). The same spread sets the top's insertion (700 ps against 595) and skew (200 ps against 100).
+  Run P14 placed at a density of 0.47 with groups of up to 32 registers within 40 um (1,575 copies) and
+  routed globally without overflow, but its global-route figures (-578.4 ps) disagree with the repair's own
+  (+0.065 ps), and it was not detail-routed; see its record.
+- The top's shift-mode hold: run T8 delays the fabric tree's root to the core registers' latency and repairs
+  the rest under the shift constraints after the tree (-233.3 to +19.8 ps, 779 buffers); the crossings'
+  909 ps functional bound was not read on T8, which stopped in detailed routing.
 - The partition's setup misses at sign-off (run P9: -61.7 ps). The select registers of the staple engine
   are now copied for each matrix element (commit c10313f), which took setup after the tree from -19.2 to
   -10.4 ps and on the global routes from -34.0 to -20.5 ps (run P11); that RTL has not been routed in detail
