@@ -3,6 +3,41 @@ source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 # The stitch changed nets behind the estimator's back, and the resizer stops on stale parasitics.
 estimate_parasitics -placement
 
+# Port buffers go next to their pins. The placer sees a port buffer's two nets as equally long wherever it
+# stands between its pin and its logic, and left it beside the logic: in runs T7 and T8 the buffer of
+# scan_out[39] stood at x = 478 um, 548 um from its pin on the east edge, and its port net read 2,970 ps of
+# slew on the global routes, which the repair does not buffer. Beside the pin, the long net is the one
+# between the logic and the buffer, which the repair after placement buffers like any other.
+proc place_port_buffers {block} {
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || ![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  utl::info FLW 221 "$moved port buffers placed beside their pins"
+}
+place_port_buffers [ord::get_db_block]
+estimate_parasitics -placement
+
 # test controls
 # test_mode is held by case analysis in the flow, so repair never buffers it, and scan_enable reaches every
 # scan flop of the die. Each gets a daisy chain of buffers from its east pin, one for each eighth of the core

@@ -30,7 +30,7 @@ foreach net [$block getNets] {
 if {$open > 0} {
   utl::error FLW 309 "$open nets have no wires after the swaps"
 }
-utl::info FLW 310 "applied $count threshold swaps"
+utl::info FLW 306 "applied $count threshold swaps"
 
 # A net that bears a cell's name makes the written netlist illegal Verilog (run T6: the buffers that
 # insert_buffer named and numbered from one base), so such nets take a suffix.
