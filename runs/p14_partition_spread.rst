@@ -55,6 +55,50 @@ long wire stage both appeared after the repair's last figure, so the power recov
 after it are the first suspects. Detailed routing had started (1,820 violations near the end of its first
 pass) and was stopped with the session.
 
+The global routes after the repair
+==================================
+
+In the next session the stage's database was read again (``5_1_grt.odb``, global-route parasitics, slow
+corner). The late clock of the store select comes from one leaf net of the register tree,
+``clknet_5_12__leaf_core_clk_regs`` (17 leaf buffers): its routes held 323.2 um of wire, 51.9 um on M2 and
+88.4 um on M3, although the clock nets' lowest layer is M4 (``MIN_CLK_ROUTING_LAYER``, kept in the database),
+and the stage into and through ``clkbuf_leaf_109`` (wire and cell) read 285.0 ps, against 50.2 ps after a
+fresh route. The long stage is wire as well: 339.1 ps from ``wire28555`` to the AO22x1's input over 473.1 um
+of routes (286.7 um on M2 and M3) for 18 loads within 72 x 22 um, with 1,020 ps of slew at the pin. These nets
+were routed again by the incremental global routes after the repair's last placement pass; the power recovery
+did not run (RECOVER_POWER is 0, and the step printed nothing).
+
+A fresh global route of every net on the same placement (``global_route`` with the stage's arguments,
+17 min 51 s at one thread, 1,327,544 um) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - incremental routes (as the stage saved them)
+     - fresh global route
+   * - setup, slow corner
+     - -578.4 ps, TNS -157.4 ns
+     - -230.0 ps, TNS -32.4 ns
+   * - hold
+     - -153.1 ps
+     - +8.2 ps
+   * - the leaf net above
+     - 323.2 um, 140.3 um on M2 and M3
+     - 118.6 um on M4 to M6
+   * - the select net above (``net28554``)
+     - 473.1 um, 286.7 um on M2 and M3
+     - 306.1 um, 106.6 um on M2 and M3
+   * - clock pins over 60 ps at SS
+     - 19, worst 293.2 ps
+     - 19, worst 314.8 ps (an element register)
+
+The worst path after the fresh route starts at ``u_engine.g_lane[0].tag4[0]``, whose output drives 31.2 fF
+at 411 ps of slew into a NOR2x1 at 292 ps: the repair sized these cells on the incremental routes. The flow
+now routes every net afresh after the repair (``route_post_global.tcl``, commit c46012e, message
+``FLW-0313``). P14's detailed route was started again from the fresh route's database, which is what the
+committed flow would write at this stage (the same placement, the same global-route arguments).
+
 Not run
 =======
 

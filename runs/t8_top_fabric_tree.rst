@@ -33,10 +33,41 @@ After the tree: setup -110.9 ps (TNS -7.78 ns), functional hold -61.3 ps after 7
 distribution scan input). Global routing had no overflow (17.59% of the resources, 1,987,507 um). The
 repair on the global routes ended at -321.1 ps on ``scan_out[39]`` (endpoint TNS -10.29 ns, 324 endpoints)
 and met hold with +20.0 ps after 1,915 buffers; 10 of 10,127 clock pins were over 60 ps at SS (worst
-74.8 ps, a stream distribution entry register). The crossings' 909 ps functional bound was not read on this
-run before it stopped. Detailed routing started and was stopped with the session.
+74.8 ps, a stream distribution entry register). Detailed routing started and was stopped with the session.
+
+Read afterwards on ``5_1_grt.odb``
+==================================
+
+The crossings' functional bound (909 ps, ``set_max_delay -ignore_clock_latency``) was read in the next
+session with the functional SDC on the global routes' parasitics, the clock wires estimated on M5 as in
+``make report-stage``. Neither direction fails:
+
+.. code-block:: text
+
+   fabric_clk to core_clk   worst u_fabric_to_core.seq_c0[18]/D            810.67 ps of 889.50   +78.83 ps
+   core_clk to fabric_clk   worst u_fabric_to_core.u_status_sync.sync_meta[0]/D  179.81 ps of 876.80  +696.99 ps
+
+``make report-stage`` on the same database read setup -177.1 ps (TNS -10.21 ns) and hold +25.6 ps. By kind:
+
+.. code-block:: text
+
+   output port                     3  worst  -177.1 ps  scan_out[39] <- scan_retime[31]
+   clock gate ENA                  9  worst  -123.8 ps  u_stream_dist.g_out[1].u_skid_gate.u_icg/ENA
+   flop D                        315  worst  -105.0 ps  u_stream_dist.g_in[3].entry0_route[0]/D
+   clock gate ENA from port        4  worst   -60.5 ps  u_stream_dist.g_out[0].u_skid_gate.u_icg/ENA
+
+The output port's path is one wire: ``scan_out[39]``'s port buffer (``output677``) stands at x = 478 um,
+beside its retiming register, and its net runs 548 um to the pin on the east edge (2,970.6 ps of slew and
+986.2 ps of wire at the pin). T7's placement has the buffer at the same place: the placer sees the two nets of
+a port buffer as equally long wherever it stands between its logic and its pin, and the repairs after
+placement and on the global routes left that net unbuffered (why was not read). The top's placement hook now
+puts the 841 port buffers beside their pins (commit c46012e), so that the long net is the internal one, which
+the repair buffers. The clock gate's path is a chain of 15 repeaters that the repair laid on the merge select
+of output node 1, whose loads are the 256 skid and 256 main data registers; the gate's enable hangs at the
+chain's far end.
 
 Not run
 =======
 
-Detailed routing to completion, GDS, IR analysis of the M8/M9 grid and the sign-off run of T8.
+Detailed routing to completion, GDS, IR analysis of the M8/M9 grid and the sign-off run of T8. T8 is
+superseded by T9, which places the port buffers beside their pins.

@@ -1,9 +1,9 @@
-# The repair's incremental routes are replaced by a fresh global route of every net. In run P14 the incremental
-# routes after the repair's last placement pass left clock nets on M2 and M3 below their M4 floor and far
+# The repair's incremental routes are replaced by a fresh global route of every net. In run P14 the routes
+# that the repair and its placement passes left held clock nets on M2 and M3 below their M4 floor and far
 # round their loads: a leaf net of the register tree had 323 um of wire (140 um on M2 and M3) where a fresh
-# route of the same placement took 119 um on M4 to M6, its leaf buffer read 285 ps instead of 34 ps, and the
-# stage read setup -578.4 ps and hold -153.1 ps against -230.0 ps and +8.2 ps after the fresh route. Detailed
-# routing follows the guides that this route writes.
+# route of the same placement took 119 um on M4 to M6, its leaf buffer's stage read 285 ps instead of 50 ps,
+# and the stage read setup -578.4 ps and hold -153.1 ps against -230.0 ps and +8.2 ps after the fresh route.
+# Detailed routing follows the guides that this route writes.
 if {![info exists ::env(GRT_FRESH_ROUTE)] || $::env(GRT_FRESH_ROUTE)} {
   log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_fresh.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   log_cmd estimate_parasitics -global_routing
