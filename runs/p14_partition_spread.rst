@@ -80,9 +80,9 @@ A fresh global route of every net on the same placement (``global_route`` with t
    * - setup, slow corner
      - -578.4 ps, TNS -157.4 ns
      - -230.0 ps, TNS -32.4 ns
-   * - hold
+   * - hold, slow corner (only the slow corner loaded)
      - -153.1 ps
-     - +8.2 ps
+     - +8.2 ps (-29.5 ps at the fast corner with both corners loaded, as the flow loads them)
    * - the leaf net above
      - 323.2 um, 140.3 um on M2 and M3
      - 118.6 um on M4 to M6
@@ -94,10 +94,27 @@ A fresh global route of every net on the same placement (``global_route`` with t
      - 19, worst 314.8 ps (an element register)
 
 The worst path after the fresh route starts at ``u_engine.g_lane[0].tag4[0]``, whose output drives 31.2 fF
-at 411 ps of slew into a NOR2x1 at 292 ps: the repair sized these cells on the incremental routes. The flow
-now routes every net afresh after the repair (``route_post_global.tcl``, commit c46012e, message
-``FLW-0313``). P14's detailed route was started again from the fresh route's database, which is what the
-committed flow would write at this stage (the same placement, the same global-route arguments).
+at 411 ps of slew into a NOR2x1 at 292 ps: the repair sized these cells on the incremental routes. P14's
+detailed route was started again from the fresh route's database (the same placement, the stage's
+global-route arguments), which is what the stage writes with GRT_FRESH_ROUTE = 1.
+
+A trial carried this further on a scratch copy, at one thread: a second repair on the fresh routes
+(``repair_timing`` with the stage's settings, both corners loaded), its placement pass and incremental routes,
+then another fresh route.
+
+.. code-block:: text
+
+   [INFO FLW-0900] fresh routes: setup -230.0 ps, TNS -32366.6 ps, hold -29.5 ps
+   [INFO FLW-0900] after the second repair (its own routes): setup -28.0 ps, TNS -538.5 ps, hold -9.9 ps
+   [INFO FLW-0900] after its placement pass and incremental routes: setup -28.7 ps, TNS -802.6 ps, hold -12.0 ps
+   [INFO FLW-0900] after a second fresh route: setup -537.8 ps, TNS -121218.7 ps, hold -145.9 ps
+
+The second fresh route took 41 min 39 s, routed 1,352,931 um without overflow (47.46% of the resources), and
+its worst path starts at ``c0_port[9]``, whose output drives 74.3 fF at 971.5 ps of slew. A fresh route is
+thus no steadier than the incremental ones: in the congested engine either router sends a few hundred nets a
+long way round, and which nets it picks decides the figure. The fresh route stays in the flow as an option
+(GRT_FRESH_ROUTE, off by default), and the figures at global routing are not
+taken as the layout's timing; the extracted parasitics after detailed routing are.
 
 Not run
 =======

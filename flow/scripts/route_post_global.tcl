@@ -1,10 +1,12 @@
-# The repair's incremental routes are replaced by a fresh global route of every net. In run P14 the routes
-# that the repair and its placement passes left held clock nets on M2 and M3 below their M4 floor and far
-# round their loads: a leaf net of the register tree had 323 um of wire (140 um on M2 and M3) where a fresh
-# route of the same placement took 119 um on M4 to M6, its leaf buffer's stage read 285 ps instead of 50 ps,
-# and the stage read setup -578.4 ps and hold -153.1 ps against -230.0 ps and +8.2 ps after the fresh route.
-# Detailed routing follows the guides that this route writes.
-if {![info exists ::env(GRT_FRESH_ROUTE)] || $::env(GRT_FRESH_ROUTE)} {
+# With GRT_FRESH_ROUTE = 1 the repair's incremental routes are replaced by a fresh global route of every net.
+# It is off: on the partition a fresh route is no steadier than the incremental ones. In run P14 the routes
+# that the repair and its placement passes left held clock nets on M2 and M3 below their M4 floor: a leaf net
+# of the register tree had 323 um of wire (140 um on M2 and M3) where a fresh route of the same placement took
+# 119 um on M4 to M6, and setup at the slow corner read -578.4 ps against -230.0 ps after the fresh route. But
+# a second repair on that fresh route (-28.0 ps) with its placement pass and incremental routes read -28.7 ps,
+# and a fresh route of that database -537.8 ps (TNS -121.2 ns, 1,352,931 um), its worst net 74.3 fF of wire
+# from one register. The congested engine decides where either router sends a few hundred nets.
+if {[info exists ::env(GRT_FRESH_ROUTE)] && $::env(GRT_FRESH_ROUTE)} {
   log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_fresh.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   log_cmd estimate_parasitics -global_routing
   write_guides $::env(RESULTS_DIR)/route.guide
