@@ -21,6 +21,11 @@ set_timing_derate -late 1.05 -net_delay
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# The cells' 320 ps slew limit on every pin, the partitions' inputs and the top's ports too: the partition
+# views and the ports carry no limit, so the repair does not see them: on run T9's global routes the limit
+# found 865 pins over it against 8 without it, up to 6,312 ps at a partition's scan input behind 158 fF of
+# unbuffered wire from its port buffer.
+set_max_transition 320 [current_design]
 
 # port budgets from the mean register clock arrival
 # The tester takes a quarter of the shift period on each side.
