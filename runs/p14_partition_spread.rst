@@ -116,6 +116,54 @@ long way round, and which nets it picks decides the figure. The fresh route stay
 (GRT_FRESH_ROUTE, off by default), and the figures at global routing are not
 taken as the layout's timing; the extracted parasitics after detailed routing are.
 
+Detailed routing
+================
+
+The detailed route of the fresh route's database ran at twelve threads (the first one, on the stage's own
+database, was stopped after 70 minutes when the fault above was found). Violations after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - violations
+     - 62,740
+     - 25,547
+     - 24,297
+     - 5,111
+     - 2,761
+     - 1,971
+     - 1,396
+     - 1,010
+     - 849
+     - 713
+   * - minutes
+     - 31.8
+     - 37.1
+     - 28.3
+     - 17.6
+     - 8.2
+     - 5.5
+     - 4.9
+     - 3.8
+     - 5.7
+     - 7.6
+
+Its peak was 37.8 GB. Nine minutes into pass 10, 2 h 47 min after it started, the kernel's out-of-memory
+killer ended it: a clean-clone CI run had been started beside it, and the top's mutant check in that run
+prepared two equivalence proofs in Yosys of 18 and 19 GB at the same time. The swap file was not used. A
+partition's detailed route and a CI run must not overlap on this machine.
+
 Not run
 =======
 

@@ -218,12 +218,12 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 438,359
    * - P14 (p14_partition_spread.rst)
      - gfi_partition, d2afc52 with a placement density of 0.47
-     - detailed routing, stopped at the end of the session
-     - -578.4 (global routes, stage report; the repair's own figure +0.1)
-     - -157.5 (global routes, stage report)
-     - -153.1 (global routes, stage report, slow corner)
+     - detailed routing from a fresh global route, 713 violations after pass 9, ended by the out-of-memory killer
+     - -578.4 (global routes, stage report; -230.0 after a fresh route)
+     - -157.5 (global routes, stage report; -32.4 after a fresh route)
+     - -153.1 (global routes, stage report, slow corner; +8.2 after a fresh route)
      - 0
-     - not run
+     - 713 (routing, pass 9)
      - 39,576
    * - T8 (t8_top_fabric_tree.rst)
      - gfi_top, d2afc52 with the fabric tree delay and shift-mode hold stage, on P14's early views
@@ -231,6 +231,15 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - -321.1 (after the repair on global routes)
      - -10.29 (endpoint TNS, same)
      - +20.0 (functional, global routes), +19.8 (shift, after the tree)
+     - 0
+     - not run
+     - 438,359
+   * - T9 (t9_top_port_buffers.rst)
+     - gfi_top, c46012e (port buffers beside their pins), on P14's early views
+     - global routing
+     - -1,190.3 (global routes, stage report; a partition scan input behind 158 fF of unbuffered wire)
+     - -95.13 (same)
+     - +20.9 (same, slow corner); +20.0 shift after the tree
      - 0
      - not run
      - 438,359

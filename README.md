@@ -16,9 +16,10 @@ them LVS, DRC, routing, parasitics, gate simulation, equivalence, power and IR, 
 -3.8 ps hold), clock slew (242 ps against 60) and slew are open. The top (run T6, on the partition's views)
 passes LVS, DRC, routing, gate simulation, equivalence, crossings, structure, parasitics and the grid, while slack (-237 ps setup,
 -72 ps hold), IR drop, slew, clock slew, insertion and skew are open. Open items stand in
-`signoff/pending` with their figures. Runs P12 and P13 (the partition's gated clock leaves) and T7 (the top's
-crossbar response path, power grid and shift-mode hold) were taken to global routing and stopped there, so
-neither level has a newer sign-off run.
+`signoff/pending` with their figures. Runs P12 and P13 (the partition's gated clock leaves) and T7 to T9 (the top's
+crossbar response path, power grid, shift-mode hold and port buffers) were taken to global routing and stopped
+there, and run P14 (the partition at a placement density of 0.47) was detail-routed to 713 violations after
+nine passes when the kernel's out-of-memory killer ended it, so neither level has a newer sign-off run.
 
 ## Targets and results
 
@@ -113,10 +114,19 @@ models outside CI, rumur (Debian package).
   copies). The same spread sets the top's insertion (700 ps against 595) and skew (200 ps against 100).
   Run P14 placed at a density of 0.47 with groups of up to 32 registers within 40 um (1,575 copies) and
   routed globally without overflow, but its global-route figures (-578.4 ps) disagree with the repair's own
-  (+0.065 ps), and it was not detail-routed; see its record.
+  (+0.065 ps). The routes hold long detours in the congested engine, clock nets among them below their M4
+  floor; a fresh route of the same placement read -230.0 ps, and a fresh route after a second repair
+  -537.8 ps, so figures on global routes are not taken as the layout's timing (see its record). Its detailed
+  route was ended at 713 violations by the out-of-memory killer, when a CI run beside it prepared two
+  equivalence proofs of 18 and 19 GB.
 - The top's shift-mode hold: run T8 delays the fabric tree's root to the core registers' latency and repairs
-  the rest under the shift constraints after the tree (-233.3 to +19.8 ps, 779 buffers); the crossings'
-  909 ps functional bound was not read on T8, which stopped in detailed routing.
+  the rest under the shift constraints after the tree (-233.3 to +19.8 ps, 779 buffers); on T8's global
+  routes the crossings meet their 909 ps functional bound (+78.8 ps fabric to core, +697.0 ps back).
+- The top's port buffers and partition pins: T8 left a port buffer 548 um from its pin (2,970 ps of slew at
+  `scan_out[39]`); T9 puts the port buffers beside their pins, and then read -1,190.3 ps at a partition's scan
+  input behind 158 fF of unbuffered wire, since neither the partition views nor the ports carried a slew
+  limit for the repair to see. The top's SDCs now set 320 ps on every pin (865 pins over it on T9's global
+  routes); no run has used them yet.
 - The partition's setup misses at sign-off (run P9: -61.7 ps). The select registers of the staple engine
   are now copied for each matrix element (commit c10313f), which took setup after the tree from -19.2 to
   -10.4 ps and on the global routes from -34.0 to -20.5 ps (run P11); that RTL has not been routed in detail
