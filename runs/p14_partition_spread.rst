@@ -116,6 +116,15 @@ long way round, and which nets it picks decides the figure. The fresh route stay
 (GRT_FRESH_ROUTE, off by default), and the figures at global routing are not
 taken as the layout's timing; the extracted parasitics after detailed routing are.
 
+The layout after global routing (fresh route; cells in green, the SRAMs in cyan, the M5 and M6 grid in
+yellow; drawn by ``make picture`` from the fresh route's database):
+
+.. image:: pictures/p14_gfi_partition_grt.png
+
+The cells still gather in one mass over the upper middle of the core, between the left SRAM pair and the four
+link banks, while the upper left corner, the lower left beside the SRAMs and the strip right of the middle
+stay nearly empty: the density of 0.47 spread the engine less than its share of the core would allow.
+
 Detailed routing
 ================
 
