@@ -116,8 +116,8 @@ long way round, and which nets it picks decides the figure. The fresh route stay
 (GRT_FRESH_ROUTE, off by default), and the figures at global routing are not
 taken as the layout's timing; the extracted parasitics after detailed routing are.
 
-The layout after global routing (fresh route; cells in green, the SRAMs in cyan, the M5 and M6 grid in
-yellow; drawn by ``make picture`` from the fresh route's database):
+The layout after global routing (the fresh route's database, drawn by ``make picture`` in KLayout's default
+layer colours; the seven SRAMs are the hatched blocks, the placed cells the dense mass):
 
 .. image:: pictures/p14_gfi_partition_grt.png
 
