@@ -54,6 +54,12 @@ The stream distribution's paths are worse as well: 1,224 flop D endpoints fail, 
 the last repeater's output to that pin, wire and arc together; they were not read apart). Whether the slew
 limit helps these paths is not known. The crossings' 909 ps bound was not read on T9.
 
+Run T10 (commit 1c5996a, the slew limit in the SDCs, otherwise as T9) was started late in the session and
+reached its placement repair before the session ended. That repair found 4,892 slew violations and inserted
+20,052 buffers (T9: 4,795 and 17,363), and the net from ``scan_in[87]``'s port buffer to
+``u_partition_4/scan_in[15]`` now runs through five BUFx16f repeaters about 135 um apart, where T9 had none.
+T10's tree stage and later were not reached.
+
 Not run
 =======
 

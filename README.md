@@ -126,7 +126,8 @@ models outside CI, rumur (Debian package).
   `scan_out[39]`); T9 puts the port buffers beside their pins, and then read -1,190.3 ps at a partition's scan
   input behind 158 fF of unbuffered wire, since neither the partition views nor the ports carried a slew
   limit for the repair to see. The top's SDCs now set 320 ps on every pin (865 pins over it on T9's global
-  routes); no run has used them yet.
+  routes); run T10's placement repair then buffered that scan input's net with five repeaters, and T10
+  ended at its placement with the session.
 - The partition's setup misses at sign-off (run P9: -61.7 ps). The select registers of the staple engine
   are now copied for each matrix element (commit c10313f), which took setup after the tree from -19.2 to
   -10.4 ps and on the global routes from -34.0 to -20.5 ps (run P11); that RTL has not been routed in detail
