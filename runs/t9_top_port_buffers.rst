@@ -6,7 +6,8 @@ T9 builds the top of commit c46012e at three threads, on P14's early views (writ
 through global routing. Its one change against T8 is in the placement hook: the 841 port buffers are put
 beside their pins after global placement (``FLW-0221``), since T8 left ``scan_out[39]``'s buffer 548 um from
 its pin. The tree and the global-route stages were run as ORFS steps in the build folder (the tree stage by
-``make gfi_top-cts``, global routing by ``do-5_1_grt`` with the flow's settings), and no later stage.
+``make gfi_top-cts``, global routing by ``do-5_1_grt`` with the flow's settings), and no later stage. Its
+global-route hook was that of commit 8fa8c96 (no fresh route after the repair).
 
 Figures
 =======
@@ -47,14 +48,14 @@ pin, and its output net runs unbuffered to ``u_partition_4/scan_in[15]`` (158.4 
 as intended, but the repair does not buffer that net either: neither the partition's views nor the ports
 carry a slew limit, and the SDC set none. With ``set_max_transition 320 [current_design]`` added in a scratch
 session on the same database, 865 pins read over the limit against 8 without it, the worst that scan input at
-6,312 ps. The top's SDCs now set that limit (commit of this record), so that the repair sees these nets.
+6,312 ps. The top's SDCs now set that limit (commit c04ae64), so that the repair sees these nets.
 
 The stream distribution's paths are worse as well: 1,224 flop D endpoints fail, the worst by -357.7 ps from
 ``g_in[2].read_pointer`` through ``u_partition_6``'s combinational arc to ``stream_in_ready`` (397.4 ps from
 the last repeater's output to that pin, wire and arc together; they were not read apart). Whether the slew
 limit helps these paths is not known. The crossings' 909 ps bound was not read on T9.
 
-Run T10 (commit 1c5996a, the slew limit in the SDCs, otherwise as T9) was started late in the session and
+Run T10 (commit c04ae64, the slew limit in the SDCs, otherwise as T9) was started late in the session and
 reached its placement repair before the session ended. That repair found 4,892 slew violations and inserted
 20,052 buffers (T9: 4,795 and 17,363), and the net from ``scan_in[87]``'s port buffer to
 ``u_partition_4/scan_in[15]`` now runs through five BUFx16f repeaters about 135 um apart, where T9 had none.
