@@ -173,7 +173,104 @@ killer ended it: a clean-clone CI run had been started beside it, and the top's 
 prepared two equivalence proofs in Yosys of 18 and 19 GB at the same time. The swap file was not used. A
 partition's detailed route and a CI run must not overlap on this machine.
 
+The detailed route was run again from the same database in the next session, at twelve threads, alone on
+the machine apart from runs of three threads or fewer and under 5 GB. Its passes came close to the first
+attempt's (55,092, 25,162, 23,891 and 5,052 violations after passes 0 to 3, against 62,740, 25,547, 24,297 and
+5,111), and it reached no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - passes
+     - 4 to 9
+     - 10 to 15
+     - 16 to 20
+     - 21 to 29
+   * - violations at their ends
+     - 2,750, 1,970, 1,389, 1,009, 849, 713
+     - 464, 320, 184, 158, 135, 80
+     - 57, 56, 18, 12, 12
+     - 4, then 3 for seven passes, then 0
+
+.. code-block:: text
+
+   Took 16284 seconds: detailed_route -output_drc .../reports/5_route_drc.rpt ... -droute_end_iter 64 -verbose
+   [INFO DRT-0267] cpu time = 28:31:38, elapsed time = 04:22:42, memory = 28224.62 (MB), peak = 37612.59 (MB)
+
+The ECO stage extracted the routed database and read, before any swap:
+
+.. code-block:: text
+
+   worst slack max -368.49
+   worst slack min -21.81
+   tns max -97836.45
+
+so the routes kept the global router's detours, as feared. The ECO stage's swaps were stopped after eight
+minutes to leave time for the sign-off run in the session, and the routed database went to the final stage
+unchanged (the flow's SKIP_ECO path).
+
+The final stage (fill, extraction, GDS) followed, and the final report read setup -368.49 ps (TNS
+-97.85 ns) and hold -21.70 ps. The layout after the final stage, drawn by ``make picture`` (filler cells cover
+the free core; the seven SRAMs are the hatched blocks):
+
+.. image:: pictures/p14_gfi_partition_final.png
+
+The whole sign-off run of P14 (``signoff run signoff/gfi_partition.toml -D revision=p14 -j 6 --record``)
+passed lock, size, placement, structure, design, grid, crossings, coverage, LVS, parasitics, corners,
+equivalence, bench and macros, and left open:
+
+.. code-block:: text
+
+   OPEN  electrical   1 of 13 items passed
+         fail slew/func/SS: 427 pins over; worst u_stream.out_payload[167]$_DFF_P_/D 0.7384 ns (at most 0.32)
+         fail capacitance/func/SS: 1 pins over; worst _078552_/Y 25.17 fF (at most 23.04)
+   OPEN  slack        29 of 36 items passed
+         fail setup/func/SS: -0.36849 ns (at least 0), u_engine.g_lane[0].tag4[0]$_DFF_P_/QN to
+              u_engine.u_registers.g_port[0].lane_addend[38]$_SDFF_PN0_/D; 2087 of 23889 endpoints miss, by 97.87 ns in all
+         fail setup/func/TT: -0.032008 ns; 2 of 23889 endpoints miss
+         fail hold/func/FF: -0.019747 ns; 202 of 23889 endpoints miss, by 1.59 ns in all
+         fail hold/shift/FF: -0.03444 ns (at least 0), scan_in[8] to partition_id_port[1]$_DFF_P_/SI; 266 of 23889 endpoints miss
+
+The rest of the run (gate simulation, mutants, power, IR, DRC, routing, clocks and the project checks) had
+not reported when these lines were written; its verdict is in the run table once it has one.
+
+A lower density at placement
+============================
+
+The picture suggested spreading the engine further. A trial placed P14's floorplan at a density of 0.42 (two
+threads, ``PLACE_DENSITY`` on the command line, P14's floorplan database), and both placements were then
+routed globally as they stand after placement, with no tree and no repair, at one thread with the stage's
+layers (M2 to M6, clocks M4 to M6) and an adjustment of 0.25 on every layer (a scratch script, not part of the
+flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P14 (0.47)
+     - trial (0.42)
+   * - placer's final weighted routing congestion (``GPL-1005``)
+     - 1.2073
+     - 1.1839
+   * - placer's overflowed tiles at its last routability iteration
+     - 3,792 (3.04%)
+     - 5,091 (4.08%)
+   * - extra iterations of global routing to no overflow
+     - 3
+     - 5
+   * - use of the routing resources, M2 / M3 / all
+     - 48.2% / 46.6% / 40.0%
+     - 51.6% / 48.2% / 41.5%
+   * - wire
+     - 1,112,540 um
+     - 1,149,330 um
+
+The placed netlist of P14 routes with three extra iterations, and the lower density only lengthens the wire.
+P14's global routing after the tree needed eighteen extra iterations (the fresh route above), so the
+congestion comes with what the tree stage and the repairs add in the engine (1,575 clock gate copies, the tree's
+buffers, 855 slew buffers and the hold buffers), not with the placement's density. The density stays at 0.47.
+
 Not run
 =======
 
-Detailed routing to completion, the ECO, GDS, the views and the sign-off run of P14.
+The ECO stage's cell swaps on the routed database (stopped, see above).

@@ -218,12 +218,12 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 438,359
    * - P14 (p14_partition_spread.rst)
      - gfi_partition, d2afc52 with a placement density of 0.47
-     - detailed routing from a fresh global route, 713 violations after pass 9, ended by the out-of-memory killer
-     - -578.4 (global routes, stage report; -230.0 after a fresh route)
-     - -157.5 (global routes, stage report; -32.4 after a fresh route)
-     - -153.1 (global routes, stage report, slow corner; +8.2 after a fresh route)
+     - GDS from a fresh global route (the ECO stage stopped), whole sign-off run
+     - -368.5 (sign-off, SS; -578.4 on the stage's global routes, -230.0 after a fresh route)
+     - -97.87 (sign-off, SS)
+     - -19.7 (sign-off, FF, func); -34.4 (FF, shift)
      - 0
-     - 713 (routing, pass 9)
+     - 0 (routing, pass 29)
      - 39,576
    * - T8 (t8_top_fabric_tree.rst)
      - gfi_top, d2afc52 with the fabric tree delay and shift-mode hold stage, on P14's early views
@@ -240,6 +240,15 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - -1,190.3 (global routes, stage report; a partition scan input behind 158 fF of unbuffered wire)
      - -95.13 (same)
      - +20.9 (same, slow corner); +20.0 shift after the tree
+     - 0
+     - not run
+     - 438,359
+   * - T10 (t10_top_slew_limit.rst)
+     - gfi_top, c04ae64 (slew limit of 320 ps in the SDCs), on P14's early views
+     - global routing
+     - -204.5 (global routes, stage report; the stream distribution's read pointer to a partition's site input)
+     - -51.01 (same)
+     - +24.8 (same, slow corner); +19.9 shift after the tree
      - 0
      - not run
      - 438,359

@@ -11,7 +11,8 @@ the sweep sequencer, an eight-port halo crossbar and the stream distribution. Th
 
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
 that pass against it, with coverage and mutant checks in CI. Both levels are routed to a GDS with a whole
-sign-off run on record, and both runs end `SIGNOFF OPEN`. The partition (run P9) passes 25 checks, among
+sign-off run on record, and both runs end `SIGNOFF OPEN`. Run P14, the partition's current RTL, has a GDS with no routing violation
+and a whole sign-off run, which misses setup by 368.5 ps at SS (see its record). The partition (run P9) passes 25 checks, among
 them LVS, DRC, routing, parasitics, gate simulation, equivalence, power and IR, while slack (-61.7 ps setup,
 -3.8 ps hold), clock slew (242 ps against 60) and slew are open. The top (run T6, on the partition's views)
 passes LVS, DRC, routing, gate simulation, equivalence, crossings, structure, parasitics and the grid, while slack (-237 ps setup,
@@ -39,6 +40,7 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | partition size, synthesized cells | at most 72,000 (planned 48,000) | 69,305 | sign-off's size check, P9 |
 | partition outline | 1.4:1 at 52% | die 237.978 x 170.910 um (40,673 um2), core 235.3 x 168.2 um | P8, P9 |
 | partition setup at SS, sign-off | 0 ps | **-61.7 ps** (299 endpoints, TNS -4.33 ns) | P9, whole sign-off after the ECO stage (P8: -20.2 ps) |
+| partition setup and hold, sign-off, current RTL | 0 ps | **-368.5 ps** setup at SS (2,087 endpoints, TNS -97.87 ns), **-19.7 ps** hold at FF, **-34.4 ps** in shift | P14, whole sign-off of the routed database without the ECO stage |
 | partition hold at FF, sign-off | 0 ps | **-3.8 ps** (one endpoint) | P9, whole sign-off (P8: -29.2 ps) |
 | partition clock slew at TT | at most 60 ps | **241.6 ps** (2,967 of 10,493 pins) | P9, whole sign-off (P8: 217.5 ps) |
 | partition port registers about the mean clock arrival at SS | at most 45.5 ps | **64.1 ps** (579 of 1,506) | P9, whole sign-off |
@@ -116,9 +118,11 @@ models outside CI, rumur (Debian package).
   routed globally without overflow, but its global-route figures (-578.4 ps) disagree with the repair's own
   (+0.065 ps). The routes hold long detours in the congested engine, clock nets among them below their M4
   floor; a fresh route of the same placement read -230.0 ps, and a fresh route after a second repair
-  -537.8 ps, so figures on global routes are not taken as the layout's timing (see its record). Its detailed
-  route was ended at 713 violations by the out-of-memory killer, when a CI run beside it prepared two
-  equivalence proofs of 18 and 19 GB.
+  -537.8 ps, so figures on global routes are not taken as the layout's timing (see its record). Run again
+  alone, its detailed route reached no violation after 29 passes (4 h 31 min at twelve threads, 37.6 GB at its
+  peak), and the extracted database read -368.5 ps: the routes kept the detours. A placement at a density of
+  0.42 routed no more easily than P14's own before the tree (5 extra iterations against 3), so the congestion
+  comes with what the tree stage and the repairs add in the engine, not with the placement's density.
 - The top's shift-mode hold: run T8 delays the fabric tree's root to the core registers' latency and repairs
   the rest under the shift constraints after the tree (-233.3 to +19.8 ps, 779 buffers); on T8's global
   routes the crossings meet their 909 ps functional bound (+78.8 ps fabric to core, +697.0 ps back).
@@ -127,7 +131,11 @@ models outside CI, rumur (Debian package).
   input behind 158 fF of unbuffered wire, since neither the partition views nor the ports carried a slew
   limit for the repair to see. The top's SDCs now set 320 ps on every pin (865 pins over it on T9's global
   routes); run T10's placement repair then buffered that scan input's net with five repeaters, and T10
-  ended at its placement with the session.
+  ended at its placement with the session. T10, taken through global routing, read -204.5 ps with 18 pins
+  over the slew limit; its worst paths run from the stream distribution's read pointers, whose buffer trees
+  select all 256 bits of a beat, to the site bits that a partition reads for its ready in the same cycle. A
+  copy of the pointer for the header bits halved the miss at placement in a trial on a scratch copy of the
+  RTL (-626.4 to -292.9 ps); that change is not committed (see T10's record).
 - The partition's setup misses at sign-off (run P9: -61.7 ps). The select registers of the staple engine
   are now copied for each matrix element (commit c10313f), which took setup after the tree from -19.2 to
   -10.4 ps and on the global routes from -34.0 to -20.5 ps (run P11); that RTL has not been routed in detail
