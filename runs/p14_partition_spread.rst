@@ -231,8 +231,13 @@ equivalence, bench and macros, and left open:
          fail hold/func/FF: -0.019747 ns; 202 of 23889 endpoints miss, by 1.59 ns in all
          fail hold/shift/FF: -0.03444 ns (at least 0), scan_in[8] to partition_id_port[1]$_DFF_P_/SI; 266 of 23889 endpoints miss
 
-The rest of the run (gate simulation, mutants, power, IR, DRC, routing, clocks and the project checks) had
-not reported when these lines were written; its verdict is in the run table once it has one.
+   OPEN  clocks       5 of 10 items passed
+         fail slew/func/TT: 243.14 ps (at most 60), u_engine.u_registers.g_matrix[6].g_element[7].value_n[4]$_DFF_P_/CLK; 16 of 10541 pins over
+         fail port_skew/func/SS/core_clk: 0.070602 ns (at most 0.04545), u_engine.ready_m[6][3]$_SDFFE_PP0P_/CLK; 292 of 1506 port registers over
+
+It also passed exceptions, constrained and sdc. The clock pins over 60 ps fell from 2,967 (P9) to 16, with
+the clock gates copied before the tree. Gate simulation, mutants, power, IR, DRC, routing and the verdict had
+not reported when the session's work was landed, so this run has no verdict on record.
 
 A lower density at placement
 ============================
