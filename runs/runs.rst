@@ -218,7 +218,7 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 438,359
    * - P14 (p14_partition_spread.rst)
      - gfi_partition, d2afc52 with a placement density of 0.47
-     - GDS from a fresh global route (the ECO stage stopped), whole sign-off run
+     - GDS from a fresh global route (the ECO stage stopped), whole sign-off run without a verdict (see the record)
      - -368.5 (sign-off, SS; -578.4 on the stage's global routes, -230.0 after a fresh route)
      - -97.87 (sign-off, SS)
      - -19.7 (sign-off, FF, func); -34.4 (FF, shift)

@@ -12,7 +12,8 @@ the sweep sequencer, an eight-port halo crossbar and the stream distribution. Th
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
 that pass against it, with coverage and mutant checks in CI. Both levels are routed to a GDS with a whole
 sign-off run on record, and both runs end `SIGNOFF OPEN`. Run P14, the partition's current RTL, has a GDS with no routing violation
-and a whole sign-off run, which misses setup by 368.5 ps at SS (see its record). The partition (run P9) passes 25 checks, among
+and a whole sign-off run, which misses setup by 368.5 ps at SS; that run had not ended when this was
+written, so it has no verdict on record (see its record). The partition (run P9) passes 25 checks, among
 them LVS, DRC, routing, parasitics, gate simulation, equivalence, power and IR, while slack (-61.7 ps setup,
 -3.8 ps hold), clock slew (242 ps against 60) and slew are open. The top (run T6, on the partition's views)
 passes LVS, DRC, routing, gate simulation, equivalence, crossings, structure, parasitics and the grid, while slack (-237 ps setup,
