@@ -693,7 +693,11 @@ A partition's ``stream_in_ready`` depends on the header of the beat that it is o
 stage are therefore opened by the accept of a beat alone, which depends only on registered state and, at stage 0,
 on ``stream_in_valid``. The take by a partition changes only the head pointer and the entry flags. A gate enable
 that waited for the take would run from the head register through the partition and back to the gate in one
-cycle.
+cycle. The head entry drives three destinations (partition k, partition k+4 and the next stage), and each has a
+select of its own, driven by a copy of the head pointer that toggles with it. The partition reads the kind and
+site fields (bits 255:254 and 248:242) of the offered beat in that cycle, so within each partition's select
+bits 255:242 have a pointer copy apart from the rest of the beat. The head pointer itself selects the route and
+the beat for the next stage.
 
 Input stage k decodes the partition field of the beat it receives. It offers a beat for partition k or k+4 to that
 partition and passes every other beat to stage k+1. Output node k merges partitions k and k+4 with the main

@@ -60,6 +60,10 @@ module stream_dist (
       wire [2:0]   head_route;
       wire [255:0] head_data;
       wire         take;
+      reg  [1:0]   header_pointer;
+      reg  [1:0]   payload_pointer;
+      wire [255:0] lower_data;
+      wire [255:0] upper_data;
 
       // Two-entry queue read at its head. A partition's stream_in_ready depends on the beat that it is
       // offered, so the data clock gates open on the accept alone and a take only moves the read pointer. A
@@ -68,6 +72,18 @@ module stream_dist (
       assign full = (|entry0_route) & (|entry1_route);
       assign head_route = read_pointer ? entry1_route : entry0_route;
       assign head_data = read_pointer ? entry1_data : entry0_data;
+
+      // Each destination of the head entry has its own copy of the read pointer, which toggles with it, and
+      // its own select of the beat: index 0 serves partition k, index 1 partition k+4, and the read pointer
+      // itself the route and the next stage. A partition decides its ready from the kind and site of the beat
+      // (bits 255:254 and 248:242) in the cycle that the beat is offered, so those bits have a pointer copy of
+      // their own (run T10: one pointer selected the whole beat for all three destinations through a tree of
+      // six buffers, 250 ps, and a partition's site input missed by 204.5 ps). Keep stops synthesis from
+      // merging the copies.
+      assign lower_data[255:242] = header_pointer[0] ? entry1_data[255:242] : entry0_data[255:242];
+      assign lower_data[241:0] = payload_pointer[0] ? entry1_data[241:0] : entry0_data[241:0];
+      assign upper_data[255:242] = header_pointer[1] ? entry1_data[255:242] : entry0_data[255:242];
+      assign upper_data[241:0] = payload_pointer[1] ? entry1_data[241:0] : entry0_data[241:0];
 
       // stage input
       if (k == 0) begin : g_port
@@ -119,6 +135,17 @@ module stream_dist (
         end
       end
 
+      (* keep *)
+      always @(posedge core_clk) begin
+        if (!core_rst_n[k]) begin
+          header_pointer <= 2'b00;
+          payload_pointer <= 2'b00;
+        end else if (take) begin
+          header_pointer <= ~header_pointer;
+          payload_pointer <= ~payload_pointer;
+        end
+      end
+
       clock_gate u_entry0_gate (
         .clk         (core_clk),
         .enable      (accept & ~write_pointer),
@@ -149,8 +176,8 @@ module stream_dist (
       assign in_full[k] = full;
       assign part_in_valid[k] = head_route[0];
       assign part_in_valid[k+4] = head_route[1];
-      assign part_in_data[256*k +: 256] = head_data;
-      assign part_in_data[256*(k+4) +: 256] = head_data;
+      assign part_in_data[256*k +: 256] = lower_data;
+      assign part_in_data[256*(k+4) +: 256] = upper_data;
     end
   endgenerate
 
