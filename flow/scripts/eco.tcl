@@ -1,20 +1,8 @@
 # Timing ECO on the routed database by cell swaps alone: each cell keeps its place and footprint, so every wire
 # stays as routed. An ECO that inserted buffers and routed their nets again left the router with 2.9 million
-# violations in its first pass on this partition (run P8), so buffers and hold repair wait for the next layout.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_routed.odb 5_route.sdc
-set block [ord::get_db_block]
-
-# parasitics from the routed wires, and the port budgets from the built tree
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route_pre_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
-}
+# violations in its first pass on this partition (run P8), and one with every other cell locked met 1.3 million
+# at 30% of its first pass (run P15, eco_buffer.tcl), so buffers and hold repair wait for the next layout.
+source $::env(PROJECT_ROOT)/flow/scripts/eco_load.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -32,19 +32,5 @@ if {$open > 0} {
 }
 utl::info FLW 306 "applied $count threshold swaps"
 
-# A net that bears a cell's name makes the written netlist illegal Verilog (run T6: the buffers that
-# insert_buffer named and numbered from one base), so such nets take a suffix.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new ${name}_net
-    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
-      append new _1
-    }
-    $net rename $new
-    incr renamed
-  }
-}
-utl::info FLW 312 "$renamed nets renamed apart from cells of the same name"
+source $::env(PROJECT_ROOT)/flow/scripts/net_rename.tcl
 write_db $::env(RESULTS_DIR)/5_route.odb

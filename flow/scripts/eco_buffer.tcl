@@ -1,0 +1,136 @@
+# Timing ECO on the routed database with buffers, sizing and hold buffers: a trial, which the flow's ECO stage
+# does not run (run P15 in runs/). Run P14's extracted database read -368.5 ps at SS: the routes kept the global
+# router's detours in the engine, so nets that the repair had buffered on global routes came out longer (a lane
+# tag register's output drives 36.4 fF at 479 ps of slew, and most failing endpoints sit behind the register
+# file's load selects). The swaps of eco.tcl keep every wire and cannot add a buffer. This round repairs on the
+# extracted parasitics, legalizes only the new and resized cells with every other cell locked, takes the wires
+# off each net whose pins changed or moved, and routes those nets again from incremental global routes.
+# In run P15 the repair reached +10.0 ps (estimated) with 2,640 new or resized cells and 5,869 nets to route
+# again, but the detailed route's first pass met 1,296,289 violations at 30% of the partition and 37.9 GB,
+# and was stopped. The script now writes the repaired, legalized database ahead of that route
+# (5_4_eco_placed.odb). Run with RUN_SCRIPT from ORFS's Makefile,
+# with ECO_SETUP_MARGIN (ps) set.
+source $::env(PROJECT_ROOT)/flow/scripts/eco_load.tcl
+utl::info FLW 320 "before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# cell and net state before the repair
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# The repair keeps the buffers it finds, so that no net loses a driver that its wires reach.
+global_route -start_incremental
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 0
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+utl::info FLW 325 "after the repair, with the new nets estimated from placement"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Only the new and resized cells are legalized; every other cell is locked where it was routed.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 321 "[llength $changed] new or resized cells"
+if {[dict size $before] > [llength [$block getInsts]]} {
+  utl::error FLW 322 "the ECO removed [expr {[dict size $before] - [llength [$block getInsts]]}] cells"
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# nets whose pins changed, or whose cells moved or changed, lose their wires and are routed again
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set dirty 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set redo [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$redo} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $before [$inst getName]]} {
+        set redo 1
+        break
+      }
+      set was [dict get $before [$inst getName]]
+      if {$was ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        set redo 1
+        break
+      }
+    }
+  }
+  if {$redo && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr dirty $redo
+}
+utl::info FLW 323 "$moved old cells moved; $dirty nets to route again"
+global_route -end_incremental
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -verbose 1 {*}$additional_args
+if {![design_is_routed]} {
+  utl::error FLW 324 "nets are left unrouted after the ECO"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+source $::env(PROJECT_ROOT)/flow/scripts/net_rename.tcl
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -1,0 +1,15 @@
+# Shared start of the ECO scripts: the routed database, the port budgets from the built tree, and parasitics
+# extracted from the routed wires for every corner. Leaves $block set to the design block.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_routed.odb 5_route.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_pre_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
+}
