@@ -116,6 +116,11 @@ at the top's ports, so no bench check was added and the top's check stays open a
 bench runs took 106 s at the top and 67 s in the partition, together well over the 40 s that the runs are held to,
 and coverage at the top stands at 96.8% of lines and 95.4% of branches.
 
+With the stream distribution's pointer copies (commit 2a7b4fa), the check ran again in a CI run of commit
+8b2f53f (``--only lock,design,bench,coverage,mutants -j 4``, 2,585 s). It drew the same six survivors, the
+stream distribution's one now at line 127 of the changed file, and again caught 24 of 30 over all modules and 17
+of 20 in control logic (survivors 91, 94 and 100 below).
+
 The survivors below are not caught.
 
 - rtl/sequencer_stages.v:56, grid[7] of column 0 stuck at 1. Bit 7 is the high bit of the t field (gt). START
@@ -125,7 +130,7 @@ The survivors below are not caught.
   wider mask leaves alone. With gt at 1 the shift is 2, so bit 1 of the wrapped t is the only t bit that reaches
   the owner, while own_t stays bit 2 of the partition number. The mutant is therefore equivalent for every
   accepted GRID.
-- rtl/stream_dist.v:111, entry1_route[2] of input stage 3 stuck at 0 on its clear. Stage 3 is the last and
+- rtl/stream_dist.v:111 (line 127 from commit 2a7b4fa), entry1_route[2] of input stage 3 stuck at 0 on its clear. Stage 3 is the last and
   never routes onward, so that bit is always 0.
 - rtl/microcode_rom.v:877, K1 lost in constant copy 2 of partition 2. Copy 2 serves only the diagonal constant
   of SETI, whose scalar codes in both programs are 18 to 22 (K2 to K6). K1 (1.5, code 17) is read through the

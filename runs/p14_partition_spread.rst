@@ -239,6 +239,22 @@ It also passed exceptions, constrained and sdc. The clock pins over 60 ps fell f
 the clock gates copied before the tree. Gate simulation, mutants, power, IR, DRC, routing and the verdict had
 not reported when the session's work was landed, so this run has no verdict on record.
 
+The same command was run again in the next session (six jobs, beside P15's ECO and T12's tree stage). It
+repeated every figure above and then reported the checks that the first run had not reached:
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 3560 s
+   PASS  power        3 of 3 items passed, 3790 s
+   PASS  routing      6 of 6 items passed, 3908 s
+   PASS  ir           2 of 2 items passed, 4784 s
+         note: static, with ideal supplies: VDD over its 31 pin shapes on M6; VSS over its 32 pin shapes on M6
+   PASS  gatesim      18 of 18 items passed, 5624 s
+
+At about 5,900 s, with DRC at 53 of its 87 windows and the mutant check running, the kernel's out-of-memory
+killer ended the run (``Killed process 10336 (python3) ... anon-rss:13695096kB``): P15's detailed route had
+grown to 34.5 GB beside it. So DRC and mutants have still not reported on P14, and the run has no verdict.
+
 A lower density at placement
 ============================
 

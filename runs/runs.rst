@@ -252,3 +252,23 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0
      - not run
      - 438,359
+   * - P15 (p15_partition_eco.rst)
+     - gfi_partition, P14's routed database; the flow's ECO stage (threshold swaps) of 8b2f53f, after a buffering
+       ECO trial that was stopped in its detailed route
+     - final, GDS, whole sign-off: SIGNOFF OPEN, 25 passed, slack, clocks and electrical open
+     - -172.3 (sign-off, SS; +4.0 estimated after the stopped trial's repair)
+     - -13.3 (sign-off, SS)
+     - -20.4 (sign-off, FF, func); -34.4 (FF, shift)
+     - 0
+     - 0 (P14's routes, unchanged by the swaps)
+     - 39,576
+   * - T12 (t12_top_pointer_copies.rst)
+     - gfi_top, 2a7b4fa (a read pointer for each destination of the stream distribution's head entry), on P14's
+       released views
+     - global routing; the hold repair on global routes stopped after 1,268 buffers
+     - -214.7 (placement, ideal clocks), -244.4 (after the tree), -57.3 (global routes, after the setup repair)
+     - -1.55 (placement), -0.95 (after the tree), -0.14 (global routes, endpoint TNS)
+     - +12.2 (after the tree, slow corner); -18.1 (global routes, worst corner, when the repair was stopped)
+     - 0
+     - not run
+     - 438,359

@@ -14,6 +14,21 @@ gfi_partition-base,setup_slack_ns,-0.061651
 gfi_partition-base,synth_cells,69305
 gfi_partition-base,timed_endpoints,45238
 gfi_partition-base,wire_length_um,961095
+gfi_partition-p15,bench_lanes,1
+gfi_partition-p15,bench_link_cycles,1516
+gfi_partition-p15,cell_area_um2,14538.8
+gfi_partition-p15,core_area_um2,39576.1
+gfi_partition-p15,die_area_um2,40672.8
+gfi_partition-p15,excepted_endpoints,0
+gfi_partition-p15,exceptions,2
+gfi_partition-p15,hold_slack_ns,-0.034432
+gfi_partition-p15,link_cycles_times_lanes,1516
+gfi_partition-p15,period_ns,0.909
+gfi_partition-p15,power_mw,79.1708
+gfi_partition-p15,setup_slack_ns,-0.172259
+gfi_partition-p15,synth_cells,68396
+gfi_partition-p15,timed_endpoints,48580
+gfi_partition-p15,wire_length_um,1.13642e+06
 gfi_top-base,bench_lanes,1
 gfi_top-base,bench_link_cycles,1539
 gfi_top-base,cell_area_um2,9375.32

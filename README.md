@@ -7,21 +7,20 @@ sixth-order Taylor exponential followed by reunitarization. Eight copies of one 
 the sweep sequencer, an eight-port halo crossbar and the stream distribution. The target is ASAP7 at 1.1 GHz
 (0.909 ns at SS, 0.63 V, 100 C).
 
-![gfi_partition after the final stage, run P9](runs/pictures/p9_gfi_partition_final.png)
+![gfi_partition after the final stage, run P14 (P15's layout is the same)](runs/pictures/p14_gfi_partition_final.png)
 
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
 that pass against it, with coverage and mutant checks in CI. Both levels are routed to a GDS with a whole
-sign-off run on record, and both runs end `SIGNOFF OPEN`. Run P14, the partition's current RTL, has a GDS with no routing violation
-and a whole sign-off run, which misses setup by 368.5 ps at SS; that run had not ended when this was
-written, so it has no verdict on record (see its record). The partition (run P9) passes 25 checks, among
-them LVS, DRC, routing, parasitics, gate simulation, equivalence, power and IR, while slack (-61.7 ps setup,
--3.8 ps hold), clock slew (242 ps against 60) and slew are open. The top (run T6, on the partition's views)
-passes LVS, DRC, routing, gate simulation, equivalence, crossings, structure, parasitics and the grid, while slack (-237 ps setup,
--72 ps hold), IR drop, slew, clock slew, insertion and skew are open. Open items stand in
-`signoff/pending` with their figures. Runs P12 and P13 (the partition's gated clock leaves) and T7 to T9 (the top's
-crossbar response path, power grid, shift-mode hold and port buffers) were taken to global routing and stopped
-there, and run P14 (the partition at a placement density of 0.47) was detail-routed to 713 violations after
-nine passes when the kernel's out-of-memory killer ended it, so neither level has a newer sign-off run.
+sign-off run on record, and every run ends `SIGNOFF OPEN`. Run P15, the partition's current RTL (P14's routes
+after the flow's ECO stage of threshold swaps), passes 25 checks, among them LVS, DRC, routing, parasitics,
+gate simulation, equivalence, mutants, power and IR; slack (-172.3 ps setup at SS, -20.4 ps hold at FF,
+-34.4 ps in shift), slew (673 ps against 320), clock slew (243 ps against 60 on 16 pins) and port skew are
+open. The top's last whole run (T6, on the views of an older partition, P9) passes LVS, DRC, routing, gate
+simulation, equivalence, crossings, structure, parasitics and the grid, while slack (-237 ps setup, -72 ps
+hold), IR drop, slew, clock slew, insertion and skew are open. The top's current RTL (the stream
+distribution's pointer copies, commit 2a7b4fa) reads -57.3 ps on global routes on the partition's released
+views (runs T12 and T13) and is not yet routed in detail. Open items stand in `signoff/pending` with their
+figures.
 
 ## Targets and results
 
@@ -41,16 +40,17 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | partition size, synthesized cells | at most 72,000 (planned 48,000) | 69,305 | sign-off's size check, P9 |
 | partition outline | 1.4:1 at 52% | die 237.978 x 170.910 um (40,673 um2), core 235.3 x 168.2 um | P8, P9 |
 | partition setup at SS, sign-off | 0 ps | **-61.7 ps** (299 endpoints, TNS -4.33 ns) | P9, whole sign-off after the ECO stage (P8: -20.2 ps) |
-| partition setup and hold, sign-off, current RTL | 0 ps | **-368.5 ps** setup at SS (2,087 endpoints, TNS -97.87 ns), **-19.7 ps** hold at FF, **-34.4 ps** in shift | P14, whole sign-off of the routed database without the ECO stage |
+| partition setup and hold, sign-off, current RTL | 0 ps | **-172.3 ps** setup at SS (378 endpoints, TNS -13.3 ns), **-20.4 ps** hold at FF, **-34.4 ps** in shift | P15, whole sign-off of P14's routes after the ECO stage's swaps (P14 without them: -368.5 ps, 2,087 endpoints) |
+| partition slew at SS, current RTL | at most 320 ps | **673 ps** (397 pins) | P15, whole sign-off |
 | partition hold at FF, sign-off | 0 ps | **-3.8 ps** (one endpoint) | P9, whole sign-off (P8: -29.2 ps) |
 | partition clock slew at TT | at most 60 ps | **241.6 ps** (2,967 of 10,493 pins) | P9, whole sign-off (P8: 217.5 ps) |
 | partition port registers about the mean clock arrival at SS | at most 45.5 ps | **64.1 ps** (579 of 1,506) | P9, whole sign-off |
 | partition slew at SS | at most 320 ps | **388 ps** (262 pins) | P9, whole sign-off |
-| partition LVS, DRC, routing, parasitics | clean | pass (DRC deck on 87 of 432 windows; the kit has no antenna rules) | P9, whole sign-off |
-| partition power on the workload at TT (estimate) | | 64.9 mW | P9, whole sign-off |
-| partition static IR drop (estimate) | at most 0.5% | 0.35% | P9, whole sign-off |
+| partition LVS, DRC, routing, parasitics | clean | pass (DRC deck on 87 of 432 windows; the kit has no antenna rules) | P9 and P15, whole sign-off |
+| partition power on the workload at TT (estimate) | | 79.2 mW (P9: 64.9 mW) | P15, whole sign-off |
+| partition static IR drop (estimate) | at most 0.5% | 0.43% (P9: 0.35%) | P15, whole sign-off |
 | partition utilization of the free core | | 44.0% (90,996 cells) | `make utilization` on P9 |
-| SLVT share of cells | at most 25% | 3.7% partition (P9), 5.6% top (T6) | `make slvt_share` |
+| SLVT share of cells | at most 25% | 10.7% partition (P15; 8.4% in P14 before the swaps), 5.6% top (T6) | `scripts/slvt_share.tcl` on each final database |
 | scan chains, partition | 16 in one clock domain | 16 chains of 655 or 656 flops; shift simulation passes on P9's final netlist | `make scan_shift-gfi_partition`, P9 |
 | top outline | two rows of four, spine about 85 um | die 1026.378 x 430.920 um (442,287 um2; core 438,359 um2), spine 86.4 um, channels 10.42 um | T2 to T5 |
 | top setup at SS, sign-off | 0 ps | **-237.3 ps** (623 endpoints, 30.5 ns in all) | T6, whole sign-off on P9's released views (T5, flow's report: -55.5 ps) |
@@ -65,6 +65,7 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | static IR drop, top (estimate) | at most 1.5% | **28.1%** (VDD) with each pad fed along its strap; 40.8% with one feed point a bump | T6, `signoff run --only ir`; whole sign-off |
 | partition setup after the tree and on global routes, select registers copied | | -10.4 ps after the tree, -20.5 ps on global routes (TNS -0.02 ns) | P11, commit c10313f, not routed in detail |
 | partition clock pins over 60 ps after the tree, clock gates copied (SS, placement parasitics) | | 6 of 10,548 (worst 196.9 ps), against 3,212 in P9; global routing still congested | trial tree on P13's placement, not routed |
+| top setup on global routes, stream distribution with a pointer copy a destination | | -57.3 ps on 6 endpoints (TNS -0.14 ns) after the setup repair; T10 with one pointer: -204.5 ps (TNS -51.01 ns) | T12, commit 2a7b4fa on P14's released views, not routed in detail |
 | top crossbar response path from a partition's ready, on global routes | 0 ps | +112.2 ps (T6 sign-off: -237.3 ps) | T7, early views of P12, global routes without repair |
 
 ## Tools
@@ -131,12 +132,19 @@ models outside CI, rumur (Debian package).
   `scan_out[39]`); T9 puts the port buffers beside their pins, and then read -1,190.3 ps at a partition's scan
   input behind 158 fF of unbuffered wire, since neither the partition views nor the ports carried a slew
   limit for the repair to see. The top's SDCs now set 320 ps on every pin (865 pins over it on T9's global
-  routes); run T10's placement repair then buffered that scan input's net with five repeaters, and T10
-  ended at its placement with the session. T10, taken through global routing, read -204.5 ps with 18 pins
-  over the slew limit; its worst paths run from the stream distribution's read pointers, whose buffer trees
-  select all 256 bits of a beat, to the site bits that a partition reads for its ready in the same cycle. A
-  copy of the pointer for the header bits halved the miss at placement in a trial on a scratch copy of the
-  RTL (-626.4 to -292.9 ps); that change is not committed (see T10's record).
+  routes); run T10's placement repair then buffered that scan input's net with five repeaters. T10, taken
+  through global routing, read -204.5 ps with 18 pins over the slew limit, from the stream distribution's
+  read pointers, whose buffer trees selected all 256 bits of a beat, to the site bits that a partition reads
+  for its ready in the same cycle. Each destination of an input stage's head entry now has a copy of the
+  pointer selecting the whole beat (commit 2a7b4fa); run T12 then read -57.3 ps on 6 endpoints on its global
+  routes, the worst a partition's `stream_out_valid` into an output node's clock gate (see T12's record). T12
+  was not routed in detail; the top is to be routed on P15's released views.
+- The partition's timing on its current RTL: the flow's ECO stage (threshold swaps, every wire kept) took P14's
+  -368.5 ps to -172.3 ps at sign-off (run P15). A buffering ECO on the same routed database
+  (`flow/scripts/eco_buffer.tcl`, not in the flow) repaired setup to +4.0 ps on estimated parasitics, but its
+  detailed route met 1.3 million violations at 30% of its first pass and was stopped, so the misses that need
+  buffers (hold at FF, -20.4 ps in func and -34.4 ps in shift, and slew) wait for a way to route such a patch
+  or for the next layout.
 - The partition's setup misses at sign-off (run P9: -61.7 ps). The select registers of the staple engine
   are now copied for each matrix element (commit c10313f), which took setup after the tree from -19.2 to
   -10.4 ps and on the global routes from -34.0 to -20.5 ps (run P11); that RTL has not been routed in detail
@@ -155,8 +163,8 @@ models outside CI, rumur (Debian package).
   RTL and two are not reached from the ports (see `runs/b2_mutant_survivors.rst`).
 - The functional ECO (round to nearest, ties to even, in the write-back conversion) has its expected results
   in `tests/cases/smoke_eco` but no patch yet.
-- The RTL is ready to freeze at commit bb0d494 (the crossbar's response skid on top of c10313f); the freeze
-  has not been declared.
+- The RTL is ready to freeze at commit 2a7b4fa: the partition's RTL is that of bb0d494, and the top adds the
+  stream distribution's pointer copies. The freeze has not been declared.
 
 The top bench's runs take about 36 to 44 s together on a quiet machine and took 106 s beside layout runs (the
 partition's 67 s), against the 40 s that keeps gate simulation and mutant runs quick.
