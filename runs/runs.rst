@@ -272,3 +272,12 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0
      - not run
      - 438,359
+   * - T13 (t12_top_pointer_copies.rst)
+     - gfi_top, T12's placement (2a7b4fa), tree and global routing on P15's released views
+     - global routing with the whole repair
+     - -244.4 (after the tree), -61.6 (global routes, stage report)
+     - -0.95 (after the tree), -0.21 (global routes)
+     - +12.2 (after the tree), +10.9 (global routes, slow corner); +20.0 (repair's figure, both corners)
+     - 0
+     - not run
+     - 438,359

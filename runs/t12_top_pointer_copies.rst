@@ -80,3 +80,34 @@ The top after the tree stage (``runs/pictures/t12_gfi_top_cts.png``; the spine b
 partitions holds the top's cells):
 
 .. image:: pictures/t12_gfi_top_cts.png
+
+T13: the tree and global routes on P15's views
+==============================================
+
+T13 takes T12's placement (copied into a folder of its own) and runs the tree stage, the shift-mode hold stage
+and global routing with its whole repair on P15's released views, as ORFS steps at six threads. The views'
+LEF is P14's, and their port timing gave the same tree: the stage report after the tree read -244.4 ps as in
+T12, and the shift-mode hold stage again added 865 buffers (-227.1 to +20.0 ps).
+
+.. code-block:: text
+
+   global routing:     overflow 0, 17.38% of the resources, 1,901,549 um
+   repair on the global routes: 1,086 slew buffers; setup -57.3 ps on 11 endpoints after its own repair;
+                       [INFO RSZ-0032] Inserted 2016 hold buffers.   (1,563 endpoints, to +20.0 ps)
+   make report-stage on 5_1_grt.odb (global-route parasitics, slow corner):
+   worst slack max -61.59   tns max -211.44   worst slack min 10.85
+   setup endpoints clock gate ENA      4  worst  -61.6 ps  u_stream_dist.g_out[2].u_main_gate.u_icg/ENA <- u_partition_6/stream_out_valid
+   setup endpoints flop D             16  worst  -13.5 ps  u_partition_1/stream_in_valid <- u_stream_dist.g_in[1].read_pointer$_SDFFE_PN0P_/QN
+   u_stream_dist.g_in[1].u_entry1_gate.u_icg/ENA    -27.66 (VIOLATED)
+   scan_out[7] (output)                  909.00  895.67   13.33 (MET)
+
+Against T10 on its global routes (-204.5 ps, TNS -51.01 ns), the top now misses by -61.6 ps on 20 endpoints
+(TNS -0.21 ns), and the fabric chain's scan output meets by 13.3 ps (T10: -21.5 ps). What is left:
+
+- the output nodes' main clock gates, whose enables come from a partition's ``stream_out_valid`` (597.6 ps
+  after the partition's clock pin in its view) while the gates are clocked about 190 ps before the partitions'
+  registers;
+- the input stages' entry clock gates, whose enables follow the previous stage's route through its read pointer;
+- a partition's ``stream_in_valid``, which the read pointer still selects (the route), -13.5 ps.
+
+The last could take the header pointer copy, as the header bits do. T13 is not routed in detail.

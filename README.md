@@ -19,7 +19,7 @@ open. The top's last whole run (T6, on the views of an older partition, P9) pass
 simulation, equivalence, crossings, structure, parasitics and the grid, while slack (-237 ps setup, -72 ps
 hold), IR drop, slew, clock slew, insertion and skew are open. The top's current RTL (the stream
 distribution's pointer copies, commit 2a7b4fa) reads -57.3 ps on global routes on the partition's released
-views (runs T12 and T13) and is not yet routed in detail. Open items stand in `signoff/pending` with their
+views (run T13: -61.6 ps setup on 20 endpoints) and is not yet routed in detail. Open items stand in `signoff/pending` with their
 figures.
 
 ## Targets and results
@@ -65,7 +65,7 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | static IR drop, top (estimate) | at most 1.5% | **28.1%** (VDD) with each pad fed along its strap; 40.8% with one feed point a bump | T6, `signoff run --only ir`; whole sign-off |
 | partition setup after the tree and on global routes, select registers copied | | -10.4 ps after the tree, -20.5 ps on global routes (TNS -0.02 ns) | P11, commit c10313f, not routed in detail |
 | partition clock pins over 60 ps after the tree, clock gates copied (SS, placement parasitics) | | 6 of 10,548 (worst 196.9 ps), against 3,212 in P9; global routing still congested | trial tree on P13's placement, not routed |
-| top setup on global routes, stream distribution with a pointer copy a destination | | -57.3 ps on 6 endpoints (TNS -0.14 ns) after the setup repair; T10 with one pointer: -204.5 ps (TNS -51.01 ns) | T12, commit 2a7b4fa on P14's released views, not routed in detail |
+| top setup on global routes, stream distribution with a pointer copy a destination | | -61.6 ps on 20 endpoints (TNS -0.21 ns), hold +10.9 ps (slow corner); T10 with one pointer: -204.5 ps (TNS -51.01 ns) | T13 (T12's placement, commit 2a7b4fa, on P15's released views), stage report on the global routes; not routed in detail |
 | top crossbar response path from a partition's ready, on global routes | 0 ps | +112.2 ps (T6 sign-off: -237.3 ps) | T7, early views of P12, global routes without repair |
 
 ## Tools
@@ -136,9 +136,9 @@ models outside CI, rumur (Debian package).
   through global routing, read -204.5 ps with 18 pins over the slew limit, from the stream distribution's
   read pointers, whose buffer trees selected all 256 bits of a beat, to the site bits that a partition reads
   for its ready in the same cycle. Each destination of an input stage's head entry now has a copy of the
-  pointer selecting the whole beat (commit 2a7b4fa); run T12 then read -57.3 ps on 6 endpoints on its global
-  routes, the worst a partition's `stream_out_valid` into an output node's clock gate (see T12's record). T12
-  was not routed in detail; the top is to be routed on P15's released views.
+  pointer selecting the whole beat (commit 2a7b4fa); runs T12 and T13 then read about -60 ps on their global
+  routes (T13: -61.6 ps on 20 endpoints, hold +10.9 ps), the worst a partition's `stream_out_valid` into an
+  output node's clock gate (see T12's record). Neither was routed in detail.
 - The partition's timing on its current RTL: the flow's ECO stage (threshold swaps, every wire kept) took P14's
   -368.5 ps to -172.3 ps at sign-off (run P15). A buffering ECO on the same routed database
   (`flow/scripts/eco_buffer.tcl`, not in the flow) repaired setup to +4.0 ps on estimated parasitics, but its
