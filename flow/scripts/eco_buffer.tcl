@@ -8,8 +8,9 @@
 # In run P15 the repair reached +10.0 ps (estimated) with 2,640 new or resized cells and 5,869 nets to route
 # again, but the detailed route's first pass met 1,296,289 violations at 30% of the partition and 37.9 GB,
 # and was stopped. The script now writes the repaired, legalized database ahead of that route
-# (5_4_eco_placed.odb). Run with RUN_SCRIPT from ORFS's Makefile,
-# with ECO_SETUP_MARGIN (ps) set.
+# (5_4_eco_placed.odb); with ECO_PLACE_ONLY=1 it stops there, and the patch is routed with every other wire
+# held by eco_patch_prep.tcl, eco_patch_route.tcl, eco_patch_splice.py and eco_patch_finish.tcl (run P17).
+# Run with RUN_SCRIPT from ORFS's Makefile, with ECO_SETUP_MARGIN (ps) set.
 source $::env(PROJECT_ROOT)/flow/scripts/eco_load.tcl
 utl::info FLW 320 "before the ECO"
 report_worst_slack -max
@@ -112,18 +113,17 @@ foreach net [$block getNets] {
 utl::info FLW 323 "$moved old cells moved; $dirty nets to route again"
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+# ECO_PLACE_ONLY=1 ends the round here, for a route of the patch in a session of its own (eco_patch_route.tcl)
+if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY)} {
+  utl::info FLW 326 "stopped after the legalized database"
+  exit
+}
 
-set additional_args ""
-append_env_var additional_args dbProcessNode -db_process_node 1
-append_env_var additional_args OR_SEED -or_seed 1
-append_env_var additional_args OR_K -or_k 1
-append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# this route takes the grid's via repair, as the flow's route does
+set ::env(ECO_REPAIR_PDN_VIAS) 1
+source $::env(PROJECT_ROOT)/flow/scripts/eco_route_args.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -verbose 1 {*}$additional_args
+  -verbose 1 {*}$route_args
 if {![design_is_routed]} {
   utl::error FLW 324 "nets are left unrouted after the ECO"
 }
