@@ -273,11 +273,23 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - not run
      - 438,359
    * - T13 (t12_top_pointer_copies.rst)
-     - gfi_top, T12's placement (2a7b4fa), tree and global routing on P15's released views
-     - global routing with the whole repair
-     - -244.4 (after the tree), -61.6 (global routes, stage report)
-     - -0.95 (after the tree), -0.21 (global routes)
-     - +12.2 (after the tree), +10.9 (global routes, slow corner); +20.0 (repair's figure, both corners)
+     - gfi_top, T12's placement (2a7b4fa), tree, routing and final stage on P15's released views and GDS
+     - final, GDS; sign-off in two --only runs (all but bench, coverage and mutants): SIGNOFF FAIL through
+       crossings (configuration, passed when run again), macros (a stale pending row) and goals (no bench in
+       the run); open slack, clocks, electrical, ir, levels
+     - -244.4 (after the tree), -61.6 (global routes, stage report), -67.3 (sign-off, SS; 3 endpoints)
+     - -0.95 (after the tree), -0.21 (global routes), -0.10 (sign-off)
+     - +10.9 (global routes, slow corner); sign-off -14.5 (SS), -11.0 (FF) in func, -63.7 (SS) in shift
      - 0
-     - not run
+     - 0 routing violations after 7 passes (3 h 17 min); the deck: see T13's record
      - 438,359
+   * - P17 (p17_partition_patch_route.rst)
+     - gfi_partition, P15's routed database (after its swaps); the buffering ECO with ECO_PLACE_ONLY, then patch
+       routes with the other wires held
+     - ECO repair and legalization; three patch routes stopped in their first pass
+     - -172.3 before, +3.1 after the repair (estimated parasitics for the new nets)
+     - 0.00 after the repair (same)
+     - -18.6 after the repair (same, the momentum SRAM's write data)
+     - not run
+     - 9,737 router violations at 30% of the first pass for 2,991 nets, when stopped
+     - 39,576

@@ -111,3 +111,123 @@ Against T10 on its global routes (-204.5 ps, TNS -51.01 ns), the top now misses 
 - a partition's ``stream_in_valid``, which the read pointer still selects (the route), -13.5 ps.
 
 The last could take the header pointer copy, as the header bits do. T13 is not routed in detail.
+
+T13: detailed route, ECO stage, final and sign-off
+==================================================
+
+The detailed route ran from T13's global routes as ORFS's own step at eight threads (with, for its first
+two and a half hours, P17's ECO and patch-route trials beside it), then the fill step, the flow's ECO stage
+(``eco.tcl``) and the final stage with P15's GDS (``PARTITION_GDS``):
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.      Number of violations = 22153.
+   [INFO DRT-0195] Start 1st optimization iteration.      Number of violations = 3540.
+   [INFO DRT-0195] Start 2nd optimization iteration.      Number of violations = 2131.
+   [INFO DRT-0195] Start 3rd optimization iteration.      Number of violations = 29.
+   [INFO DRT-0195] Start 4th guides tiles iteration.      Number of violations = 2.
+   [INFO DRT-0195] Start 5th guides tiles iteration.      Number of violations = 2.
+   [INFO DRT-0195] Start 6th stubborn tiles iteration.    Number of violations = 0.
+   Total wire length = 1781805 um.   Total number of vias = 770476.
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 3:16:42 ... Peak memory: 18975264KB.
+
+T6's route took 86 minutes to the same end; this one met seven times as many violations in its first pass
+(22,153) and took 3 h 17 min. Where the first pass's violations lay was not read.
+
+The ECO stage found 34 endpoints over on its own extraction and swapped five cells:
+
+.. code-block:: text
+
+   worst slack max -67.35   worst slack min -19.59   tns max -286.91
+   [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 0 down, 5 VT
+   worst slack max -67.35   worst slack min -19.59   tns max -103.44
+
+The final stage's report (21 minutes, 6.9 GB) gives the same -67.35 ps, at an output node's main clock gate
+whose enable comes from partition 6's ``stream_out_valid``, the path that global routing had shown
+(-61.6 ps). The gate's clock arrives 498.7 ps after the clock pin (the capture edge at 1,407.7 ps, through a
+chain of 16 balance buffers), about 195 ps before the partitions' registers, and the view gives the enable
+597.6 ps after the partition's clock pin. Hold at FF is
+-20.0 ps at an input stage's entry registers (``u_stream_dist.g_in[0].entry0_data[253]``), whose entry gate
+clocks them at 451.2 ps.
+
+The flow's own IR report (the platform's supply points, the top's cells alone, 89.1 mW at SS) gives on VDD
+an average drop of 3.49 mV but a worst of 370 mV (58.8%), and on VSS 2.3 mV and 23.4 mV (3.7%). The
+worst VDD node was not located; sign-off's IR check feeds the bumps.
+
+The picture after the final stage is ``runs/pictures/t13_gfi_top_final.png``.
+
+Sign-off of T13
+---------------
+
+For time, the sign-off ran as two ``--only`` runs side by side on the final database, with P15's views and
+GDS (``-D revision=t13 -D partition_views=build/gfi_partition/p15/views -D partition_gds=...``; the
+configuration now names the partition's GDS as a variable):
+
+- every check but the function checks that CI runs (bench, coverage, mutants) and the decks, at six jobs with
+  ``--record`` (47 minutes);
+- ``--only drc,lvs`` at three jobs.
+
+.. code-block:: text
+
+   SIGNOFF FAIL gfi_top-t13 (not signed off): 16 passed; failed: crossings, macros, goals; open: ir, slack,
+     clocks, electrical, levels; not applicable: antenna, record; not run: bench, coverage, mutants, frozen,
+     drc, lvs, rebuilt, faults
+   figures: synth_cells=41705 ... cell_area_um2=11316 wire_length_um=1.7818e+06 power_mw=643.45
+     setup_slack_ns=-0.067345 hold_slack_ns=-0.063703 timed_endpoints=48598
+
+Lock, size, design, structure, equiv, placement, rtl, grid, parasitics, power (643.4 mW at TT on the workload,
+an estimate, each partition counted with P15's 79.2 mW), gatesim, exceptions, constrained, sdc, corners and
+routing passed; LVS passed in the second run (the GDS's metal traced to the cells' pins; the kit has no LVS
+deck). The three failures:
+
+- crossings: the entry for the drop count named ``u_stream_dist.drop_binary[7]``, since T6's synthesis had
+  shared the Gray count's top bit with the binary count; this synthesis keeps ``drop_gray[7]`` as a register
+  of its own, and the pattern matched nothing. The entry now names the Gray count alone, and
+  ``--only crossings`` on T13 passed (10 of 10).
+- macros: the pending row for T6's early LEF was no longer needed (the LEF is the released one), and is
+  removed.
+- goals: ``link_cycles_times_lanes`` needs the bench's figure, and the bench was left out of this run.
+
+Open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.067345 ns, u_partition_6/stream_out_valid to u_stream_dist.g_out[2].u_main_gate.u_icg/ENA;
+        3 of 23766 endpoints miss, by 0.1034 ns in all
+   fail hold/func/SS: -0.014488 ns, u_stream_dist.g_in[3].entry1_data[2]$_DFF_P_/QN to
+        u_halo_xbar.g_output[6].rsp_port[109]$_DFF_P_/SI; 3 of 23611 endpoints miss
+   fail hold/func/FF: -0.010977 ns, u_sequencer_stages.g_column[0].drop_return[0]$_DFF_P_/QN to
+        u_stream_dist.g_in[0].entry0_data[233]$_DFF_P_/SI; 5 of 23611 endpoints miss
+   fail hold/shift/SS: -0.063703 ns, u_fabric_to_core.answer_reject$_SDFFE_PN0P_/QN to
+        u_fabric_to_core.u_answer_sync.sync_meta[1]$_DFF_PN0_/D; 17 of 23764 endpoints miss
+   fail hold/shift/FF: -0.032372 ns, scan_in[124] to u_partition_7/scan_in[4]; 18 of 23764 endpoints miss
+   fail removal/shift/FF: -0.000913 ns, core_rst_n to u_reset_sync.u_core_sync.sync_meta$_DFF_PN0_/RESETN
+   fail slew/func/SS: 54 pins over; worst u_halo_xbar.g_input[1].rsp_main[8]$_DFF_P_/D 0.3864 ns (at most 0.32)
+   fail slew/func/TT: 1 pins over; worst test_mode_chain43994/A 0.3378 ns
+   fail slew/func/TT (clocks): 130.99 ps (at most 60), u_sequencer_stages.g_column[1].rst_n$_DFF_P_/CLK;
+        28 of 10135 pins over
+   fail drop/VDD: 5.782 % (at most 1.5), 40.5 mV at u_partition_4 (140.589, 346.323)
+   fail drop/VSS: 5.7047 % (at most 1.5), 39.9 mV at u_partition_0 (140.589, 86.913)
+   fail gfi_partition: build/signoff/gfi_partition-p15/report.json says OPEN   (levels)
+
+Against T6 (P9's views, before the slew limit and the pointer copies), setup went from -237.3 ps on 623
+endpoints to -67.3 ps on 3, functional hold from -72.0 to -14.5 ps, shift hold from -293.0 to -63.7 ps, slew
+misses from 1,434 pins to 55, and the static drop on the grid of commit f579fd5 from 28.1% to 5.8%. The
+SLVT share of the top's cells is 4.5% (``make slvt_share`` on T13: 3,196 of 70,491).
+
+Where the drop is: the run's ``ir/VDD.voltage.csv`` (one row per cell supply terminal, at TT's 0.70 V) puts
+the eight lowest nodes at the partitions' own supply terminals, one in the middle of each partition, where
+the analysis draws each partition's whole current (about 113 mA at 79.2 mW):
+
+.. code-block:: text
+
+   u_partition_4  VDD  140.589  346.323  0.659526      u_partition_0  VDD  140.589   84.597  0.660149
+   u_partition_6  VDD  637.389  346.323  0.660293      u_partition_2  VDD  637.389   84.597  0.660381
+   (partitions 1, 3, 5 and 7: 0.666 to 0.667 V)
+   worst top cell: wire47404  VDD  861.894  257.580  0.683295   (16.7 mV, 2.4%)
+   median drop over the top's cells: 1.4 mV
+
+So the top's own cells would still miss 1.5% by 6 mV at one wire buffer, and the figure of 5.8% is set by
+drawing each partition's current at one point. In the layout each partition takes its current through its M6
+straps over its whole area; an analysis that spreads it so was not run.

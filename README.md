@@ -15,11 +15,12 @@ sign-off run on record, and every run ends `SIGNOFF OPEN`. Run P15, the partitio
 after the flow's ECO stage of threshold swaps), passes 25 checks, among them LVS, DRC, routing, parasitics,
 gate simulation, equivalence, mutants, power and IR; slack (-172.3 ps setup at SS, -20.4 ps hold at FF,
 -34.4 ps in shift), slew (673 ps against 320), clock slew (243 ps against 60 on 16 pins) and port skew are
-open. The top's last whole run (T6, on the views of an older partition, P9) passes LVS, DRC, routing, gate
-simulation, equivalence, crossings, structure, parasitics and the grid, while slack (-237 ps setup, -72 ps
-hold), IR drop, slew, clock slew, insertion and skew are open. The top's current RTL (the stream
-distribution's pointer copies, commit 2a7b4fa) reads -57.3 ps on global routes on the partition's released
-views (run T13: -61.6 ps setup on 20 endpoints) and is not yet routed in detail. Open items stand in `signoff/pending` with their
+open. The top's current RTL (the stream distribution's pointer copies, commit 2a7b4fa) is routed on P15's
+released views (run T13, no routing violation) and signed off in two `--only` runs that left out only the
+function checks that CI runs: 16 checks pass, among them LVS, equivalence, RTL, routing, gate simulation and
+parasitics, while setup (-67.3 ps on 3 endpoints), hold (-14.5 ps in func, -63.7 ps in shift), slew
+(55 pins), clock slew (131 ps on 28 pins), IR drop (5.8% against 1.5%) and the levels check are open. The
+top's last whole run is T6, on an older partition (P9). Open items stand in `signoff/pending` with their
 figures.
 
 ## Targets and results
@@ -50,22 +51,23 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | partition power on the workload at TT (estimate) | | 79.2 mW (P9: 64.9 mW) | P15, whole sign-off |
 | partition static IR drop (estimate) | at most 0.5% | 0.43% (P9: 0.35%) | P15, whole sign-off |
 | partition utilization of the free core | | 44.0% (90,996 cells) | `make utilization` on P9 |
-| SLVT share of cells | at most 25% | 10.7% partition (P15; 8.4% in P14 before the swaps), 5.6% top (T6) | `scripts/slvt_share.tcl` on each final database |
+| SLVT share of cells | at most 25% | 10.7% partition (P15; 8.4% in P14 before the swaps), 4.5% top (T13) | `scripts/slvt_share.tcl` on each final database |
 | scan chains, partition | 16 in one clock domain | 16 chains of 655 or 656 flops; shift simulation passes on P9's final netlist | `make scan_shift-gfi_partition`, P9 |
 | top outline | two rows of four, spine about 85 um | die 1026.378 x 430.920 um (442,287 um2; core 438,359 um2), spine 86.4 um, channels 10.42 um | T2 to T5 |
-| top setup at SS, sign-off | 0 ps | **-237.3 ps** (623 endpoints, 30.5 ns in all) | T6, whole sign-off on P9's released views (T5, flow's report: -55.5 ps) |
-| top hold, sign-off | 0 ps | **-72.0 ps** at FF in func, **-293.0 ps** at SS in shift | T6, whole sign-off |
-| top detailed-route violations | 0 | 0 | T5, T6 |
-| top LVS, equivalence, crossings, parasitics | clean | pass | T6, whole sign-off |
-| top power on the workload at TT (estimate) | | 528 mW | T6, whole sign-off |
+| top setup at SS, sign-off | 0 ps | **-67.3 ps** (3 endpoints, 0.10 ns in all) | T13, sign-off on P15's released views, current RTL (T6 on P9's: -237.3 ps, 623 endpoints) |
+| top hold, sign-off | 0 ps | **-14.5 ps** at SS and **-11.0 ps** at FF in func, **-63.7 ps** at SS in shift | T13 (T6: -72.0 ps at FF, -293.0 ps in shift) |
+| top slew at SS | at most 320 ps | **386.4 ps** (54 pins; one more at TT) | T13 (T6: 1,434 pins) |
+| top detailed-route violations | 0 | 0 | T5, T6, T13 |
+| top LVS, equivalence, RTL, crossings, routing, parasitics, gate simulation | clean | pass (LVS traces the GDS's metal to the cells' pins; crossings passed in a run of their own after a configuration fix) | T13 sign-off |
+| top power on the workload at TT (estimate) | | 643.4 mW (each partition with P15's 79.2 mW) | T13 sign-off (T6: 528 mW) |
 | clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | **700.0 ps** at SS, 504.7 ps at FF | `make insertion_skew` on T6 with P9 |
 | skew across partitions | at most 100 ps | **199.9 ps** at SS, 162.6 ps at FF | same run |
 | flat timing across the hierarchy | 0 ps | **-424 ps** setup at SS, **-87 ps** hold at FF, **-293 ps** hold in shift | `make flat_timing` on T6 with P9 |
 | scan chains, top | 8 by clock domain | 7 core_clk chains of 1,244 or 1,245 flops and one fabric_clk chain of 110; shift simulation passes through all 136 port chains (2,490 bits) | T6, `make scan_shift-gfi_top` |
-| static IR drop, top (estimate) | at most 1.5% | **28.1%** (VDD) with each pad fed along its strap; 40.8% with one feed point a bump | T6, `signoff run --only ir`; whole sign-off |
+| static IR drop, top (estimate) | at most 1.5% | **5.78%** (VDD), **5.70%** (VSS), each bump fed along its strap over its pad; the worst nodes are the points where each partition's whole current is drawn; the top's own cells at most 2.4% | T13 sign-off, grid of commit f579fd5 (T6 on the earlier grid: 28.1%) |
 | partition setup after the tree and on global routes, select registers copied | | -10.4 ps after the tree, -20.5 ps on global routes (TNS -0.02 ns) | P11, commit c10313f, not routed in detail |
 | partition clock pins over 60 ps after the tree, clock gates copied (SS, placement parasitics) | | 6 of 10,548 (worst 196.9 ps), against 3,212 in P9; global routing still congested | trial tree on P13's placement, not routed |
-| top setup on global routes, stream distribution with a pointer copy a destination | | -61.6 ps on 20 endpoints (TNS -0.21 ns), hold +10.9 ps (slow corner); T10 with one pointer: -204.5 ps (TNS -51.01 ns) | T13 (T12's placement, commit 2a7b4fa, on P15's released views), stage report on the global routes; not routed in detail |
+| top setup on global routes, stream distribution with a pointer copy a destination | | -61.6 ps on 20 endpoints (TNS -0.21 ns), hold +10.9 ps (slow corner); T10 with one pointer: -204.5 ps (TNS -51.01 ns) | T13 (T12's placement, commit 2a7b4fa, on P15's released views), stage report on the global routes; its sign-off is in the rows above |
 | top crossbar response path from a partition's ready, on global routes | 0 ps | +112.2 ps (T6 sign-off: -237.3 ps) | T7, early views of P12, global routes without repair |
 
 ## Tools
@@ -138,13 +140,18 @@ models outside CI, rumur (Debian package).
   for its ready in the same cycle. Each destination of an input stage's head entry now has a copy of the
   pointer selecting the whole beat (commit 2a7b4fa); runs T12 and T13 then read about -60 ps on their global
   routes (T13: -61.6 ps on 20 endpoints, hold +10.9 ps), the worst a partition's `stream_out_valid` into an
-  output node's clock gate (see T12's record). Neither was routed in detail.
+  output node's clock gate (see T12's record). T13, routed in detail and signed off, misses setup by 67.3 ps
+  on three such gates; their enable would need to leave the partition earlier or the gates to be clocked
+  later.
 - The partition's timing on its current RTL: the flow's ECO stage (threshold swaps, every wire kept) took P14's
   -368.5 ps to -172.3 ps at sign-off (run P15). A buffering ECO on the same routed database
   (`flow/scripts/eco_buffer.tcl`, not in the flow) repaired setup to +4.0 ps on estimated parasitics, but its
-  detailed route met 1.3 million violations at 30% of its first pass and was stopped, so the misses that need
-  buffers (hold at FF, -20.4 ps in func and -34.4 ps in shift, and slew) wait for a way to route such a patch
-  or for the next layout.
+  detailed route met 1.3 million violations at 30% of its first pass and was stopped. Run P17 repeated the
+  repair from P15's swapped routes (1,321 cells, +3.1 ps setup, hold left at -18.6 ps on the momentum SRAM's
+  write data) and routed the patch with every other wire held as special nets (`eco_patch_*` scripts); those
+  routes grew to 24-26 GB by 20-30% of their first pass, met 9,737 violations for 2,991 nets, and were
+  stopped. So the misses that need buffers (hold at FF, -20.4 ps in func and -34.4 ps in shift, and slew)
+  wait for a detailed route of the whole partition after the repair, which needs the machine alone.
 - The partition's setup misses at sign-off (run P9: -61.7 ps). The select registers of the staple engine
   are now copied for each matrix element (commit c10313f), which took setup after the tree from -19.2 to
   -10.4 ps and on the global routes from -34.0 to -20.5 ps (run P11); that RTL has not been routed in detail
@@ -157,8 +164,9 @@ models outside CI, rumur (Debian package).
   crossings in run T7 and are not used.
 - The top's IR drop was 28.1% against 1.5% with each bump's pad fed along its strap (40.8% with one point a
   bump), nearly all of it spreading from 24 bumps a net through M8 and M9 straps of 1.6 um every 43.2 um. The
-  grid now has 2 um straps every 10.8 um and 96 bumps a net (commit f579fd5); no run has reached the IR
-  analysis with it yet.
+  grid now has 2 um straps every 10.8 um and 96 bumps a net (commit f579fd5), and T13 reads 5.78% (VDD) and
+  5.70% (VSS) on it, with the worst nodes inside partitions; where the rest of the drop builds has not been
+  read.
 - The top's mutant score is 24 of 30 against 26; of the six survivors four change no output by reading of the
   RTL and two are not reached from the ports (see `runs/b2_mutant_survivors.rst`).
 - The functional ECO (round to nearest, ties to even, in the write-back conversion) has its expected results
