@@ -231,3 +231,49 @@ the analysis draws each partition's whole current (about 113 mA at 79.2 mW):
 So the top's own cells would still miss 1.5% by 6 mV at one wire buffer, and the figure of 5.8% is set by
 drawing each partition's current at one point. In the layout each partition takes its current through its M6
 straps over its whole area; an analysis that spreads it so was not run.
+
+Own checks on T13
+-----------------
+
+``make flat_timing`` with T13's and P15's final netlists and SPEFs (``flat_inputs`` given on the command
+line; a first attempt lost its fast func session to the out-of-memory killer beside the sign-off and was run
+again):
+
+.. code-block:: text
+
+   corner mode   setup WNS (ns)  setup TNS (ns)  hold worst (ns)
+   slow   func           -0.172        -100.245           -0.015
+   slow   shift           6.435           0.000           -0.064
+   fast   func            0.111           0.000           -0.022
+   fast   shift           6.719           0.000           -0.014
+   worst setup paths across a partition edge, slow func:
+     -81.6 ps u_partition_6/u_stream.out_valid$_SDFFE_PN0P_/QN to u_stream_dist.g_out[2].u_main_gate.u_icg/ENA
+     -42.2 ps scan_in[18] to u_partition_0/grid_port[1]$_DFF_P_/SI, across u_partition_0/scan_in[10]
+     -28.8 ps u_stream_dist.g_in[1].read_pointer$_SDFFE_PN0P_/QN to u_partition_1/u_stream.u_main_gate.u_icg_copy10/ENA
+   worst hold paths across a partition edge, fast func:
+     -11.9 ps u_sequencer_stages.g_column[0].c1[15]$_DFF_P_/QN to u_partition_4/c1_port[15]$_DFF_P_/D
+
+The flat setup at SS is the partition's own miss (P15: -172.3 ps in each copy). Across the partition edges
+the flat run reads the output-node gate path 14 ps worse than sign-off on the views (-81.6 against -67.3 ps),
+and shows two paths that the views hide: a scan input into partition 0 (-42.2 ps) and the read pointer into
+partition 1's stream clock-gate copies (-28.8 ps), the last being the path the header pointer copy could take.
+
+``make insertion_skew`` on that run:
+
+.. code-block:: text
+
+   slow: insertion up to 763.2 ps (at most 595), skew across the partitions 198.1 ps (at most 100)
+   fast: insertion up to 564.4 ps (at most 595), skew across the partitions 171.8 ps (at most 100)
+     u_partition_6   10548    596.0    660.9    763.2      (slow: min, mean, max ps)
+     gfi_top          9914    580.5    633.6    671.7
+
+Each partition spreads about 167 ps at SS from its earliest matrix element leaves to its momentum SRAM's
+clock pin, which sets both the skew and, with the top's 573 ps or so to a partition's clock pin, the insertion.
+
+The decks
+---------
+
+``--only drc,lvs`` passed LVS after 36 minutes. The DRC deck then ran on its windows at three jobs and had
+written 75 of 907 window reports after about 70 minutes; it was stopped unfinished before the session's end,
+so T13 has no DRC verdict. The window reports hold the same rule names as P15's, whose DRC check passed
+(the check's own reading of them was not reproduced here), and ``V7.M8.AUX.2`` on the top's M8 straps.

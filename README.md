@@ -60,9 +60,9 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | top detailed-route violations | 0 | 0 | T5, T6, T13 |
 | top LVS, equivalence, RTL, crossings, routing, parasitics, gate simulation | clean | pass (LVS traces the GDS's metal to the cells' pins; crossings passed in a run of their own after a configuration fix) | T13 sign-off |
 | top power on the workload at TT (estimate) | | 643.4 mW (each partition with P15's 79.2 mW) | T13 sign-off (T6: 528 mW) |
-| clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | **700.0 ps** at SS, 504.7 ps at FF | `make insertion_skew` on T6 with P9 |
-| skew across partitions | at most 100 ps | **199.9 ps** at SS, 162.6 ps at FF | same run |
-| flat timing across the hierarchy | 0 ps | **-424 ps** setup at SS, **-87 ps** hold at FF, **-293 ps** hold in shift | `make flat_timing` on T6 with P9 |
+| clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | **763.2 ps** at SS, 564.4 ps at FF | `make insertion_skew` on T13 with P15 (T6 with P9: 700.0 ps) |
+| skew across partitions | at most 100 ps | **198.1 ps** at SS, **171.8 ps** at FF | same run (T6: 199.9 ps) |
+| flat timing across the hierarchy | 0 ps | **-172 ps** setup at SS (the partition's own), **-22 ps** hold at FF, **-64 ps** hold in shift | `make flat_timing` on T13 with P15 (T6 with P9: -424, -87, -293 ps) |
 | scan chains, top | 8 by clock domain | 7 core_clk chains of 1,244 or 1,245 flops and one fabric_clk chain of 110; shift simulation passes through all 136 port chains (2,490 bits) | T6, `make scan_shift-gfi_top` |
 | static IR drop, top (estimate) | at most 1.5% | **5.78%** (VDD), **5.70%** (VSS), each bump fed along its strap over its pad; the worst nodes are the points where each partition's whole current is drawn; the top's own cells at most 2.4% | T13 sign-off, grid of commit f579fd5 (T6 on the earlier grid: 28.1%) |
 | partition setup after the tree and on global routes, select registers copied | | -10.4 ps after the tree, -20.5 ps on global routes (TNS -0.02 ns) | P11, commit c10313f, not routed in detail |
@@ -86,6 +86,7 @@ models outside CI, rumur (Debian package).
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of each level and the project's own checks |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, flat timing, insertion and skew, utilization, SLVT share, halo round trip), and each one's failure on its broken case |
 | `make report-stage STAGE=4_cts`, `make picture STAGE=...` | timing summary and layout picture of a saved stage |
+| `signoff run signoff/gfi_top.toml -D revision=REV -D partition_views=DIR -D partition_gds=GDS` | the top's sign-off on a partition run of another revision (by default both follow `revision`) |
 | `make model` | the Murphi models of the halo protocol (rumur), outside CI |
 | `python3 model/run_model.py` | cycle counts and fixed-point errors against double precision |
 | `python3 model/gen_microcode.py`, `python3 model/gen_cases.py` | regenerate the engine ROM and the test cases |
@@ -110,6 +111,8 @@ models outside CI, rumur (Debian package).
 ## Not yet done
 
 - Neither level is signed off. The open figures are in the table above and in `signoff/pending`.
+- T13's sign-off left out the function checks that CI runs, and its DRC deck was stopped unfinished (see
+  T12's record, T13 sections), so the top's last whole run with a DRC verdict remains T6.
 - The partition's clock slew (242 ps at TT against 60 ps) sits on the gated leaves of the matrix elements,
   whose 48 registers the placer spreads over up to 86 x 66 um by their data. Three cures on the tree side
   failed (runs P9 and P10). Placing each element's registers in a block (run P12) crowded the register file's
