@@ -273,7 +273,7 @@ clock pin, which sets both the skew and, with the top's 573 ps or so to a partit
 The decks
 ---------
 
-``--only drc,lvs`` passed LVS after 36 minutes. The DRC deck then ran on its windows at three jobs and had
-written 75 of 907 window reports after about 70 minutes; it was stopped unfinished before the session's end,
-so T13 has no DRC verdict. The window reports hold the same rule names as P15's, whose DRC check passed
+``--only drc,lvs`` passed LVS after 36 minutes. The DRC deck ran on its windows at three jobs and had
+written 88 of 907 window reports when it was stopped, 77 minutes after the run began, to leave the machine to
+a CI run; T13 has no DRC verdict. The window reports hold the same rule names as P15's, whose DRC check passed
 (the check's own reading of them was not reproduced here), and ``V7.M8.AUX.2`` on the top's M8 straps.
