@@ -10,14 +10,16 @@ the sweep sequencer, an eight-port halo crossbar and the stream distribution. Th
 ![gfi_partition after the final stage, run P14 (P15's layout is the same)](runs/pictures/p14_gfi_partition_final.png)
 
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
-that pass against it, with coverage and mutant checks in CI. Both levels are routed to a GDS with a whole
-sign-off run on record, and every run ends `SIGNOFF OPEN`. Run P15, the partition's current RTL (P14's routes
+that pass against it, with coverage and mutant checks in CI. Both levels are routed to a GDS with a sign-off
+run on record, and no run ends `SIGNOFF PASS`. Run P15, the partition's current RTL (P14's routes
 after the flow's ECO stage of threshold swaps), passes 25 checks, among them LVS, DRC, routing, parasitics,
 gate simulation, equivalence, mutants, power and IR; slack (-172.3 ps setup at SS, -20.4 ps hold at FF,
 -34.4 ps in shift), slew (673 ps against 320), clock slew (243 ps against 60 on 16 pins) and port skew are
 open. The top's current RTL (the stream distribution's pointer copies, commit 2a7b4fa) is routed on P15's
 released views (run T13, no routing violation) and signed off in two `--only` runs that left out only the
-function checks that CI runs: 16 checks pass, among them LVS, equivalence, RTL, routing, gate simulation and
+function checks that CI runs. That run ends `SIGNOFF FAIL` through a crossing entry that no longer matched
+the netlist (since fixed; it passed when run again), a stale pending row (removed) and the goal that needs
+the bench (left out); 16 checks pass, among them LVS, equivalence, RTL, routing, gate simulation and
 parasitics, while setup (-67.3 ps on 3 endpoints), hold (-14.5 ps in func, -63.7 ps in shift), slew
 (55 pins), clock slew (131 ps on 28 pins), IR drop (5.8% against 1.5%) and the levels check are open. The
 top's last whole run is T6, on an older partition (P9). Open items stand in `signoff/pending` with their
