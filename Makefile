@@ -40,6 +40,12 @@ cts_inputs = $(wildcard flow/$(1)/cts.mk) constraints/$(1)_func.sdc $(call stage
 route_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,route)
 eco_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,eco)
 final_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,final)
+reroute_scripts = eco_buffer eco_hold_delay eco_reroute_prep eco_legalize eco_load eco eco_apply net_rename
+reroute_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,reroute)
+# hold delay cells of the rerouted ECO: the target at the fast corner and the setup kept at the slow one (ps),
+# and the delay cell with its light-load delay at each corner (ps), as the flow's hold repair uses it here
+eco_hold_settings = ECO_HOLD_TARGET=10 ECO_HOLD_SETUP=15 ECO_HOLD_CELL=HB4xp67_ASAP7_75t_L \
+  ECO_HOLD_CELL_FAST=30 ECO_HOLD_CELL_SLOW=80
 
 # A stage runs again only when the content of its inputs, the key of the stage before it or the variables
 # given on the command line change. Its key is the hash of all three.
@@ -57,7 +63,8 @@ define run_stage
 endef
 
 LEVELS = gfi_partition gfi_top
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-route $(level)-eco $(level)-final)
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-route $(level)-eco \
+  $(level)-reroute $(level)-final)
 
 define level_targets
 $(1)-synth:
@@ -87,8 +94,28 @@ $(1)-eco: $(1)-route
 	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
 	  touch $(call build_dir,$(1))/results/5_route_eco.done)
 
-$(1)-final: $(1)-eco
-	$$(call run_stage,$(1),final,eco,6_final.odb,$$(call orfs,$(1)) do-finish do-gds)
+# With ECO_REROUTE=1 in the environment (as SKIP_ECO, so that only the final stage's key follows the choice),
+# the final stage takes the buffering ECO's layout (run P18): from the swapped routes, timing repair with
+# buffers and hold delay cells on the legalized database, then every wire taken off with the guides kept, and
+# the flow's own detailed route, fill and threshold swaps again. A patch route beside the held wires met
+# thousands of violations a net in this partition (runs P15 and P17).
+$(1)-reroute: $(1)-eco
+	$$(call run_stage,$(1),reroute,eco,5_route_rerouted.done,\
+	  $$(call orfs,$(1)) ECO_LOAD_DB=5_route.odb ECO_SETUP_MARGIN=10 ECO_PLACE_ONLY=1 \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_buffer.tcl RUN_LOG_NAME_STEM=5_4_eco_buffer && \
+	  $$(call orfs,$(1)) $$(eco_hold_settings) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_delay.tcl RUN_LOG_NAME_STEM=5_4_eco_hold && \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute_prep.tcl RUN_LOG_NAME_STEM=5_1_reroute_prep && \
+	  $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp $(call build_dir,$(1))/results/5_route.odb $(call build_dir,$(1))/results/5_route_rerouted.odb && \
+	  $$(call orfs,$(1)) ECO_LOAD_DB=5_route_rerouted.odb \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_rerouted && \
+	  touch $(call build_dir,$(1))/results/5_route_rerouted.done)
+
+final_before = $(if $(ECO_REROUTE),reroute,eco)
+final_flags = $(if $(ECO_REROUTE),reroute)
+$(1)-final: $(1)-$$(final_before)
+	$$(call run_stage,$(1),final,$$(final_before),6_final.odb,$$(call orfs,$(1)) do-finish do-gds)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 

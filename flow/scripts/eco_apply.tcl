@@ -1,6 +1,7 @@
 # Applies the ECO's threshold swaps to the routed database. A swap keeps the cell's place and pins, and the
 # wires of every net stay as routed.
-read_db $::env(RESULTS_DIR)/5_route_routed.odb
+# the database that eco.tcl read (ECO_LOAD_DB, as in eco_load.tcl)
+read_db $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_LOAD_DB)] ? $::env(ECO_LOAD_DB) : "5_route_routed.odb"}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 

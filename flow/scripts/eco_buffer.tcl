@@ -52,29 +52,20 @@ report_tns
 
 # Only the new and resized cells are legalized; every other cell is locked where it was routed.
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     lappend changed $inst
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
 utl::info FLW 321 "[llength $changed] new or resized cells"
 if {[dict size $before] > [llength [$block getInsts]]} {
   utl::error FLW 322 "the ECO removed [expr {[dict size $before] - [llength [$block getInsts]]}] cells"
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+source $::env(PROJECT_ROOT)/flow/scripts/eco_legalize.tcl
+legalize_changed $block $changed
 
 # nets whose pins changed, or whose cells moved or changed, lose their wires and are routed again
 set moved 0

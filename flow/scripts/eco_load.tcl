@@ -1,7 +1,9 @@
 # Shared start of the ECO scripts: the routed database, the port budgets from the built tree, and parasitics
-# extracted from the routed wires for every corner. Leaves $block set to the design block.
+# extracted from the routed wires for every corner. Leaves $block set to the design block. ECO_LOAD_DB names
+# the routed database in the results folder (default 5_route_routed.odb, the route stage's).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_routed.odb 5_route.sdc
+set eco_db [expr {[info exists ::env(ECO_LOAD_DB)] ? $::env(ECO_LOAD_DB) : "5_route_routed.odb"}]
+load_design $eco_db 5_route.sdc
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
