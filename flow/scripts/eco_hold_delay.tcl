@@ -9,17 +9,9 @@
 # 5_4_eco_hold.odb. ECO_HOLD_TARGET (ps): the hold slack to reach at the fast corner; ECO_HOLD_SETUP (ps): the
 # setup slack that a pin must keep after the delay; ECO_HOLD_CELL: the delay cell, the one that the flow's hold
 # repair already uses in this partition.
-source $::env(SCRIPTS_DIR)/load.tcl
-set in [expr {[info exists ::env(ECO_HOLD_IN)] ? $::env(ECO_HOLD_IN) : "5_4_eco_placed.odb"}]
-load_design $in 5_route.sdc
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
-}
+set eco_db [expr {[info exists ::env(ECO_HOLD_IN)] ? $::env(ECO_HOLD_IN) : "5_4_eco_placed.odb"}]
+set eco_estimated 1
+source $::env(PROJECT_ROOT)/flow/scripts/eco_load.tcl
 set target [expr {$::env(ECO_HOLD_TARGET) * 1e-12}]
 set setup_keep [expr {$::env(ECO_HOLD_SETUP) * 1e-12}]
 # the cell is found once in each corner's library
