@@ -3,9 +3,7 @@
 # violations in its first pass on this partition (run P8), and one with every other cell locked met 1.3 million
 # at 30% of its first pass (run P15, eco_buffer.tcl), so buffers and hold repair wait for the next layout.
 source $::env(PROJECT_ROOT)/flow/scripts/eco_load.tcl
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_slack
 
 # cell state before the swaps
 set before [dict create]
@@ -40,8 +38,6 @@ if {[llength [$block getInsts]] != [dict size $before]} {
   utl::error FLW 305 "the ECO removed cells"
 }
 
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_slack
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 exec $::env(OPENROAD_EXE) -no_init -exit $::env(PROJECT_ROOT)/flow/scripts/eco_apply.tcl >@ stdout 2>@ stderr

@@ -13,9 +13,7 @@
 # Run with RUN_SCRIPT from ORFS's Makefile, with ECO_SETUP_MARGIN (ps) set.
 source $::env(PROJECT_ROOT)/flow/scripts/eco_load.tcl
 utl::info FLW 320 "before the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_slack
 
 # cell and net state before the repair
 remove_fillers
@@ -40,15 +38,21 @@ foreach net [$block getNets] {
   }
 }
 
-# The repair keeps the buffers it finds, so that no net loses a driver that its wires reach.
+# The repair keeps the buffers it finds, so that no net loses a driver that its wires reach. ECO_REPAIRS
+# chooses among design (slew and capacitance), setup and hold; all three by default.
+set repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold"}]
 global_route -start_incremental
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 0
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+if {"design" in $repairs} {
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 0
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp -verbose
+}
+if {"hold" in $repairs} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+}
 utl::info FLW 325 "after the repair, with the new nets estimated from placement"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_slack
 
 # Only the new and resized cells are legalized; every other cell is locked where it was routed.
 set changed {}
@@ -103,7 +107,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 323 "$moved old cells moved; $dirty nets to route again"
 global_route -end_incremental
-write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+write_db $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_BUFFER_OUT)] ? $::env(ECO_BUFFER_OUT) : "5_4_eco_placed.odb"}]
 # ECO_PLACE_ONLY=1 ends the round here, for a route of the patch in a session of its own (eco_patch_route.tcl)
 if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY)} {
   utl::info FLW 326 "stopped after the legalized database"

@@ -8,7 +8,11 @@
 # the rest (the new and changed nets). Input ECO_HOLD_IN (default 5_4_eco_placed.odb), output
 # 5_4_eco_hold.odb. ECO_HOLD_TARGET (ps): the hold slack to reach at the fast corner; ECO_HOLD_SETUP (ps): the
 # setup slack that a pin must keep after the delay; ECO_HOLD_CELL: the delay cell, the one that the flow's hold
-# repair already uses in this partition.
+# repair already uses in this partition. ECO_HOLD_OUT names the output (default 5_4_eco_hold.odb).
+# Another mode's hold misses are mended in two sessions: one with that mode's constraints (ECO_SDC, see
+# eco_load.tcl) and ECO_HOLD_PATHS_OUT writes its failing paths (slack and cell inputs) and stops; one with the
+# functional constraints and ECO_HOLD_PATHS_IN adds those paths to its first round, so that every delay cell is
+# placed where the functional setup slack can carry it.
 set eco_db [expr {[info exists ::env(ECO_HOLD_IN)] ? $::env(ECO_HOLD_IN) : "5_4_eco_placed.odb"}]
 set eco_estimated 1
 source $::env(PROJECT_ROOT)/flow/scripts/eco_load.tcl
@@ -20,9 +24,7 @@ if {[llength [get_lib_cells $cell]] == 0} {
   utl::error FLW 340 "ECO_HOLD_CELL $cell is in no library"
 }
 utl::info FLW 341 "before the hold ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_slack
 
 # ECO_HOLD_CELL_FAST and ECO_HOLD_CELL_SLOW (ps): the delay cell's delay on a light load at each corner; one
 # cell on the fast corner's hold path costs its slow delay on the setup side
@@ -36,6 +38,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
     -slack_max [sta::time_sta_ui $target] -sort_by_slack]
   utl::info FLW 342 "round $round: [llength $ends] endpoints under the hold target"
+  if {[llength $ends] == 0 && $round == 1 && [info exists ::env(ECO_HOLD_PATHS_OUT)]} {
+    close [open $::env(ECO_HOLD_PATHS_OUT) w]
+    utl::info FLW 347 "0 failing paths written to $::env(ECO_HOLD_PATHS_OUT)"
+    exit
+  }
   if {[llength $ends] == 0} {
     break
   }
@@ -49,11 +56,44 @@ for {set round 1} {$round <= $rounds} {incr round} {
       if {[get_property $pin is_register_clock]} {
         break
       }
-      if {[get_property $pin direction] eq "input"} {
+      # a path that starts at an input port lists the port as an input too; a delay cell goes on a cell's pin
+      if {[get_property $pin direction] eq "input" && [llength [get_ports -quiet [get_full_name $pin]]] == 0} {
         lappend names $pin
       }
     }
     lappend failing [list [$end slack] $names]
+  }
+  if {$round == 1 && [info exists ::env(ECO_HOLD_PATHS_OUT)]} {
+    set handle [open $::env(ECO_HOLD_PATHS_OUT) w]
+    foreach item $failing {
+      lassign $item slack names
+      set line [list $slack]
+      foreach pin $names {
+        lappend line [get_full_name $pin]
+      }
+      puts $handle $line
+    }
+    close $handle
+    utl::info FLW 347 "[llength $failing] failing paths written to $::env(ECO_HOLD_PATHS_OUT)"
+    exit
+  }
+  if {$round == 1 && [info exists ::env(ECO_HOLD_PATHS_IN)]} {
+    set handle [open $::env(ECO_HOLD_PATHS_IN)]
+    set read 0
+    while {[gets $handle line] >= 0} {
+      set names {}
+      foreach name [lrange $line 1 end] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+          utl::error FLW 348 "pin $name of $::env(ECO_HOLD_PATHS_IN) is not in the design"
+        }
+        lappend names $pin
+      }
+      lappend failing [list [lindex $line 0] $names]
+      incr read
+    }
+    close $handle
+    utl::info FLW 349 "$read failing paths of another mode read from $::env(ECO_HOLD_PATHS_IN)"
   }
   set chosen [dict create]
   foreach item $failing {
@@ -83,7 +123,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       utl::warn FLW 343 "$name: hold [format %.1f [expr {$slack * 1e12}]] ps, no pin on its path can carry [format %.1f [expr {$copies * $cell_slow * 1e12}]] ps of setup"
       continue
     }
-    if {[dict exists $chosen $found]} {
+    if {[dict exists $chosen $found] && [dict get $chosen $found] >= $copies} {
       continue
     }
     dict set chosen $found $copies
@@ -102,9 +142,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 utl::info FLW 345 "$added delay cells added; [llength [lsort -unique $unfixed]] endpoints left to the next layout"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_slack
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -digits 1 -format end
 
 # legalize the new cells alone, every other cell locked where it was
@@ -121,9 +159,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
 }
 utl::info FLW 346 "after the legalization, the new nets estimated from placement"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_slack
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -digits 1 -format end
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -digits 1 -format end
 foreach inst [$block getInsts] {
@@ -137,4 +173,4 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -end_incremental
-write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
+write_db $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_HOLD_OUT)] ? $::env(ECO_HOLD_OUT) : "5_4_eco_hold.odb"}]

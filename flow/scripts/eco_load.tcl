@@ -1,18 +1,27 @@
 # Shared start of the ECO scripts: the routed database, the port budgets from the built tree, and parasitics
 # extracted from the routed wires for every corner. Leaves $block set to the design block. ECO_LOAD_DB names
 # the routed database in the results folder (default 5_route_routed.odb, the route stage's); a script that sets
-# eco_db itself reads that one. With eco_estimated set to 1, the database is an ECO's, whose changed nets have no
-# wires: every net is estimated from placement, and the extraction from before the ECO stands for the others.
+# eco_db itself reads that one. With eco_estimated (or ECO_ESTIMATED) set to 1, the database is an ECO's, whose
+# changed nets have no wires: every net is estimated from placement, and the extraction from before the ECO
+# stands for the others.
 source $::env(SCRIPTS_DIR)/load.tcl
 if {![info exists eco_db]} {
   set eco_db [expr {[info exists ::env(ECO_LOAD_DB)] ? $::env(ECO_LOAD_DB) : "5_route_routed.odb"}]
 }
-load_design $eco_db 5_route.sdc
-set block [ord::get_db_block]
-
+# ECO_SDC names another mode's constraints in the results folder, read in place of the flow's (for a hold
+# analysis in that mode); the flow's SDC is then not read.
 set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
+if {[info exists ::env(ECO_SDC)]} {
+  load_design $eco_db $::env(ECO_SDC)
+} else {
+  load_design $eco_db 5_route.sdc
+  source $::env(FLOW_SDC_FILE)
+}
+set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+if {![info exists eco_estimated] && [info exists ::env(ECO_ESTIMATED)]} {
+  set eco_estimated $::env(ECO_ESTIMATED)
+}
 if {[info exists eco_estimated] && $eco_estimated} {
   estimate_parasitics -placement
 } else {
@@ -22,4 +31,11 @@ if {[info exists eco_estimated] && $eco_estimated} {
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
+}
+
+# worst setup and hold slack and setup TNS, as each ECO script reports them before and after its changes
+proc eco_slack {} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
 }
