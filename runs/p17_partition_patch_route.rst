@@ -121,3 +121,7 @@ spliced, no via added) and failed, as it must, on three patch nets that have no 
 must, on that partly spliced DEF (``[ERROR FLW-0337] 10457 nets have no wires after the patch route``). No
 routed patch has gone through the splice and the finishing session, so their fill and supply steps have not
 run.
+
+A fault found later (run P18): the scratch design of the patch route is read from DEF, which carries no
+routing layers, so these routes were free to use M7 and M8, above the partition's top routing layer. P18's
+first patch route put 8,039 um of patch wires there. ``eco_route_args.tcl`` now sets the flow's signal layers.

@@ -293,3 +293,25 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - not run
      - 9,737 router violations at 30% of the first pass for 2,991 nets, when stopped
      - 39,576
+   * - T14 (t14_top_eco.rst)
+     - gfi_top, T13's routes after its swaps (2a7b4fa) on P15's views; the top's ECO scripts of 7914a16
+     - ECO decided and legalized (clock delay ahead of three clock gates, slew repair, functional and
+       shift-mode hold cells); not routed
+     - -67.3 before, +5.4 after (T13's extraction, placement estimates for the new nets)
+     - 0.00 after (same)
+     - -57.4 after the clock delay, +10.0 (func) and +10.3 (shift) after the hold cells (same)
+     - not run
+     - not run
+     - 438,359
+   * - P18 (p18_partition_reroute.rst)
+     - gfi_partition, P17's legalized repair; hold delay cells (eco_hold_delay.tcl), then a route of the whole
+       partition from the guides and a patch route with the other wires held, both stopped
+     - hold ECO and legalization; two detailed routes stopped (the whole partition in its fourth pass, the
+       patch in its fifth)
+     - -36.1 before and after the hold cells (pre-ECO extraction, estimates for the changed nets)
+     - -0.42 (same)
+     - -18.6 before, +1.2 after the hold cells (same)
+     - not run
+     - 128,361 router violations at 30% of the fourth pass (whole partition); 15,040 after the fourth pass
+       (patch of 3,027 nets)
+     - 39,576

@@ -1,0 +1,82 @@
+=====================================================================
+T14 (trial): the top's ECO on T13's routes, decided and legalized only
+=====================================================================
+
+T14 starts from T13's routed database after its threshold swaps (T13's ``5_route.odb``, copied as
+``5_route_routed.odb`` into ``build/gfi_top/t14``; commit 2a7b4fa for the RTL; P15's views and GDS) and runs the
+top's ECO scripts in sessions of two threads each, beside P18's detailed route. Nothing was routed: the
+figures below are on T13's extraction for nets that kept their wires and placement estimates for the rest.
+The scripts are those of commit 7914a16.
+
+Clock delay ahead of the output nodes' clock gates
+==================================================
+
+T13 missed setup on three endpoints, the enables of the output nodes' main clock gates. Each enable comes from
+a partition's ``stream_out_valid`` (599 ps from the partition's clock pin in P15's slow view) across the die,
+while the gate is clocked at 498.7 ps, about 195 ps before the partitions' registers, so that the registers
+below it are clocked with theirs (``clock_balance.tcl``). ``flow/gfi_top/eco_gate_skew.tcl`` gives each gate
+whose enable misses the target the delay that the enable needs, as a chain of BUFx2 (18 ps each at SS) ahead of
+its clock pin, capped by the enable's own hold and the launches of its registers (target +15 ps, 20 ps kept):
+
+.. code-block:: text
+
+   [INFO FLW-0361] u_stream_dist.g_out[2].u_main_gate.u_icg: enable setup -67.3 ps, hold 245.8 ps; 256 registers, launch setup 372.2 ps; 5 delay cells
+   [INFO FLW-0361] u_stream_dist.g_out[3].u_main_gate.u_icg: enable setup -33.1 ps, hold 98.2 ps; 257 registers, launch setup 348.7 ps; 3 delay cells
+   [INFO FLW-0361] u_stream_dist.g_out[3].u_skid_gate.u_icg: enable setup -3.0 ps, hold 91.0 ps; 256 registers, launch setup 536.2 ps; 1 delay cells
+   [INFO FLW-0364] u_stream_dist.g_out[2].u_main_gate.u_icg: enable setup 17.6 ps, hold 190.8 ps; registers' capture hold -57.4 ps
+   [INFO FLW-0364] u_stream_dist.g_out[3].u_main_gate.u_icg: enable setup 19.4 ps, hold 63.6 ps; registers' capture hold -29.7 ps
+   [INFO FLW-0364] u_stream_dist.g_out[3].u_skid_gate.u_icg: enable setup 17.5 ps, hold 77.0 ps; registers' capture hold -7.1 ps
+   worst slack max -67.35 (before), 5.37 (after)   worst slack min -19.59 (before), -57.39 (after)
+
+Setup at SS goes from -67.3 to +5.4 ps. The delay moves the gates' registers as well, so their captures lose
+hold (down to -57.4 ps at FF), which the hold cells below mend. Two trials of the script stopped before this
+run: one on cell names (``insert_buffer`` appends a number to the name that it is given) and one in
+legalization (DPL-0036, the routed database still had its fill cells; the script now removes them).
+
+Slew repair
+===========
+
+``eco_buffer.tcl`` with ``ECO_REPAIRS=design`` (``repair_design`` alone, at the route stage's 20% slew margin)
+found 331 slew violations and inserted 509 buffers in 281 nets, with 64 cells resized; setup and hold were
+unchanged. A probe of the result still reads one pin over 320 ps at SS, the input of a test-mode chain buffer
+(``test_mode_chain43994/A``, 376.6 ps), the same net that T13's sign-off found at TT.
+
+Functional and shift-mode hold
+==============================
+
+``eco_hold_delay.tcl`` (target +10 ps at FF, 15 ps of setup kept at SS, HB4xp67 counted at 30 and 80 ps):
+
+.. code-block:: text
+
+   functional: round 1: 870 endpoints under the hold target; round 2: 12; round 3: 0
+               1111 delay cells added; worst slack min -57.39 before, 2.61 after the legalization
+   shift (A, shift constraints): 15 failing paths written (worst -63.7 ps, the answer synchronizer's first stage)
+   shift (B, functional constraints): 15 paths read, 38 delay cells; worst functional hold 10.03 ps
+   shift (C, shift constraints again): worst slack min 10.32 ps, 0 endpoints under the target
+
+The functional cells go mostly to the registers below the delayed gates (304 of the 882 placements are on scan
+inputs). The shift-mode misses are the synchronizers' first stages from the fabric domain (answer, event,
+drop count and status), where the functional setup slack under the crossing's bound is near 800 ps, so two or
+three cells each go at the synchronizer's own data pin. The first shift run stopped on a port name in a path
+(``scan_in[124]``); ports are now passed over. Session C ended with a Tcl error (``extra characters after
+close-quote``) after it had written its database and reports; the cause was not found. The script now ends a
+session that writes paths as soon as it finds none, before that point.
+
+Clock slew
+==========
+
+Not mended. A probe of the result shows the cause of T13's worst clock slew (131 ps at TT): the sequencer
+stage's reset register ``u_sequencer_stages.g_column[1].rst_n`` hangs on a mid-level net of the spine's clock
+tree (``clknet_1_1_0_clock_spine_0_clock``, a BUFx8 at (140, 243) driving 14 leaf buffers near it) from
+(230, 198), about 135 um away. A repeater on that branch, or the register moved onto a leaf, is the cure.
+
+What remains for T14
+====================
+
+- The partition's new views (P18) change the partitions' clock-to-output, so the clock gate ECO is to be
+  decided again on them before the top is routed.
+- The ECO's nets are then to be routed: T13's detailed route from scratch took 3 h 17 min at eight threads
+  and 18.5 GB. An ECO route of the changed nets alone has not been tried at the top.
+
+No layout picture comes with this record: the placement is T13's (see its picture) with the ECO's cells
+legalized beside their pins (at most 2.0 um of movement), and nothing was routed.

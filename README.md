@@ -22,8 +22,9 @@ the netlist (since fixed; it passed when run again), a stale pending row (remove
 the bench (left out); 16 checks pass, among them LVS, equivalence, RTL, routing, gate simulation and
 parasitics, while setup (-67.3 ps on 3 endpoints), hold (-14.5 ps in func, -63.7 ps in shift), slew
 (55 pins), clock slew (131 ps on 28 pins), IR drop (5.8% against 1.5%) and the levels check are open. The
-top's last whole run is T6, on an older partition (P9). Open items stand in `signoff/pending` with their
-figures.
+top's last whole run is T6, on an older partition (P9). Repairs for both levels exist but are not routed:
+the partition's buffering and hold ECO (runs P17 and P18) and the top's clock gate and hold ECO (trial T14).
+Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -147,7 +148,11 @@ models outside CI, rumur (Debian package).
   routes (T13: -61.6 ps on 20 endpoints, hold +10.9 ps), the worst a partition's `stream_out_valid` into an
   output node's clock gate (see T12's record). T13, routed in detail and signed off, misses setup by 67.3 ps
   on three such gates; their enable would need to leave the partition earlier or the gates to be clocked
-  later.
+  later. Trial T14 (`flow/gfi_top/eco_gate_skew.tcl`, not routed) clocks the three gates later with 9 delay
+  cells (setup -67.3 to +5.4 ps on T13's extraction with estimates for the new nets), and
+  `eco_hold_delay.tcl` mends the hold that this leaves and the shift mode's (-63.7 ps at the fabric-to-core
+  synchronizers) with 1,149 delay cells (+10.0 ps in func, +10.3 ps in shift, same parasitics); see T14's
+  record.
 - The partition's timing on its current RTL: the flow's ECO stage (threshold swaps, every wire kept) took P14's
   -368.5 ps to -172.3 ps at sign-off (run P15). A buffering ECO on the same routed database
   (`flow/scripts/eco_buffer.tcl`, not in the flow) repaired setup to +4.0 ps on estimated parasitics, but its
@@ -155,8 +160,14 @@ models outside CI, rumur (Debian package).
   repair from P15's swapped routes (1,321 cells, +3.1 ps setup, hold left at -18.6 ps on the momentum SRAM's
   write data) and routed the patch with every other wire held as special nets (`eco_patch_*` scripts); those
   routes grew to 24-26 GB by 20-30% of their first pass, met 9,737 violations for 2,991 nets, and were
-  stopped. So the misses that need buffers (hold at FF, -20.4 ps in func and -34.4 ps in shift, and slew)
-  wait for a detailed route of the whole partition after the repair, which needs the machine alone.
+  stopped. Run P18 added 21 hold delay cells on the register file's branches ahead of the momentum SRAM's
+  write data (`eco_hold_delay.tcl`; hold -18.6 to +1.2 ps on estimated parasitics, setup unchanged) and tried
+  both routes with the machine to itself. The route of the whole partition from the guides met 191,677
+  violations after its first pass (P14's from its fresh global routes: 62,740) and 128,361 at 30% of its
+  fourth, and was stopped after 2 h 31 min. The patch route, now held to the partition's routing layers (the
+  earlier patch routes had used M7 and M8), met 34,554, 20,293, 18,565 and 15,040 violations after its first four
+  passes for 3,027 nets and was stopped too (see P18's record). So the misses that need buffers (hold at FF,
+  -20.4 ps in func and -34.4 ps in shift, and slew) still wait for a routed repair.
 - The partition's setup misses at sign-off (run P9: -61.7 ps). The select registers of the staple engine
   are now copied for each matrix element (commit c10313f), which took setup after the tree from -19.2 to
   -10.4 ps and on the global routes from -34.0 to -20.5 ps (run P11); that RTL has not been routed in detail
