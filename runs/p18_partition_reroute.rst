@@ -156,3 +156,21 @@ stage, views and sign-off on any P18 layout, since none exists.
 
 No layout picture comes with this record: the placement is P14's (see its picture) with the ECO's 1,342 cells
 moved at most 1.0 um in legalization, and no route was finished.
+
+Commands
+========
+
+Each step is an ORFS command in the run's folder with the project's ``DONT_USE_CELLS``:
+
+.. code-block:: text
+
+   run RUN_SCRIPT=flow/scripts/eco_hold_delay.tcl ECO_HOLD_TARGET=10 ECO_HOLD_SETUP=15 ECO_HOLD_CELL=HB4xp67_ASAP7_75t_L \
+       ECO_HOLD_CELL_FAST=30 ECO_HOLD_CELL_SLOW=80 NUM_CORES=4
+   run RUN_SCRIPT=flow/scripts/eco_reroute_prep.tcl NUM_CORES=12
+   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=12                  (stopped)
+   patch variant (build/gfi_partition/p18p, 5_4_eco_hold.odb as 5_4_eco_placed.odb), NUM_CORES=12:
+   run RUN_SCRIPT=flow/scripts/eco_patch_prep.tcl
+   python3 flow/scripts/eco_patch_restore.py ../p15/results/6_final.def results/5_5_patch_in.def \
+       results/5_5_patch_nets.txt results/5_5_patch_restored.def results/5_5_patch_nets_restored.txt
+   sed 's/+ SOFT + PARTIAL/+ PARTIAL/' results/5_5_patch_restored.def > results/5_5_patch_scratch.def
+   run RUN_SCRIPT=flow/scripts/eco_patch_route.tcl PATCH_DEF=... PATCH_NETS=... PATCH_GUIDES=... PATCH_OUT_DEF=...   (stopped)

@@ -80,3 +80,21 @@ What remains for T14
 
 No layout picture comes with this record: the placement is T13's (see its picture) with the ECO's cells
 legalized beside their pins (at most 2.0 um of movement), and nothing was routed.
+
+Commands
+========
+
+Each step is an ORFS ``run`` in ``build/gfi_top/t14`` with ``NUM_CORES=2``, the project's ``DONT_USE_CELLS``,
+``PARTITION_VIEWS`` and ``PARTITION_GDS`` of P15, and the constraints of shift mode copied to
+``results/5_route_shift.sdc``:
+
+.. code-block:: text
+
+   RUN_SCRIPT=flow/gfi_top/eco_gate_skew.tcl  ECO_SKEW_TARGET=15 ECO_SKEW_KEEP=20 ECO_SKEW_CELL=BUFx2_ASAP7_75t_L ECO_SKEW_CELL_SLOW=18
+   RUN_SCRIPT=flow/scripts/eco_buffer.tcl     ECO_LOAD_DB=5_4_eco_placed.odb ECO_ESTIMATED=1 ECO_REPAIRS=design ECO_PLACE_ONLY=1 ECO_BUFFER_OUT=5_4_eco_design.odb
+   RUN_SCRIPT=flow/scripts/eco_hold_delay.tcl H ECO_HOLD_IN=5_4_eco_design.odb
+   RUN_SCRIPT=flow/scripts/eco_hold_delay.tcl H ECO_HOLD_IN=5_4_eco_hold.odb ECO_SDC=5_route_shift.sdc ECO_HOLD_PATHS_OUT=results/5_4_shift_paths.txt
+   RUN_SCRIPT=flow/scripts/eco_hold_delay.tcl H ECO_HOLD_IN=5_4_eco_hold.odb ECO_HOLD_PATHS_IN=results/5_4_shift_paths.txt ECO_HOLD_OUT=5_4_eco_shift.odb
+   RUN_SCRIPT=flow/scripts/eco_hold_delay.tcl H ECO_HOLD_IN=5_4_eco_shift.odb ECO_SDC=5_route_shift.sdc ECO_HOLD_PATHS_OUT=results/5_4_shift_paths_after.txt
+
+   H = ECO_HOLD_TARGET=10 ECO_HOLD_SETUP=15 ECO_HOLD_CELL=HB4xp67_ASAP7_75t_L ECO_HOLD_CELL_FAST=30 ECO_HOLD_CELL_SLOW=80
