@@ -46,6 +46,10 @@ reroute_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,reroute)
 # and the delay cell with its light-load delay at each corner (ps), as the flow's hold repair uses it here
 eco_hold_settings = ECO_HOLD_TARGET=10 ECO_HOLD_SETUP=15 ECO_HOLD_CELL=HB4xp67_ASAP7_75t_L \
   ECO_HOLD_CELL_FAST=30 ECO_HOLD_CELL_SLOW=80
+# the rerouted ECO's fresh global route: with 30% of the nets, those of the worst slack, routed first, run P19
+# read -309.8 ps (TNS -3.2 ns) and hold +3.8 ps on the same placement, where the flow's arguments alone read
+# -359.8 ps (TNS -15.6 ns) and hold -61.7 ps
+eco_fresh_settings = ECO_REROUTE_FRESH=1 ECO_GRT_ARGS='-critical_nets_percentage 30'
 
 # A stage runs again only when the content of its inputs, the key of the stage before it or the variables
 # given on the command line change. Its key is the hash of all three.
@@ -95,17 +99,23 @@ $(1)-eco: $(1)-route
 	  touch $(call build_dir,$(1))/results/5_route_eco.done)
 
 # With ECO_REROUTE=1 in the environment (as SKIP_ECO, so that only the final stage's key follows the choice),
-# the final stage takes the buffering ECO's layout (run P18): from the swapped routes, timing repair with
-# buffers and hold delay cells on the legalized database, then every wire taken off with the guides kept, and
-# the flow's own detailed route, fill and threshold swaps again. A patch route beside the held wires met
-# thousands of violations a net in this partition (runs P15 and P17).
+# the final stage takes the buffering ECO's layout (runs P18 and P19): from the swapped routes, timing repair
+# with buffers and hold delay cells on the legalized database; then every wire taken off and a fresh global
+# route that routes the critical nets first; a second repair on those global routes, legalized with the other
+# cells locked; and the flow's own detailed route, fill and threshold swaps again. A patch route beside the
+# held wires met thousands of violations a net in this partition (runs P15 and P17), and a route from the
+# kept guides three times those of a route from fresh ones (run P18).
 $(1)-reroute: $(1)-eco
 	$$(call run_stage,$(1),reroute,eco,5_route_rerouted.done,\
 	  $$(call orfs,$(1)) ECO_LOAD_DB=5_route.odb ECO_SETUP_MARGIN=10 ECO_PLACE_ONLY=1 \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_buffer.tcl RUN_LOG_NAME_STEM=5_4_eco_buffer && \
 	  $$(call orfs,$(1)) $$(eco_hold_settings) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_delay.tcl RUN_LOG_NAME_STEM=5_4_eco_hold && \
-	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute_prep.tcl RUN_LOG_NAME_STEM=5_1_reroute_prep && \
+	  $$(call orfs,$(1)) $$(eco_fresh_settings) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute_prep.tcl RUN_LOG_NAME_STEM=5_1_reroute_prep && \
+	  cp $(call build_dir,$(1))/results/5_1_grt.odb $(call build_dir,$(1))/results/5_1_grt_fresh.odb && \
+	  $$(call orfs,$(1)) ECO_LOAD_DB=5_1_grt_fresh.odb ECO_ESTIMATED=grt ECO_SETUP_MARGIN=20 ECO_PLACE_ONLY=1 \
+	    ECO_BUFFER_OUT=5_1_grt.odb run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_buffer.tcl RUN_LOG_NAME_STEM=5_1_grt_repair && \
 	  $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(call build_dir,$(1))/results/5_route.odb $(call build_dir,$(1))/results/5_route_rerouted.odb && \
 	  $$(call orfs,$(1)) ECO_LOAD_DB=5_route_rerouted.odb \

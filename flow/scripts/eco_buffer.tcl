@@ -48,8 +48,11 @@ if {"design" in $repairs} {
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp -verbose
 }
+# the hold-buffer cells are freed for the hold repair alone, as the tree stage does (cts_post.tcl)
 if {"hold" in $repairs} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 }
 utl::info FLW 325 "after the repair, with the new nets estimated from placement"
 eco_slack

@@ -26,6 +26,24 @@ utl::info FLW 350 "$destroyed nets lost their wires"
 if {[llength $unguided] > 0} {
   utl::error FLW 351 "[llength $unguided] nets have no guide, first [lrange $unguided 0 9]"
 }
+# With ECO_REROUTE_FRESH = 1 the guides are replaced by a fresh global route of every net on the ECO's
+# placement, with the flow's global-route arguments and ECO_GRT_ARGS after them (run P19). P18's route from
+# the kept guides met three times the violations of P14's route from fresh guides, and those guides' ECO nets
+# came from incremental routes beside the old wires.
+if {[info exists ::env(ECO_REROUTE_FRESH)] && $::env(ECO_REROUTE_FRESH)} {
+  source $::env(FASTROUTE_TCL)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set extra [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_fresh.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS) {*}$extra
+  estimate_parasitics -global_routing
+  write_guides $::env(RESULTS_DIR)/route.guide
+  utl::info FLW 353 [format "after the fresh global route: setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+}
 if {![grt::have_routes]} {
   utl::error FLW 352 "the global router finds no routes in the guides"
 }
