@@ -65,10 +65,29 @@ session that writes paths as soon as it finds none, before that point.
 Clock slew
 ==========
 
-Not mended. A probe of the result shows the cause of T13's worst clock slew (131 ps at TT): the sequencer
+A probe of the result shows the cause of T13's worst clock slew (131 ps at TT): the sequencer
 stage's reset register ``u_sequencer_stages.g_column[1].rst_n`` hangs on a mid-level net of the spine's clock
 tree (``clknet_1_1_0_clock_spine_0_clock``, a BUFx8 at (140, 243) driving 14 leaf buffers near it) from
 (230, 198), about 135 um away. A repeater on that branch, or the register moved onto a leaf, is the cure.
+
+A later trial (``flow/gfi_top/eco_clock_repeater.tcl``, two threads, on ``5_4_eco_shift.odb``, written to
+``5_4_eco_repeater.odb``) puts one BUFx4 (SLVT) at the centroid of the register clock pins that sit more than
+80 um from their driver on a clock net that also drives clock buffers. It found five such nets:
+
+.. code-block:: text
+
+   clknet_1_1_0_clock_spine_0_clock: u_sequencer_stages.g_column[1].rst_n  slew at SS 142.0 -> 15.9 ps
+   clknet_leaf_30_clock_spine_2_clock: u_halo_xbar.g_input[2].rsp_skid_valid  55.2 -> 13.3 ps
+   clknet_2_3__leaf_clock_spine_2_clock: scan_retime[111]  113.7 -> 14.4 ps
+   clknet_2_1__leaf_clock_spine_3_clock: scan_retime[51], scan_retime[50]  91.1 -> 23.1 ps
+   clknet_2_2__leaf_clock_spine_3_clock: scan_retime[62]  67.1 -> 67.1 ps (unchanged; not yet explained)
+
+Setup stayed at +5.37 ps, and hold went from +10.03 to -13.53 ps, since the repeaters clock their registers
+later: in the next top ECO the repeater runs ahead of ``eco_hold_delay.tcl``. The slews are on placement
+estimates for the new nets at SS; the sign-off's limit is read at TT. The legalization and incremental routes
+that this script shares with ``eco_gate_skew.tcl`` then became one procedure (``legalize_inserted`` in
+``eco_legalize.tcl``); both scripts were run again after that change, and the gate skew ECO wrote the same
+database, byte for byte, with the same log figures, and the repeater ECO the same figures.
 
 What remains for T14
 ====================
@@ -96,5 +115,6 @@ Each step is an ORFS ``run`` in ``build/gfi_top/t14`` with ``NUM_CORES=2``, the 
    RUN_SCRIPT=flow/scripts/eco_hold_delay.tcl H ECO_HOLD_IN=5_4_eco_hold.odb ECO_SDC=5_route_shift.sdc ECO_HOLD_PATHS_OUT=results/5_4_shift_paths.txt
    RUN_SCRIPT=flow/scripts/eco_hold_delay.tcl H ECO_HOLD_IN=5_4_eco_hold.odb ECO_HOLD_PATHS_IN=results/5_4_shift_paths.txt ECO_HOLD_OUT=5_4_eco_shift.odb
    RUN_SCRIPT=flow/scripts/eco_hold_delay.tcl H ECO_HOLD_IN=5_4_eco_shift.odb ECO_SDC=5_route_shift.sdc ECO_HOLD_PATHS_OUT=results/5_4_shift_paths_after.txt
+   RUN_SCRIPT=flow/gfi_top/eco_clock_repeater.tcl ECO_LOAD_DB=5_4_eco_shift.odb ECO_REPEATER_DIST=80 ECO_REPEATER_CELL=BUFx4_ASAP7_75t_SL
 
    H = ECO_HOLD_TARGET=10 ECO_HOLD_SETUP=15 ECO_HOLD_CELL=HB4xp67_ASAP7_75t_L ECO_HOLD_CELL_FAST=30 ECO_HOLD_CELL_SLOW=80

@@ -100,28 +100,8 @@ foreach item $plan {
     incr count
   }
 }
-# insert_buffer appends a number to the names that it is given
-set added {}
-foreach inst [$block getInsts] {
-  if {[string match eco_skew_* [$inst getName]]} {
-    lappend added $inst
-  }
-}
+set added [legalize_inserted $block eco_skew_*]
 utl::info FLW 362 "[llength $added] delay cells ahead of [llength $plan] clock gates"
-legalize_changed $block $added
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
-}
 utl::info FLW 363 "after the clock gate ECO, the new nets estimated from placement"
 foreach item $plan {
   set gate [lindex $item 0]
