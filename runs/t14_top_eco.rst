@@ -83,7 +83,10 @@ A later trial (``flow/gfi_top/eco_clock_repeater.tcl``, two threads, on ``5_4_ec
    clknet_2_2__leaf_clock_spine_3_clock: scan_retime[62]  67.1 -> 67.1 ps (unchanged; not yet explained)
 
 Setup stayed at +5.37 ps, and hold went from +10.03 to -13.53 ps, since the repeaters clock their registers
-later: in the next top ECO the repeater runs ahead of ``eco_hold_delay.tcl``. The slews are on placement
+later: in the next top ECO the repeater runs ahead of ``eco_hold_delay.tcl``. Run on the repeaters' database
+(``5_4_eco_repeater_hold.odb``), the functional hold round added 7 delay cells in two rounds and brought hold
+back to +10.03 ps with setup at +5.37 ps, and the shift-mode check that followed found no path under its
+target (+10.32 ps). The slews are on placement
 estimates for the new nets at SS; the sign-off's limit is read at TT. The legalization and incremental routes
 that this script shares with ``eco_gate_skew.tcl`` then became one procedure (``legalize_inserted`` in
 ``eco_legalize.tcl``); both scripts were run again after that change, and the gate skew ECO wrote the same
@@ -116,5 +119,7 @@ Each step is an ORFS ``run`` in ``build/gfi_top/t14`` with ``NUM_CORES=2``, the 
    RUN_SCRIPT=flow/scripts/eco_hold_delay.tcl H ECO_HOLD_IN=5_4_eco_hold.odb ECO_HOLD_PATHS_IN=results/5_4_shift_paths.txt ECO_HOLD_OUT=5_4_eco_shift.odb
    RUN_SCRIPT=flow/scripts/eco_hold_delay.tcl H ECO_HOLD_IN=5_4_eco_shift.odb ECO_SDC=5_route_shift.sdc ECO_HOLD_PATHS_OUT=results/5_4_shift_paths_after.txt
    RUN_SCRIPT=flow/gfi_top/eco_clock_repeater.tcl ECO_LOAD_DB=5_4_eco_shift.odb ECO_REPEATER_DIST=80 ECO_REPEATER_CELL=BUFx4_ASAP7_75t_SL
+   RUN_SCRIPT=flow/scripts/eco_hold_delay.tcl H ECO_HOLD_IN=5_4_eco_repeater.odb ECO_HOLD_OUT=5_4_eco_repeater_hold.odb
+   RUN_SCRIPT=flow/scripts/eco_hold_delay.tcl H ECO_HOLD_IN=5_4_eco_repeater_hold.odb ECO_SDC=5_route_shift.sdc ECO_HOLD_PATHS_OUT=results/5_4_repeater_shift_paths.txt
 
    H = ECO_HOLD_TARGET=10 ECO_HOLD_SETUP=15 ECO_HOLD_CELL=HB4xp67_ASAP7_75t_L ECO_HOLD_CELL_FAST=30 ECO_HOLD_CELL_SLOW=80
