@@ -315,3 +315,14 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 128,361 router violations at 30% of the fourth pass (whole partition); 15,040 after the fourth pass
        (patch of 3,027 nets)
      - 39,576
+   * - P19 (p19_partition_fresh_route.rst)
+     - gfi_partition, P18's database with its hold cells; every wire off, a fresh global route with the critical
+       nets first, a repair on those routes, then the flow's detailed route
+     - global route and repair; detailed route stopped after pass 14, then started again in parts
+     - -309.8 on the fresh routes (-359.8 with the flow's arguments alone), +3.7 after the repair (global-route
+       parasitics)
+     - -3.25 on the fresh routes (-15.64 with the flow's arguments alone), 0.00 after the repair (same)
+     - +3.8 on the fresh routes (-61.7 with the flow's arguments alone), +20.0 after the repair (same)
+     - 0 on both fresh routes; the repair's incremental routes report none
+     - 901 router violations after pass 14 (68,061 after pass 0)
+     - 39,576

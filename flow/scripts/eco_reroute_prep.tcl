@@ -32,6 +32,10 @@ if {[llength $unguided] > 0} {
 # came from incremental routes beside the old wires.
 if {[info exists ::env(ECO_REROUTE_FRESH)] && $::env(ECO_REROUTE_FRESH)} {
   source $::env(FASTROUTE_TCL)
+  # ECO_GRT_TCL: a script of further layer or region adjustments, sourced ahead of the fresh route
+  if {[info exists ::env(ECO_GRT_TCL)] && $::env(ECO_GRT_TCL) ne ""} {
+    source $::env(ECO_GRT_TCL)
+  }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set extra [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]

@@ -23,7 +23,9 @@ the bench (left out); 16 checks pass, among them LVS, equivalence, RTL, routing,
 parasitics, while setup (-67.3 ps on 3 endpoints), hold (-14.5 ps in func, -63.7 ps in shift), slew
 (55 pins), clock slew (131 ps on 28 pins), IR drop (5.8% against 1.5%) and the levels check are open. The
 top's last whole run is T6, on an older partition (P9). Repairs for both levels exist but are not routed:
-the partition's buffering and hold ECO (runs P17 and P18) and the top's clock gate and hold ECO (trial T14).
+the partition's buffering and hold ECO (runs P17 to P19; on P19's fresh global routes it reads +3.7 ps setup
+and +20.0 ps hold, and its detailed route, stopped after 14 passes at 901 violations, is now run in parts)
+and the top's clock gate, clock repeater and hold ECO (trial T14).
 Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
@@ -152,7 +154,9 @@ models outside CI, rumur (Debian package).
   cells (setup -67.3 to +5.4 ps on T13's extraction with estimates for the new nets), and
   `eco_hold_delay.tcl` mends the hold that this leaves and the shift mode's (-63.7 ps at the fabric-to-core
   synchronizers) with 1,149 delay cells (+10.0 ps in func, +10.3 ps in shift, same parasitics); see T14's
-  record.
+  record. On the same database, `flow/gfi_top/eco_clock_repeater.tcl` puts a repeater beside the registers
+  that hang far from their driver on a mid-level clock net (five nets; the sequencer reset register's clock
+  slew at SS 142.0 to 15.9 ps), and 7 more delay cells restore hold (+10.0 ps), all on estimates.
 - The partition's timing on its current RTL: the flow's ECO stage (threshold swaps, every wire kept) took P14's
   -368.5 ps to -172.3 ps at sign-off (run P15). A buffering ECO on the same routed database
   (`flow/scripts/eco_buffer.tcl`, not in the flow) repaired setup to +4.0 ps on estimated parasitics, but its
@@ -166,8 +170,16 @@ models outside CI, rumur (Debian package).
   violations after its first pass (P14's from its fresh global routes: 62,740) and 128,361 at 30% of its
   fourth, and was stopped after 2 h 31 min. The patch route, now held to the partition's routing layers (the
   earlier patch routes had used M7 and M8), met 34,554, 20,293, 18,565 and 15,040 violations after its first four
-  passes for 3,027 nets and was stopped too (see P18's record). So the misses that need buffers (hold at FF,
-  -20.4 ps in func and -34.4 ps in shift, and slew) still wait for a routed repair.
+  passes for 3,027 nets and was stopped too (see P18's record). Run P19 took every wire off P18's database
+  and routed it globally afresh with the 30% most critical nets first (-309.8 ps, TNS -3.2 ns, hold +3.8 ps,
+  against -359.8 ps, -15.6 ns and -61.7 ps with the flow's arguments alone), repaired on those routes
+  (438 cells: +3.7 ps setup, +20.0 ps hold on global-route parasitics) and ran the flow's detailed route: its
+  first pass met 68,061 violations (P18's from the kept guides: 191,677), but from the fourth pass on it
+  converged more slowly than P14's, in the register file's hotspot, and was stopped after pass 14 at 901
+  violations (3 h 23 min). The route is now run in parts that each write a database (see P19's record). The
+  ECO scripts had not set the flow's dont-use list, so P17's repair put 122 HB1xp67 in as wire buffers; they
+  set it now. So the misses that need buffers (hold at FF, -20.4 ps in func and -34.4 ps in shift, and slew)
+  still wait for a routed repair.
 - The partition's setup misses at sign-off (run P9: -61.7 ps). The select registers of the staple engine
   are now copied for each matrix element (commit c10313f), which took setup after the tree from -19.2 to
   -10.4 ps and on the global routes from -34.0 to -20.5 ps (run P11); that RTL has not been routed in detail
