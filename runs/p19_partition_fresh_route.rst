@@ -226,8 +226,26 @@ The second route kept the first one's wires (its wire length did not change) and
 about the same time as one route from the guides; its first passes did not fix the old violations. The flow's
 own route stage does the same after each antenna repair. The partition's route is therefore now run in parts,
 each of which writes its database: the first part, the flow's route stage with
-``DETAILED_ROUTE_END_ITERATION=1`` and without its antenna repair, started at 02:54 on the same
-``5_1_grt.odb`` (twelve threads, the same inputs as the stopped route, so its two passes repeat that route's).
+``DETAILED_ROUTE_END_ITERATION=1`` and without its antenna repair, ran on the same ``5_1_grt.odb`` (twelve
+threads, the same inputs as the stopped route) and repeated that route's two passes exactly (68,061 and 30,048
+violations), in 50 minutes with the machine to itself (the first pass 20.1 minutes, against 25.8 beside the
+top's trials), at 38.8 GB. Its database is ``5_2_route_pass1.odb``. The second part, the same stage given that
+database as its input and ended after its own pass 3, started at 03:47. Its pin access took about six
+minutes; then:
+
+.. code-block:: text
+
+   pass 0: 29,606 violations, 10.7 minutes (the database had 30,048)
+   pass 1: 29,606 violations, 10.3 minutes
+   pass 2: 29,606 violations, 7.7 minutes
+   pass 3: 29,606 at 20% when the session's landing stopped it (04:25)
+
+As in the trial on the example design, the second route keeps the wires and its first passes leave the old
+violations as they are, at about half the time of a pass from the guides. The second part was stopped in its pass 3, so it wrote no
+database; the first part's database (after pass 1, 30,048 violations) is the latest. A route in parts thus pays
+its pin access and at least three passes that change nothing each time it is taken up again (about 35
+minutes here), against the two passes (45 minutes) that the first part saved. Whether the later passes of a
+taken-up route converge as those of one route do was not seen.
 
 A fresh global route with less capacity over the hotspot
 ========================================================
@@ -262,7 +280,7 @@ What was not run
 
 ``ECO_REROUTE=1 make gfi_partition-final`` (its chain now has P19's steps: the fresh global route with the
 critical nets first and the repair on it); the flow's ECO stage, final stage, views and sign-off on any P19
-layout, since no detailed route has ended. The first part of the route in parts was still running when this
+layout, since no detailed route has ended. The second part of the route in parts was still running when this
 record was written.
 
 Commands
@@ -281,6 +299,8 @@ with the project's ``DONT_USE_CELLS``:
    cp results/5_1_grt_repaired.odb results/5_1_grt.odb
    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=12                  (stopped after pass 14)
    do-5_2_route DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 NUM_CORES=12   (first part)
+   mv results/5_2_route.odb results/5_2_route_pass1.odb; cp results/5_2_route_pass1.odb results/5_1_grt.odb
+   do-5_2_route DETAILED_ROUTE_END_ITERATION=3 SKIP_ANTENNA_REPAIR_POST_DRT=1 NUM_CORES=12   (second part)
    p19e: as p19a/p19b with ECO_GRT_TCL naming the three region adjustments above         (stopped)
 
 The repair ran before the ECO scripts set the dont-use list (commit 688a82f); the Makefile's chain runs it

@@ -318,7 +318,7 @@ hold at the fast corner. Area is the core area. Records are in the files named i
    * - P19 (p19_partition_fresh_route.rst)
      - gfi_partition, P18's database with its hold cells; every wire off, a fresh global route with the critical
        nets first, a repair on those routes, then the flow's detailed route
-     - global route and repair; detailed route stopped after pass 14, then started again in parts
+     - global route and repair; detailed route stopped after pass 14; a route in parts saved its first two passes
      - -309.8 on the fresh routes (-359.8 with the flow's arguments alone), +3.7 after the repair (global-route
        parasitics)
      - -3.25 on the fresh routes (-15.64 with the flow's arguments alone), 0.00 after the repair (same)

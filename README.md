@@ -24,7 +24,7 @@ parasitics, while setup (-67.3 ps on 3 endpoints), hold (-14.5 ps in func, -63.7
 (55 pins), clock slew (131 ps on 28 pins), IR drop (5.8% against 1.5%) and the levels check are open. The
 top's last whole run is T6, on an older partition (P9). Repairs for both levels exist but are not routed:
 the partition's buffering and hold ECO (runs P17 to P19; on P19's fresh global routes it reads +3.7 ps setup
-and +20.0 ps hold, and its detailed route, stopped after 14 passes at 901 violations, is now run in parts)
+and +20.0 ps hold, and its detailed route was stopped after 14 passes at 901 violations)
 and the top's clock gate, clock repeater and hold ECO (trial T14).
 Open items stand in `signoff/pending` with their figures.
 
@@ -176,7 +176,8 @@ models outside CI, rumur (Debian package).
   (438 cells: +3.7 ps setup, +20.0 ps hold on global-route parasitics) and ran the flow's detailed route: its
   first pass met 68,061 violations (P18's from the kept guides: 191,677), but from the fourth pass on it
   converged more slowly than P14's, in the register file's hotspot, and was stopped after pass 14 at 901
-  violations (3 h 23 min). The route is now run in parts that each write a database (see P19's record). The
+  violations (3 h 23 min). A route taken up again from a saved database keeps its wires but spent three passes
+  without clearing any violation, so a route in parts costs about 35 minutes a part (see P19's record). The
   ECO scripts had not set the flow's dont-use list, so P17's repair put 122 HB1xp67 in as wire buffers; they
   set it now. So the misses that need buffers (hold at FF, -20.4 ps in func and -34.4 ps in shift, and slew)
   still wait for a routed repair.
