@@ -205,7 +205,7 @@ the register file, at x 60 to 120 um and y 120 to 160 um, on M2 to M4 (456 on M2
 The global router's last congested edges lay there as well (x 86 to 95 um, y 133 to 147 um).
 
 Pass 14 took 20.0 minutes and left 901 violations (138 end-of-line keep-outs and 87 shorts on M2, 152
-keep-outs on M4). At that pace the route could not end before the session's landing, and a stopped route
+keep-outs on M4). At that pace the route could not end within the time left for the run, and a stopped route
 leaves no database, so it was stopped there, 3 h 23 min after it started.
 
 Routing in parts
@@ -238,7 +238,7 @@ minutes; then:
    pass 0: 29,606 violations, 10.7 minutes (the database had 30,048)
    pass 1: 29,606 violations, 10.3 minutes
    pass 2: 29,606 violations, 7.7 minutes
-   pass 3: 29,606 at 20% when the session's landing stopped it (04:25)
+   pass 3: 29,606 at 20% when the run was ended (04:25)
 
 As in the trial on the example design, the second route keeps the wires and its first passes leave the old
 violations as they are, at about half the time of a pass from the guides. The second part was stopped in its pass 3, so it wrote no
