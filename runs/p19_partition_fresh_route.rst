@@ -238,14 +238,14 @@ minutes; then:
    pass 0: 29,606 violations, 10.7 minutes (the database had 30,048)
    pass 1: 29,606 violations, 10.3 minutes
    pass 2: 29,606 violations, 7.7 minutes
-   pass 3: 29,606 at 20% when the run was ended (04:25)
+   pass 3: 13,697 at 90% of the pass when the run was ended (04:36)
 
 As in the trial on the example design, the second route keeps the wires and its first passes leave the old
-violations as they are, at about half the time of a pass from the guides. The second part was stopped in its pass 3, so it wrote no
+violations as they are, at about half the time of a pass from the guides. The second part was ended in its pass 3, so it wrote no
 database; the first part's database (after pass 1, 30,048 violations) is the latest. A route in parts thus pays
 its pin access and at least three passes that change nothing each time it is taken up again (about 35
-minutes here), against the two passes (45 minutes) that the first part saved. Whether the later passes of a
-taken-up route converge as those of one route do was not seen.
+minutes here), against the two passes (45 minutes) that the first part saved. Its pass 3 then cut the
+violations as the single route's pass 3 had (30,276 to 8,460 there); how its later passes go was not seen.
 
 A fresh global route with less capacity over the hotspot
 ========================================================
