@@ -276,12 +276,13 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - gfi_top, T12's placement (2a7b4fa), tree, routing and final stage on P15's released views and GDS
      - final, GDS; sign-off in two --only runs (all but bench, coverage and mutants): SIGNOFF FAIL through
        crossings (configuration, passed when run again), macros (a stale pending row) and goals (no bench in
-       the run); open slack, clocks, electrical, ir, levels
+       the run); then a whole run: SIGNOFF OPEN, 23 passed (DRC among them), open mutants, ir, slack, clocks,
+       electrical, levels
      - -244.4 (after the tree), -61.6 (global routes, stage report), -67.3 (sign-off, SS; 3 endpoints)
      - -0.95 (after the tree), -0.21 (global routes), -0.10 (sign-off)
      - +10.9 (global routes, slow corner); sign-off -14.5 (SS), -11.0 (FF) in func, -63.7 (SS) in shift
      - 0
-     - 0 routing violations after 7 passes (3 h 17 min); the deck: see T13's record
+     - 0 routing violations after 7 passes (3 h 17 min); sign-off DRC 0 on 907 of 4,532 windows (whole run)
      - 438,359
    * - P17 (p17_partition_patch_route.rst)
      - gfi_partition, P15's routed database (after its swaps); the buffering ECO with ECO_PLACE_ONLY, then patch

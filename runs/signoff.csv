@@ -45,12 +45,15 @@ gfi_top-base,setup_slack_ns,-0.237343
 gfi_top-base,synth_cells,33282
 gfi_top-base,timed_endpoints,44294
 gfi_top-base,wire_length_um,1.80096e+06
+gfi_top-t13,bench_lanes,1
+gfi_top-t13,bench_link_cycles,1539
 gfi_top-t13,cell_area_um2,11315.9
 gfi_top-t13,core_area_um2,438359
 gfi_top-t13,die_area_um2,442287
 gfi_top-t13,excepted_endpoints,754
 gfi_top-t13,exceptions,13
 gfi_top-t13,hold_slack_ns,-0.063703
+gfi_top-t13,link_cycles_times_lanes,1539
 gfi_top-t13,max_delays_ns,0.909
 gfi_top-t13,period_ns,0.909
 gfi_top-t13,power_mw,643.445

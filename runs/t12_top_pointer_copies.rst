@@ -277,3 +277,35 @@ The decks
 written 88 of 907 window reports when it was stopped, 77 minutes after the run began, to leave the machine to
 a CI run; T13 has no DRC verdict. The window reports hold the same rule names as P15's, whose DRC check passed
 (the check's own reading of them was not reproduced here), and ``V7.M8.AUX.2`` on the top's M8 straps.
+
+Whole sign-off of T13
+---------------------
+
+The whole run, every check in one run, on T13's final database with P15's views and GDS:
+``signoff run signoff/gfi_top.toml -D revision=t13 -D partition_views=build/gfi_partition/p15/views -D
+partition_gds=build/gfi_partition/p15/results/6_final.gds -j 12 --record --out
+build/signoff/gfi_top-t13-whole`` (6,800 s, beside the partition's placement trials P20 to P23 at three or
+four threads each).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6800 s
+           note: the deck ran on 907 of the die's 4532 windows; --seed draws others
+           note: 435289 markers lie in 19 rules that stock blocks break too, and are not judged
+   SIGNOFF OPEN gfi_top-t13 (not signed off): 23 passed; open: mutants, ir, slack, clocks, electrical, levels;
+     not applicable: frozen, antenna, rebuilt, faults, record
+   figures: bench_link_cycles=1539 bench_lanes=1 synth_cells=41705 die_area_um2=4.4229e+05
+     core_area_um2=4.3836e+05 cell_area_um2=11316 wire_length_um=1.7818e+06 power_mw=643.45 period_ns=0.909
+     setup_slack_ns=-0.067345 hold_slack_ns=-0.063703 timed_endpoints=48598 exceptions=13
+     excepted_endpoints=754 ...
+
+So the top's current RTL has a whole run on record, with a DRC verdict. Every failure is on the pending
+list, with the figures of the two ``--only`` runs above: setup -67.3 ps at SS on three endpoints, hold -14.5
+ps (SS), -8.4 ps (TT) and -11.0 ps (FF) in func and -63.7 ps (SS), -15.3 ps (TT) and -32.4 ps (FF) in
+shift, removal -0.9 ps (FF, shift), 54 pins over the slew limit at SS, clock slew 131.0 ps at TT on 28
+pins, static drop 5.78% (VDD) and 5.70% (VSS), mutants 24 of 30, and the levels check (P15 is open). The
+bench, coverage (3 of 3), crossings (10 of 10) and the goal (1,539 cycles a link) passed. The mutants' six
+survivors were not tried for equivalence: the kernel ended the proofs' yosys for memory (``yosys exited
+with -9``; the kernel's log names yosys.bin at 16.9 GB), while the trials' probes ran beside it. The
+survivors are the six of the mutant survivor record. ``--record`` added the bench's figures to T13's rows
+of ``runs/signoff.csv``.

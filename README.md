@@ -16,13 +16,11 @@ after the flow's ECO stage of threshold swaps), passes 25 checks, among them LVS
 gate simulation, equivalence, mutants, power and IR; slack (-172.3 ps setup at SS, -20.4 ps hold at FF,
 -34.4 ps in shift), slew (673 ps against 320), clock slew (243 ps against 60 on 16 pins) and port skew are
 open. The top's current RTL (the stream distribution's pointer copies, commit 2a7b4fa) is routed on P15's
-released views (run T13, no routing violation) and signed off in two `--only` runs that left out only the
-function checks that CI runs. That run ends `SIGNOFF FAIL` through a crossing entry that no longer matched
-the netlist (since fixed; it passed when run again), a stale pending row (removed) and the goal that needs
-the bench (left out); 16 checks pass, among them LVS, equivalence, RTL, routing, gate simulation and
-parasitics, while setup (-67.3 ps on 3 endpoints), hold (-14.5 ps in func, -63.7 ps in shift), slew
-(55 pins), clock slew (131 ps on 28 pins), IR drop (5.8% against 1.5%) and the levels check are open. The
-top's last whole run is T6, on an older partition (P9). Repairs for both levels exist but are not routed:
+released views (run T13, no routing violation), and its whole sign-off run ends `SIGNOFF OPEN`: 23 checks
+pass, among them DRC, LVS, equivalence, RTL, crossings, routing, gate simulation, parasitics, the bench and
+coverage, while setup (-67.3 ps on 3 endpoints), hold (-14.5 ps in func, -63.7 ps in shift), slew (55 pins),
+clock slew (131 ps on 28 pins), IR drop (5.8% against 1.5%), mutants (24 of 30) and the levels check are
+open. Repairs for both levels exist but are not routed:
 the partition's buffering and hold ECO (runs P17 to P19; on P19's fresh global routes it reads +3.7 ps setup
 and +20.0 ps hold, and its detailed route was stopped after 14 passes at 901 violations)
 and the top's clock gate, clock repeater and hold ECO (trial T14).
@@ -63,7 +61,7 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | top hold, sign-off | 0 ps | **-14.5 ps** at SS and **-11.0 ps** at FF in func, **-63.7 ps** at SS in shift | T13 (T6: -72.0 ps at FF, -293.0 ps in shift) |
 | top slew at SS | at most 320 ps | **386.4 ps** (54 pins; one more at TT) | T13 (T6: 1,434 pins) |
 | top detailed-route violations | 0 | 0 | T5, T6, T13 |
-| top LVS, equivalence, RTL, crossings, routing, parasitics, gate simulation | clean | pass (LVS traces the GDS's metal to the cells' pins; crossings passed in a run of their own after a configuration fix) | T13 sign-off |
+| top DRC, LVS, equivalence, RTL, crossings, routing, parasitics, gate simulation | clean | pass (the DRC deck on 907 of the die's 4,532 windows; LVS traces the GDS's metal to the cells' pins) | T13, whole sign-off |
 | top power on the workload at TT (estimate) | | 643.4 mW (each partition with P15's 79.2 mW) | T13 sign-off (T6: 528 mW) |
 | clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | **763.2 ps** at SS, 564.4 ps at FF | `make insertion_skew` on T13 with P15 (T6 with P9: 700.0 ps) |
 | skew across partitions | at most 100 ps | **198.1 ps** at SS, **171.8 ps** at FF | same run (T6: 199.9 ps) |
@@ -116,8 +114,6 @@ models outside CI, rumur (Debian package).
 ## Not yet done
 
 - Neither level is signed off. The open figures are in the table above and in `signoff/pending`.
-- T13's sign-off left out the function checks that CI runs, and its DRC deck was stopped unfinished (see
-  T12's record, T13 sections), so the top's last whole run with a DRC verdict remains T6.
 - The partition's clock slew (242 ps at TT against 60 ps) sits on the gated leaves of the matrix elements,
   whose 48 registers the placer spreads over up to 86 x 66 um by their data. Three cures on the tree side
   failed (runs P9 and P10). Placing each element's registers in a block (run P12) crowded the register file's
