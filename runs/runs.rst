@@ -327,3 +327,41 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0 on both fresh routes; the repair's incremental routes report none
      - 901 router violations after pass 14 (68,061 after pass 0)
      - 39,576
+   * - P20 (p20_partition_density.rst)
+     - gfi_partition, P14's resize step with a detailed-placement padding of one site
+     - global route, stopped in its 19th extra iteration
+     - -76.3 (after the tree's repair, placement parasitics)
+     - not read
+     - not read
+     - 1,448 congested edges after 15 extra iterations (P14: 9)
+     - not run
+     - 39,576
+   * - P21a, P21b (p20_partition_density.rst)
+     - gfi_partition, P14's placement; leaf clusters of 20 within 30 um (P21a), hold to 20 ps outside the SRAM
+       and scan-input nets (P21b)
+     - tree stage
+     - -11.9 (P21a, after the tree's repair), -11.9 (P21b)
+     - not read
+     - +20.0 (P21b, the repair's own figure)
+     - not run
+     - not run
+     - 39,576
+   * - P22 (p20_partition_density.rst)
+     - gfi_partition, P14's tree stage placed globally again
+     - placement, not pursued
+     - -339.1 (placement parasitics; -16.0 before)
+     - -165.7
+     - -125.4 (same; -35.1 before)
+     - not run
+     - not run
+     - 39,576
+   * - P23, P23b (p20_partition_density.rst)
+     - gfi_partition, P14's IO placement with a partial blockage over the register file's crowded bins during
+       global placement, at 30% (P23) and 60% (P23b)
+     - P23: global route, then a detailed route to pass 5; P23b: global route failed with overflow
+     - +0.1 (P23, after the tree's repair), -12.5 (P23, global-route stage report; P14: -578.4)
+     - -0.24 (P23, same; P14: -157.4)
+     - +19.6 (P23, same, slow corner)
+     - P23: 0 after 22 extra iterations; P23b: 34 after 30 (GRT-0116)
+     - see the record
+     - 39,576

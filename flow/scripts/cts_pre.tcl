@@ -27,6 +27,12 @@ proc group_span {group} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
+proc group_centre {group} {
+  set xs [lmap pin $group {lindex $pin 1}]
+  set ys [lmap pin $group {lindex $pin 2}]
+  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+}
 proc split_group {group span sinks} {
   if {[llength $group] <= 1 || ([group_span $group] <= $span && [llength $group] <= $sinks)} {
     return [list $group]
@@ -41,6 +47,13 @@ proc split_group {group span sinks} {
     [split_group [lrange $sorted $half end] $span $sinks]]
 }
 set core [$block getCoreArea]
+# an instance at the centre of a group of clock pins, inside the core; legalized with the rest below
+proc place_at_centre {inst group core} {
+  set master [$inst getMaster]
+  lassign [group_centre $group] x y
+  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+}
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -63,20 +76,31 @@ foreach gate $gates {
   if {[llength $groups] <= 1} continue
   incr copied_gates
   set master [$gate getMaster]
+  # The gate keeps the group nearest to it and moves to that group's centre; each other group gets a copy.
+  # Keeping the first group of the cut, with the gate where the placer had put it, left a register 84 um from
+  # its gate, alone on that net, at 499 ps of clock slew (run P23's global routes).
+  lassign [$gate getLocation] gate_x gate_y
+  set kept 0
+  set kept_distance 1e30
   set index 0
-  foreach part [lrange $groups 1 end] {
+  foreach part $groups {
+    lassign [group_centre $part] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $kept_distance} {
+      set kept $index
+      set kept_distance $distance
+    }
+    incr index
+  }
+  place_at_centre $gate [lindex $groups $kept] $core
+  set index 0
+  foreach part [lreplace $groups $kept $kept] {
     incr index
     set name "[string map {/ _ \\\[ _ \\\] _ [ _ ] _} [$gate getName]]_copy$index"
     set copy [odb::dbInst_create $block $master $name]
     set clock [odb::dbNet_create $block "${name}_gclk"]
     $clock setSigType CLOCK
-    set xs [lmap pin $part {lindex $pin 1}]
-    set ys [lmap pin $part {lindex $pin 2}]
-    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $copy setLocation $x $y
+    place_at_centre $copy $part $core
     $copy setPlacementStatus PLACED
     foreach input {CLK ENA SE} {
       [$copy findITerm $input] connect [[$gate findITerm $input] getNet]

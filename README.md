@@ -177,6 +177,17 @@ models outside CI, rumur (Debian package).
   ECO scripts had not set the flow's dont-use list, so P17's repair put 122 HB1xp67 in as wire buffers; they
   set it now. So the misses that need buffers (hold at FF, -20.4 ps in func and -34.4 ps in shift, and slew)
   still wait for a routed repair.
+- Where the register file's crowding comes from (runs P20 to P23 on P14's saved stages, see their record):
+  global placement holds the crowded bins at its 0.47 target (37 to 47% cell area), the resize step takes them
+  to 50 to 75% and the tree stage to 87 to 98%, mostly with the clock gate copies and their trees, long-wire
+  buffers and hold cells. A detailed-placement padding (P20), larger leaf clusters (P21a), a smaller hold
+  margin outside the SRAM and scan-input nets (P21b) and a second global placement after the tree (P22) did
+  not help. A partial blockage over those bins during global placement
+  (`flow/scripts/place_pre_global.tcl`, 30%: run P23) left 4 bins at 90% or more after the tree against 12,
+  routed globally without overflow, and its global-route stage read -12.5 ps (TNS -0.24 ns) where P14's read
+  -578.4 ps (TNS -157.4 ns). At 60% (P23b) global routing ended with overflow beside the west SRAMs. P23's
+  detailed route was run to its fifth pass only (see the record); the hook is not yet in the flow's
+  settings.
 - The partition's setup misses at sign-off (run P9: -61.7 ps). The select registers of the staple engine
   are now copied for each matrix element (commit c10313f), which took setup after the tree from -19.2 to
   -10.4 ps and on the global routes from -34.0 to -20.5 ps (run P11); that RTL has not been routed in detail
