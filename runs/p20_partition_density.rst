@@ -1,13 +1,13 @@
-===============================================================================
-P20 to P23: where the register file's crowding comes from, and four trials
-===============================================================================
+=====================================================================================
+P20 to P23: where the register file's crowding comes from, and the trials against it
+=====================================================================================
 
 Runs P14 and P19 both spent their detailed routes in the same place: after P19's eleventh pass, 1,266 of
 the 1,489 violations lay in x 60 to 120, y 120 to 160 um, on M2 to M4, over the engine's register file
 (``u_engine.u_registers``), and P19's region adjustment there (less M2 to M4 capacity for the global
 router) left over 11,000 congested edges, so the demand there is pin demand. These runs read where those
-bins fill up and try four changes on P14's saved stages, judged on the tree stage's database and on global
-routing. None was routed in detail. The partition's RTL is that of bb0d494 throughout; P14's stages are
+bins fill up and try five changes on P14's saved stages, judged on the tree stage's database and on global
+routing; P23's was then routed in detail. The partition's RTL is that of bb0d494 throughout; P14's stages are
 those of the committed flow (``flow/gfi_partition/*.mk``), so each trial differs from P14 in one setting.
 
 The density map
@@ -68,7 +68,7 @@ centre):
      - 261.2
      - 338.3
 
-The clock gate copies and their trees are the largest addition (210 um2, 17% of the area), then the
+The clock gate copies and their trees are the largest addition (205 um2, 17% of the area), then the
 long-wire buffers of the step before the tree (77 um2) and the hold cells (62 um2). A walk from these
 buffers to the pins that they finally drive (``holdsinks`` probe) finds the hold cells ending on scan inputs
 (598 of 921 sinks), and the slew and wire buffers on logic inputs, on the registers' and clock gates'
@@ -183,6 +183,53 @@ P23: a partial blockage over the crowded bins during global placement
   (``g_matrix[5].g_element[1].value_n[5]``, 499.2 ps), not yet read. Picture of P23's global routes:
   ``runs/pictures/p23_gfi_partition_grt.png`` (the blocked rectangle, upper left of the register file, is the
   sparse one).
+
+Detailed route of P23
+=====================
+
+The flow's detailed route of P23's global routes, at twelve threads with the machine to itself but for
+P23c's global route at three, ended after its fifth pass for a saved database
+(``DETAILED_ROUTE_END_ITERATION=5``, no antenna repair; 98 minutes, 37.0 GB at its peak). Violations after
+each pass, with P14's route (same flow, the register file's bins at 91 to 98%) and P19's (P14's placement
+with P17 to P19's repairs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - P23
+     - 58,046
+     - 22,316
+     - 20,730
+     - 2,420
+     - 673
+     - 286
+   * - P14
+     - 62,740
+     - 25,547
+     - 24,297
+     - 5,111
+     - 2,761
+     - 1,971
+   * - P19
+     - 68,061
+     - 30,048
+     - 30,276
+     - 8,460
+     - 4,939
+     - 4,069
+
+P23's passes took 21.8, 26.9, 24.5, 12.2, 4.1 and 2.0 minutes. After its fifth pass it has fewer
+violations than P14 after its twelfth (320) and P19 after its fourteenth (901). The 286 left are mostly
+end-of-line keep-outs and shorts on M2 (171 on M2, 54 on M3, 34 on M4), in x 60 to 120, y 80 to 140 um
+(the engine below the blocked rectangle), not in the blocked bins. The route was then taken up again from
+the saved database with the flow's whole schedule; see the end of this record.
 
 The tree stage's gate copies: a fault
 =====================================

@@ -363,5 +363,5 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - -0.24 (P23, same; P14: -157.4)
      - +19.6 (P23, same, slow corner)
      - P23: 0 after 22 extra iterations; P23b: 34 after 30 (GRT-0116)
-     - see the record
+     - P23: 286 router violations after pass 5 (P14: 1,971); see the record for the rest of the route
      - 39,576

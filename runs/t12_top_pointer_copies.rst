@@ -1,6 +1,6 @@
-===================================================
+=====================================================
 T12: the top with a read pointer for each destination
-===================================================
+=====================================================
 
 T12 builds the top of commit 2a7b4fa (the stream distribution's pointer copies, on the flow of c04ae64) on
 P14's released views (``build/gfi_partition/p14/views``, one corner a session, and P14's GDS). Synthesis to

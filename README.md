@@ -23,7 +23,9 @@ clock slew (131 ps on 28 pins), IR drop (5.8% against 1.5%), mutants (24 of 30) 
 open. Repairs for both levels exist but are not routed:
 the partition's buffering and hold ECO (runs P17 to P19; on P19's fresh global routes it reads +3.7 ps setup
 and +20.0 ps hold, and its detailed route was stopped after 14 passes at 901 violations)
-and the top's clock gate, clock repeater and hold ECO (trial T14).
+and the top's clock gate, clock repeater and hold ECO (trial T14). A partition placement that keeps room in
+the register file's crowded bins (run P23) reads -12.5 ps on its global routes and routes in detail far
+faster than P14's; it is not yet taken to sign-off.
 Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
@@ -186,8 +188,12 @@ models outside CI, rumur (Debian package).
   (`flow/scripts/place_pre_global.tcl`, 30%: run P23) left 4 bins at 90% or more after the tree against 12,
   routed globally without overflow, and its global-route stage read -12.5 ps (TNS -0.24 ns) where P14's read
   -578.4 ps (TNS -157.4 ns). At 60% (P23b) global routing ended with overflow beside the west SRAMs. P23's
-  detailed route was run to its fifth pass only (see the record); the hook is not yet in the flow's
-  settings.
+  detailed route, ended after its fifth pass for a saved database, left 286 violations (P14: 1,971 after
+  the same pass and 320 after its twelfth; P19: 4,069), its passes down to 2 minutes. The tree stage's
+  clock gate copies had left some registers far from their gate; each gate now keeps its nearest registers
+  and moves to them, which took the clock pins over 60 ps at SS after P23's tree from 20 (worst 219.7 ps)
+  to 3 (75.3 ps) on placement parasitics (run P23c). The blockage hook is not yet in the flow's settings,
+  and neither P23 nor P23c has been taken to a final database or signed off.
 - The partition's setup misses at sign-off (run P9: -61.7 ps). The select registers of the staple engine
   are now copied for each matrix element (commit c10313f), which took setup after the tree from -19.2 to
   -10.4 ps and on the global routes from -34.0 to -20.5 ps (run P11); that RTL has not been routed in detail
