@@ -259,7 +259,11 @@ corner (``make report-stage STAGE=4_cts``):
      - -5.06 ps
      - 3 (75.3 ps, ``u_link_read.row1[13]``)
 
-P23c's global route was started; see below.
+P23c's global-route stage (the flow's, three threads beside P23's detailed route) ended without overflow
+(130, 26 and 3 congested edges after 5, 10 and 15 extra iterations; 1,298,481 um) and read setup -19.0 ps
+(TNS -0.21 ns, a link bank's write data from ``u_stream.main_beat[225]``) and hold +18.0 ps, with 5 clock
+pins over 60 ps at SS, the worst the momentum SRAM's clock pin at 94.4 ps (P23: 22 pins, worst 499.2 ps;
+P14: 19, worst 293.2 ps). P23c has not been routed in detail.
 
 Scripts and commands
 ====================
@@ -283,3 +287,21 @@ Makefile's ``orfs`` call: this configuration, ``NUM_CORES``, the dont-use list):
   settings are unchanged until a detailed route of P23 is read.
 
 The probes named above (``prefix``, ``holdsinks``) were short Tcl readers of a database, not committed.
+
+P23's route taken up again
+==========================
+
+The flow's detailed route stage was run again with P23's saved fifth-pass database as its input (the whole
+schedule, twelve threads). Its first pass counted 0 to 252 violations through 80% of the pass, then stopped
+after 19 minutes:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_engine.g_slot\[1\].g_third\[0\].value_n\[24\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_stream.out_payload\[195\]$_SDFF_PN0_/SE does not have access point
+   Error: detail_route.tcl, 54 DRT-1231
+
+The router found no access point on two scan-enable pins under the kept wires. Taking a route up again
+thus needs those nets' wires removed first; P23's route is to be run in one piece from its global routes,
+which at its pace (2 minutes a pass by the fifth) should end well inside a session. The saved fifth-pass
+database is kept in the build folder, not committed.

@@ -363,5 +363,14 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - -0.24 (P23, same; P14: -157.4)
      - +19.6 (P23, same, slow corner)
      - P23: 0 after 22 extra iterations; P23b: 34 after 30 (GRT-0116)
-     - P23: 286 router violations after pass 5 (P14: 1,971); see the record for the rest of the route
+     - P23: 286 router violations after pass 5 (P14: 1,971); taken up again, stopped by DRT-1231
+     - 39,576
+   * - P23c (p20_partition_density.rst)
+     - gfi_partition, P23's placement; the tree stage with each clock gate kept at its nearest registers
+     - global route
+     - -0.94 (after the tree, placement parasitics), -19.0 (global-route stage report)
+     - -0.21 (global-route stage report)
+     - +18.0 (same, slow corner)
+     - 0 after 16 extra iterations (3 congested edges after 15)
+     - not run
      - 39,576

@@ -72,6 +72,8 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | static IR drop, top (estimate) | at most 1.5% | **5.78%** (VDD), **5.70%** (VSS), each bump fed along its strap over its pad; the worst nodes are the points where each partition's whole current is drawn; the top's own cells at most 2.4% | T13 sign-off, grid of commit f579fd5 (T6 on the earlier grid: 28.1%) |
 | partition setup after the tree and on global routes, select registers copied | | -10.4 ps after the tree, -20.5 ps on global routes (TNS -0.02 ns) | P11, commit c10313f, not routed in detail |
 | partition clock pins over 60 ps after the tree, clock gates copied (SS, placement parasitics) | | 6 of 10,548 (worst 196.9 ps), against 3,212 in P9; global routing still congested | trial tree on P13's placement, not routed |
+| partition setup on global routes, room kept in the register file's crowded bins during global placement | | -12.5 ps (TNS -0.24 ns; P14's placement: -578.4 ps); -19.0 ps with each clock gate kept at its nearest registers, 5 clock pins over 60 ps at SS (P23: 22) | P23 and P23c, global-route stage reports, not signed off |
+| partition detailed-route violations after pass 5, same placement | 0 at the end | 286 (P14: 1,971; P19: 4,069) | P23 |
 | top setup on global routes, stream distribution with a pointer copy a destination | | -61.6 ps on 20 endpoints (TNS -0.21 ns), hold +10.9 ps (slow corner); T10 with one pointer: -204.5 ps (TNS -51.01 ns) | T13 (T12's placement, commit 2a7b4fa, on P15's released views), stage report on the global routes; its sign-off is in the rows above |
 | top crossbar response path from a partition's ready, on global routes | 0 ps | +112.2 ps (T6 sign-off: -237.3 ps) | T7, early views of P12, global routes without repair |
 
@@ -189,7 +191,8 @@ models outside CI, rumur (Debian package).
   routed globally without overflow, and its global-route stage read -12.5 ps (TNS -0.24 ns) where P14's read
   -578.4 ps (TNS -157.4 ns). At 60% (P23b) global routing ended with overflow beside the west SRAMs. P23's
   detailed route, ended after its fifth pass for a saved database, left 286 violations (P14: 1,971 after
-  the same pass and 320 after its twelfth; P19: 4,069), its passes down to 2 minutes. The tree stage's
+  the same pass and 320 after its twelfth; P19: 4,069), its passes down to 2 minutes; taken up again from
+  that database, the route stopped with no access point on two scan-enable pins (DRT-1231). The tree stage's
   clock gate copies had left some registers far from their gate; each gate now keeps its nearest registers
   and moves to them, which took the clock pins over 60 ps at SS after P23's tree from 20 (worst 219.7 ps)
   to 3 (75.3 ps) on placement parasitics (run P23c). The blockage hook is not yet in the flow's settings,
