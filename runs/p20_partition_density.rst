@@ -303,5 +303,5 @@ after 19 minutes:
 
 The router found no access point on two scan-enable pins under the kept wires. Taking a route up again
 thus needs those nets' wires removed first; P23's route is to be run in one piece from its global routes,
-which at its pace (2 minutes a pass by the fifth) should end well inside a session. The saved fifth-pass
+which at its pace (2 minutes a pass by the fifth) should take well under P14's 4 h 33 min. The saved fifth-pass
 database is kept in the build folder, not committed.
