@@ -37,7 +37,8 @@
       "+test=halo +seed=3",
       "+test=halo +case=halo_t +seed=4 +pid=2",
       "+test=stall +seed=5",
-      "+test=latency +groups=1"
+      "+test=latency +groups=1",
+      "+test=sweep_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,9 +48,9 @@ module stream_port (
 reg         in_ready;
 reg         in_wait;
 reg         main_valid;
-reg [226:0] main_beat;
+reg [227:0] main_beat;
 reg         skid_valid;
-reg [226:0] skid_beat;
+reg [227:0] skid_beat;
 reg [63:0]  slot_filled;
 reg         drop_pulse;
 reg [6:0]   drain_count;
@@ -78,8 +78,10 @@ wire [1:0] in_group = {in_site[3], in_site[1]};
 wire in_next = (in_parity == sweep_parity) & (sweep_group != 2'd3) & (in_group == sweep_group + 2'd1);
 wire in_hold = (stream_in_data[255:254] == 2'd0) & (sweep_active | ~in_wait) & (~sweep_started | in_next);
 
-// beat fields kept: kind, mu, site, payload
-wire [226:0] in_beat = {stream_in_data[255:254], stream_in_data[250:242], stream_in_data[215:0]};
+// beat fields kept: the sweep state that decides the beat (the edge register's value in the cycle of the take,
+// that is seq_sweep_active of the cycle before), kind, mu, site, payload
+wire [227:0] in_beat = {sweep_active, stream_in_data[255:254], stream_in_data[250:242], stream_in_data[215:0]};
+wire beat_sweep = main_beat[227];
 wire [1:0] beat_kind = main_beat[226:225];
 wire [1:0] beat_mu = main_beat[224:223];
 wire [6:0] beat_site = main_beat[222:216];
@@ -87,10 +89,10 @@ wire [5:0] beat_slot = {beat_site[6:4], beat_site[2], beat_mu};
 wire [1:0] beat_group = {beat_site[3], beat_site[1]};
 wire beat_parity = beat_site[6] ^ beat_site[4] ^ beat_site[2] ^ beat_site[0];
 
-// write or drop
-wire momentum_write = main_valid & (beat_kind == 2'd0) & sweep_active & sweep_started & (beat_parity == sweep_parity)
+// write or drop, by the sweep state kept with the beat
+wire momentum_write = main_valid & (beat_kind == 2'd0) & beat_sweep & sweep_started & (beat_parity == sweep_parity)
                     & (beat_group == sweep_group) & ~slot_filled[beat_slot];
-wire link_write = main_valid & (beat_kind == 2'd1) & ~sweep_active;
+wire link_write = main_valid & (beat_kind == 2'd1) & ~beat_sweep;
 wire drop = main_valid & ~momentum_write & ~link_write;
 wire consume = drop | momentum_write | (link_write & ld_ready);
 

@@ -625,6 +625,32 @@ module gfi_partition_tb;
     seq_drop |-> core_rst_n)
     else bench_fail("drop pulse in reset");
 
+  // sweep state around each take
+  typedef struct packed {
+    longint at;
+    logic prior;
+    logic current;
+    logic command;
+  } take_t;
+
+  take_t takes[$];
+  bit log_takes = 1'b0;
+  longint edges = 0;
+  logic sweep_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    take_t t;
+    edges++;
+    if (log_takes && core_rst_n && stream_in_valid && stream_in_ready) begin
+      t.at = edges;
+      t.prior = sweep_before;
+      t.current = seq_sweep_active;
+      t.command = seq_cmd_valid;
+      takes.push_back(t);
+    end
+    sweep_before = seq_sweep_active;
+  end
+
   // sequence helpers
   task automatic wait_cycles(int n);
     repeat (n) @(posedge core_clk);
@@ -972,6 +998,161 @@ module gfi_partition_tb;
     end
   endtask
 
+  // beats taken as seq_sweep_active changes, decided by its value in the cycle before the take
+  string edge_cases = "abcd";
+
+  function automatic bit edge_case_on(byte c);
+    for (int i = 0; i < edge_cases.len(); i++)
+      if (edge_cases[i] == c)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // input idle, sweep state held, at a falling edge
+  task automatic settle_sweep(bit on);
+    wait_in_idle();
+    @(negedge core_clk);
+    sweep_on = on;
+    repeat (4) @(negedge core_clk);
+    takes.delete();
+    log_takes = 1'b1;
+  endtask
+
+  task automatic wait_takes(int n, string where);
+    longint start;
+    start = edges;
+    while (takes.size() < n) begin
+      @(negedge core_clk);
+      if (edges - start > 200)
+        bench_fail($sformatf("%s: %0d of %0d beats taken", where, takes.size(), n));
+    end
+  endtask
+
+  // a link beat for (mu, site) with the words of another link, so that a write shows
+  task automatic moved_link(output logic [255:0] b, input int mu, input int site);
+    int w;
+    b = link_beat(pid, 3 - mu, 127 - site);
+    b[250:249] = 2'(mu);
+    b[248:242] = 7'(site);
+    w = word_index(pid, mu, 2*site);
+    if (lattice[w][107:0] == b[107:0] || lattice[w+1][107:0] == b[215:108])
+      bench_fail($sformatf("link beat for bank %0d site %0d leaves the words unchanged", mu, site));
+  endtask
+
+  task automatic expect_written(logic [255:0] b);
+    int w;
+    w = word_index(pid, int'(hdr_mu(b)), 2*int'(hdr_site(b)));
+    lattice[w][107:0] = b[107:0];
+    lattice[w+1][107:0] = b[215:108];
+  endtask
+
+  // The sites lie outside group 0, whose links the update group of the momentum case reads back.
+  task automatic edge_links();
+    logic [255:0] b;
+    logic [255:0] burst[$];
+    int sites[5] = '{2, 11, 34, 67, 99};
+
+    // a: five links back to back with no sweep, the sweep raised in the second cycle after the last take
+    if (edge_case_on("a")) begin
+      settle_sweep(1'b0);
+      for (int i = 0; i < 5; i++) begin
+        moved_link(b, i % 4, sites[i]);
+        push(b, LEGAL, 0);
+        expect_written(b);
+        burst.push_back(b);
+      end
+      wait_takes(5, "case a");
+      sweep_on = 1'b1;
+      foreach (takes[i])
+        if (takes[i].prior || takes[i].current)
+          bench_fail($sformatf("case a set-up: link %0d taken with the sweep active", i));
+      $display("case a: links taken in cycles %0d %0d %0d %0d %0d, sweep active from cycle %0d", 1,
+               takes[1].at - takes[0].at + 1, takes[2].at - takes[0].at + 1, takes[3].at - takes[0].at + 1,
+               takes[4].at - takes[0].at + 1, takes[4].at - takes[0].at + 3);
+      wait_cycles(16);
+      foreach (burst[i])
+        server_read(int'(hdr_mu(burst[i])), int'(hdr_site(burst[i])));
+      wait_server_idle();
+      check_drops("case a");
+    end
+
+    // b: the sweep rises in the cycle of the take
+    if (edge_case_on("b")) begin
+      settle_sweep(1'b0);
+      moved_link(b, 1, 50);
+      push(b, LEGAL, 0);
+      expect_written(b);
+      sweep_on = 1'b1;
+      wait_takes(1, "case b");
+      if (takes[0].prior || !takes[0].current)
+        bench_fail("case b set-up: the sweep does not rise in the cycle of the take");
+      wait_cycles(8);
+      server_read(1, 50);
+      wait_server_idle();
+      check_drops("case b");
+    end
+
+    // c: the sweep falls in the cycle of the take
+    if (edge_case_on("c")) begin
+      settle_sweep(1'b1);
+      moved_link(b, 2, 75);
+      push(b, DROP, 0);
+      sweep_on = 1'b0;
+      wait_takes(1, "case c");
+      if (!takes[0].prior || takes[0].current)
+        bench_fail("case c set-up: the sweep does not fall in the cycle of the take");
+      wait_cycles(8);
+      server_read(2, 75);
+      wait_server_idle();
+      check_drops("case c");
+    end
+  endtask
+
+  // d: a momentum beat refused in its first cycle is taken in the cycle of the sweep start and the group 0
+  // command. It must be dropped, and the LOAD beat for its slot written and used. Slot n is taken from LOAD
+  // long after the stray beat's drop pulse, so a drop of the LOAD beat in its place does not pass the count.
+  task automatic edge_group(int k, int n);
+    logic [255:0] stray;
+    longint waited;
+    if (!edge_case_on("d"))
+      return;
+    settle_sweep(1'b0);
+    cur_k = k;
+    cur_g = 0;
+    cur_kind = sweep_kind(k);
+    stray = garbage(moms_in[beat_index(k, 0, pid, n)]);
+    push(stray, DROP, 0);
+    @(negedge core_clk);
+    if (stream_in_valid !== 1'b1 || stream_in_ready !== 1'b0)
+      bench_fail("case d set-up: momentum beat not refused in its first cycle");
+
+    sweep_on = 1'b1;
+    cmd_req_kind = cur_kind;
+    cmd_req_parity = sweep_parity(k);
+    cmd_req_group = 0;
+    cmd_req = 1'b1;
+    push_group(k, 0, cmd_count + 1);
+    wait_takes(1, "case d");
+    if (takes[0].prior || !takes[0].current || !takes[0].command)
+      bench_fail("case d set-up: momentum beat not taken in the cycle of the sweep start and the command");
+    check_drops("case d, momentum beat before the sweep");
+
+    waited = 0;
+    while (group_running) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > GROUP_LIMIT)
+        bench_fail($sformatf("watchdog: case d group not done after %0d cycles (%0d momenta in, %0d beats out)",
+                             waited, moms_taken_group, out_n));
+    end
+    $display("case d: sweep %0d %s group 0, slot %0d: %0d beats out", k, cur_kind ? "update" : "force", n, out_n);
+    @(negedge core_clk);
+    sweep_on = 1'b0;
+    banks_known = !cur_kind;
+    wait_in_idle();
+    check_drops("case d");
+  endtask
+
   task automatic settings_from_case();
     seq_grid = case_params[0][7:0];
     seq_eps = case_params[1][23:0];
@@ -994,7 +1175,9 @@ module gfi_partition_tb;
     STEP_ARM_RESET,
     STEP_AFTER_RESET,
     STEP_IDLE_STREAM,
-    STEP_AFTER_SWEEP
+    STEP_AFTER_SWEEP,
+    STEP_EDGE_LINKS,
+    STEP_EDGE_GROUP
   } step_op_t;
 
   typedef struct packed {
@@ -1139,6 +1322,17 @@ module gfi_partition_tb;
       add(STEP_LOAD, 0, 0);
       add(STEP_SWEEP, k, want_groups);
 
+    end else if (test == "sweep_edge") begin
+      int k;
+      void'($value$plusargs("edge=%s", edge_cases));
+      k = first_sweep(1'b1);
+      if (k < 0)
+        bench_fail({"case ", case_name, " has no update sweep"});
+      add(STEP_LATTICE, k, 0);
+      add(STEP_LOAD, 0, 0);
+      add(STEP_EDGE_LINKS, 0, 0);
+      add(STEP_EDGE_GROUP, k, 37);
+
     end else begin
       bench_fail({"unknown test ", test});
     end
@@ -1163,6 +1357,8 @@ module gfi_partition_tb;
         STEP_AFTER_RESET: after_reset(plan[i].a);
         STEP_IDLE_STREAM: idle_stream();
         STEP_AFTER_SWEEP: after_sweep(plan[i].a);
+        STEP_EDGE_LINKS: edge_links();
+        STEP_EDGE_GROUP: edge_group(plan[i].a, plan[i].b);
         default: ;
       endcase
     end
