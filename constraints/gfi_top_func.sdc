@@ -86,6 +86,9 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # core to fabric crossings
 # Status flags and the acknowledge reach the fabric through two-flop synchronizers, and the drop count
-# crosses Gray coded, so its bits may arrive at most one core cycle apart.
+# crosses Gray coded, so its bits may arrive at most one core cycle apart. A core reset clears the count,
+# several bits at once, so the fabric can decode a false count for a cycle. The count is valid only while
+# CORE_RESET reads 0, and the core-reset flag is set a core cycle before the count clears and stays set
+# until it has settled (the count also passes one more fabric register than the flag).
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -202,8 +202,9 @@ Input
 -----
 
 The stream distribution steers each input beat, in arrival order, to the partition named in its header. A beat
-that a partition does not take at once holds the shared input, and no later beat passes it. ``stream_in_ready`` is
-low while the core domain is in reset.
+that partition k or k+4 does not take at once stops input stage k of the spine, so later beats for columns k to 3
+wait behind it. Later beats for the columns west of k are still taken until the stages between it and the port are
+full. ``stream_in_ready`` is low while the core domain is in reset.
 
 A partition treats a beat as follows. A sweep is active from its start to the end of its last group, and the
 partition is on group g from the command for group g until the command for group g+1.
@@ -224,17 +225,18 @@ partition is on group g from the command for group g until the command for group
    * - momentum, sweep active, fits group g+1 while the partition is on group g
      - held: not taken (ready low) until the partition starts LOAD of group g+1, at the earliest in the cycle
        after that command
-   * - momentum, sweep active and no group command yet, fits group 0
-     - held until the partition starts LOAD of group 0
+   * - momentum, sweep active and no group command yet
+     - held until the command for group 0, then treated by the other rows
    * - momentum with the wrong parity, in a group other than g and g+1, for a slot already written in group g,
        or with no sweep active
      - taken and dropped
    * - reserved kind (2 or 3)
      - taken and dropped
 
-A momentum beat presented before the first command of a sweep, or with no sweep active, sees ``stream_in_ready`` low
-in its first cycle, because the partition reads the sweep state a cycle late. From the next cycle it is held if a
-sweep is active and taken and dropped if not.
+The partition decides each beat by ``seq_sweep_active`` in the cycle before it takes the beat, the value that also
+sets ``stream_in_ready``. A momentum beat presented before the first command of a sweep, or with no sweep active,
+sees ``stream_in_ready`` low in its first cycle, because the partition reads the sweep state a cycle late. From the
+next cycle it is held if a sweep is active and taken and dropped if not.
 
 Each dropped beat pulses ``seq_drop`` of its partition for one cycle, is counted in DROP_COUNT and sets the DROP
 bit of STATUS. The site index of a link beat is not checked against the parity, and any site from 0 to 127 is
@@ -244,7 +246,9 @@ name it.
 The host sends the beats of all eight partitions for group g before any beat of group g+1, in any order within
 the group, and drains ``stream_out``. Under this rule a held beat is taken once all partitions have finished
 group g, because all beats of group g are ahead of it. If the rule is broken, a held beat can stop the input for
-good, and only a core reset clears the stall. Link beats are sent only when STATUS.BUSY reads 0.
+good, and only a core reset clears the stall. Link beats are sent only when STATUS.BUSY reads 0, and START is
+written only after the last link beat has been taken from ``stream_in``. A link beat taken after the address phase
+of a START write may be dropped.
 
 Output
 ------
@@ -267,17 +271,18 @@ k + 1. On the input side a beat taken from ``stream_in`` in cycle 0 is offered t
    * - update
      - kind 1, partition, mu, site, payload the two rows of U' as stored in the bank
 
-``stream_out_valid`` is low while the core domain is in reset.
+``stream_out_valid`` is low while the core domain is in reset, from the edge given in Yachats-GFI Specification,
+section Resets.
 
 
 AHB-Lite register slave
 =======================
 
 The slave accepts 32-bit transfers (``ahb_hsize`` = 3'b010) at word-aligned addresses. A transfer with another size
-or with ``ahb_haddr[1:0]`` not zero gets an ERROR response. A read of an unmapped address returns 0, and a write to
-it or to a read-only field is ignored, both with OKAY. A write to CONTROL takes one wait state, and more when START
-is set. All other transfers complete without wait states. An ERROR response takes two cycles, ``ahb_hreadyout`` low
-then high with ``ahb_hresp`` high in both.
+or with ``ahb_haddr[1:0]`` not zero gets an ERROR response and has no effect. A read of an unmapped address
+returns 0, and a write to it or to a read-only field is ignored, both with OKAY. A write to CONTROL takes one wait
+state, and more when START is set. All other transfers complete without wait states. An ERROR response takes two
+cycles, ``ahb_hreadyout`` low then high with ``ahb_hresp`` high in both.
 
 While the slave is in reset ``ahb_hreadyout`` is low. A transfer presented in the first cycle after
 ``fabric_rst_n`` rises is held until the slave leaves reset and then completes normally.
@@ -353,24 +358,30 @@ Unlisted bits read 0 and ignore writes.
    * - DROP
      - set when a beat is dropped
    * - DONE
-     - set when a sweep ends after the barrier of group 3, with BUSY already reading 0. A sweep abandoned by a core
-       reset does not set DONE
+     - set when a sweep ends after the barrier of group 3, with BUSY already reading 0. DONE can be set, and BUSY
+       read 0, while up to eight results of the sweep are still in the spine, which the host takes from
+       ``stream_out``. A sweep abandoned by a core reset does not set DONE. A fabric reset clears DONE, even that of
+       a sweep that ended a few ``fabric_clk`` cycles before it, and a sweep that ends while ``fabric_rst_n`` is low
+       sets DONE after the reset
    * - DROP_COUNT
      - counts the dropped beats of all partitions, several in one core cycle included. The count steps once per
        core cycle and is then synchronized, so it is exact once no beat has been dropped for 32 ``fabric_clk``
-       cycles. It is held in the core domain, so a core reset clears it and a fabric reset does not
+       cycles. It is held in the core domain, so a core reset clears it and a fabric reset does not. It can read any
+       value while CORE_RESET reads 1
    * - ``ahb_irq``
-     - high while DROP and IRQ_ENABLE bit 0, or DONE and IRQ_ENABLE bit 1, are both set
+     - high while DROP and IRQ_ENABLE bit 0, or DONE and IRQ_ENABLE bit 1, are both set. It is registered and
+       follows them one ``fabric_clk`` cycle later (after a W1C at edge E, STATUS reads 0 from E and ``ahb_irq``
+       falls at E+1)
 
 A W1C write of 1 clears the bit. If the bit is set by an event in the same cycle, the set wins.
 
 START
 -----
 
-A write to CONTROL updates KIND and PARITY whatever the outcome. A START that passes the checks of the fabric side
-copies EPS, COEF_PLAQ, COEF_RECT, GRID, KIND and PARITY into transfer registers and sends a request to the core. The
-transfer registers have no reset and change only at the next request, so a fabric reset during the handshake
-cannot change what the core copies. If the core accepts, it copies the transfer registers into its shadow
+A write to CONTROL updates KIND and PARITY whatever the outcome of its START. A START that passes the checks of the
+fabric side copies EPS, COEF_PLAQ, COEF_RECT, GRID, KIND and PARITY into transfer registers and sends a request to
+the core. The transfer registers have no reset and change only at the next request, so a fabric reset during the
+handshake cannot change what the core copies. If the core accepts, it copies the transfer registers into its shadow
 registers (the ``seq_grid``, ``seq_eps``, ``seq_c0`` and ``seq_c1`` of all partitions) and starts the sweep. A
 request raised before a core reset is not answered after it.
 
@@ -580,9 +591,9 @@ of the link: word 2s (row 0) with ``_last`` = 0, then word 2s+1 (row 1) with ``_
 cycle after word 0 is taken. ``halo_rsp_out_data`` is the bank word as read, with bits [127:108] zero for words
 written by the design. The bank read waits while the response register is held by ``halo_rsp_out_ready``.
 
-With an idle server, word 0 is valid in the third cycle after the cycle in which the request was taken. The
-request waits one cycle in the queue, the bank is read in the next, and the bank's read data goes straight into
-the server's response register.
+With an idle server, word 0 is valid in the third cycle after the cycle in which the request was taken, or the
+fourth when the bank is reading the second word of a local read. The request waits one cycle in the queue, the bank
+is read in the next, and the bank's read data goes straight into the server's response register.
 
 Crossbar
 --------
@@ -638,8 +649,8 @@ response in these cycles:
    * - 10
      - client port register, word 1
 
-Word 1 reaches the client in cycle 10, one cycle inside the limit of 11 that the specification allows, so one
-register can be added on the halo path without removing another. The halo round-trip check measures these cycles
+Word 1 reaches the client in cycle 10, or in cycle 11 when the bank read of word 0 waits for the second word of a
+local read, within the limit of 11 that the specification allows. The halo round-trip check measures these cycles
 on the top bench's workload.
 
 
@@ -656,10 +667,11 @@ Shared resources and ordering
    * - link bank port (one per bank)
      - stream load, halo server read, write-back, local read, drain read
      - priority in that order, local and drain reads equal. A request that loses waits, and none is dropped. Stream
-       loads occur only with no sweep active. In a force sweep only server and local reads meet, and a server read
-       delays a local read by one cycle per word. In an update sweep write-back and local reads meet, and the drain
-       reads start after the last write-back of the group. A word is not read and written in the same cycle, and the
-       only read of a word written in the same sweep is the drain read, which returns the new value
+       loads occur only with no sweep active. In a force sweep only server and local reads meet. A server read
+       delays a local read by one cycle per word, and waits for the second word of a local read already under way.
+       In an update sweep write-back and local reads meet, and the drain reads start after the last write-back of
+       the group. A word is not read and written in the same cycle, and the only read of a word written in the same
+       sweep is the drain read, which returns the new value
    * - link bank word
      - link beat during a sweep
      - beat dropped, bank unchanged
@@ -685,7 +697,8 @@ Shared resources and ordering
      - ``halo_req_in_ready`` low, request waits in the crossbar
    * - stream input
      - beats for different partitions
-     - taken in arrival order, a held beat stops the input
+     - taken in arrival order. A beat held at column k stops later beats for columns k to 3, and those for columns
+       west of k once the stages between it and the port are full
    * - stream output
      - eight partitions
      - round-robin per beat. Order between partitions is free, slot order within a partition

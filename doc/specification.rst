@@ -507,7 +507,7 @@ Lane work per site at one lane, from the generated programs:
      - 788
 
 Cycles of the slowest group over all partitions, groups and both parities, from the reference model
-(``model/run_model.py``):
+(``model/run_model.py``), which leaves out the halo server's bank reads:
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +565,9 @@ Accuracy
 The reference model also contains a double-precision reference that builds each staple directly from its path in
 the global lattice and uses the textbook Taylor series and Gram-Schmidt reunitarization. For random SU(3) links,
 Luescher-Weisz coefficients at beta = 6 (C0 = 3.333, C1 = -0.1667), EPS = 0.05 and unit Gaussian momenta, the
-fixed-point results differ from it as follows.
+fixed-point results of one sample of links and momenta differ from it as follows. The table gives the largest
+errors of that sample, not bounds. Under the same conditions 119 other samples gave force errors up to 4.7e-5 and
+unitarity errors up to 9.3e-5.
 
 .. list-table::
    :header-rows: 1
@@ -703,7 +705,7 @@ Input stage k decodes the partition field of the beat it receives. It offers a b
 partition and passes every other beat to stage k+1. Output node k merges partitions k and k+4 with the main
 register of node k+1, and node k-1 (the port, for node 0) reads its main register directly. Under full load node k
 grants each of its partitions once and then node k+1 once for every partition east of it, so every partition gets
-one beat in eight, in the order 0 4 1 5 2 6 3 7.
+one beat in eight.
 
 .. list-table::
    :header-rows: 1
@@ -763,8 +765,9 @@ barrier only after it has seen it low following the command, so the flags of the
 group. The stages add at most seven cycles to a group, less than 0.25 cycles a link in the testbench figure.
 
 A stream beat and the sweep state travel to column k in the same number of cycles, so a momentum beat taken from
-``stream_in`` in or after the cycle in which the sequencer starts a sweep is held at its partition until the
-command, never dropped. The START answer reaches the host at least two ``fabric_clk`` cycles after that cycle.
+``stream_in`` in or after the first cycle in which the sequencer's sweep state is high is held at its partition
+until the command, never dropped. The START answer reaches the host at least two ``fabric_clk`` cycles after that
+cycle.
 
 
 Top floorplan
@@ -933,6 +936,9 @@ k+4 after it rises (two synchronizer stages and k+1 sequencer stages).
    * - core-reset flag, ``stream_in_ready`` held low
      - 1
      - 6 or 7
+   * - ``stream_out_valid`` low
+     - 2
+     -
 
 A stream beat presented in the first cycle after ``core_rst_n`` rises waits until ``stream_in_ready`` rises. An
 AHB-Lite transfer presented in the first cycle after ``fabric_rst_n`` rises is held with wait states until the slave

@@ -184,7 +184,7 @@ module stream_dist (
   // out merge
   // node k merges partitions k and k+4 with the main register of node k+1, which it reads directly. Under full
   // load node k grants its two partitions once each and then the stream from the east once for every partition
-  // east of it, so each partition gets one beat in eight (order 0 4 1 5 2 6 3 7)
+  // east of it, so each partition gets one beat in eight
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_out
       reg  [255:0] main_data;

@@ -41,7 +41,7 @@ tree stage stopped in hold repair:
    [INFO RSZ-0032] Inserted 12722 hold buffers.
    [ERROR RSZ-0060] Max buffer count reached.
 
-The top's hold repair now may use the HB delay cells (the platform's dont-use list bars them) with a 10 ps
+The top's hold repair now may use the HB delay cells (the platform's dont-use list bars them) with a 20 ps
 margin and up to 30% new buffers. It closed hold with 7,500 cells:
 
 .. code-block:: text

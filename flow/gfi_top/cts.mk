@@ -7,7 +7,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers keep the spine trees short enough to hang a level above the column nodes.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 0
-# The partition keeps its own 20 ps. At the top most hold endpoints are scan inputs between neighbours.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps here and in every later repair. At the top most hold endpoints are scan inputs
+# between neighbours.
+export HOLD_SLACK_MARGIN = 20
 # shift constraints for the hold repair of shift_hold.tcl
 export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/gfi_top_shift.sdc

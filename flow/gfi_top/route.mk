@@ -5,7 +5,6 @@
 # Hold is repaired at both corners after the tree (3,600 endpoints and 8,100 buffers in about a minute).
 # The repairs on the global routes were skipped while the placer kept its own timing repairs; with those
 # reverted (run T6: setup -87.2 ps after the tree, against -14.1 ps in run T5) they run again.
-export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP = 1
 export SKIP_INCREMENTAL_REPAIR = 0

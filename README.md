@@ -37,8 +37,8 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | core cycles per link times lanes (`link_cycles_times_lanes`) | at most 1,600 | 1,539 (lanes 1) | top bench, run `+test=workload`, CI function sign-off at e8d05c0 |
 | core cycles per link, partition alone | at most 1,600 | 1,516 | partition bench, run `+test=workload`, same CI run |
 | engine cycles per link before halo waits (schedule gate) | at most 1,550 | 1,506 | reference model, `model/run_model.py` |
-| lanes | 1 to 2 | 1 | two lanes reach only 1,730 cycles times lanes in the model |
-| halo link round trip without contention | at most 11 cycles | word 1 at the client in cycle 10 | `make halo_round_trip` on the top bench's workload |
+| lanes | 1 to 2 | 1 | two lanes need 1,770.7 cycles times lanes in the model and about 1,775 in the RTL |
+| halo link round trip without contention | at most 11 cycles | word 1 at the client in cycle 10 (11 possible behind the second word of a local read) | `make halo_round_trip` on the top bench's workload |
 | line and branch coverage, partition | at least 90% | 96.7% lines, 95.5% branches | CI function sign-off at e8d05c0 |
 | line and branch coverage, top | at least 90% | 96.8% lines, 95.4% branches | same run |
 | mutants caught, partition | at least 85% (control 70%) | 29 of 30 (control 20 of 20) | same run |
