@@ -1,4 +1,5 @@
-# make check-floorplan sets CHECK_DB (a placed database) and FLOW_CONFIG (the partition's config.mk).
+# make check-floorplan sets CHECK_DB (a placed database) and FLOW_CONFIG (the partition's config.mk), and
+# make check-floorplan-final sets CHECK_STAGE to final for the final database.
 if {[ord::get_db_block] eq "NULL"} {
   read_db $::env(CHECK_DB)
 }
@@ -193,8 +194,13 @@ if {[dict size $placed] == 7} {
 }
 
 # keep-outs
+# On the final database only the ECO regions are still held. The hold-buffer strips and the register file's
+# headroom serve global placement, so their fill there is reported only.
+set final [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+set regfile [split [dict get $config REGFILE_REGION] ,]
 set hold_strips 0
 set eco_regions 0
+set regfile_regions 0
 foreach blockage [$block getBlockages] {
   set density [$blockage getMaxDensity]
   if {$density <= 0 || $density >= 100} continue
@@ -208,9 +214,13 @@ foreach blockage [$block getBlockages] {
       set beside $name
     }
   }
+  set in_regfile 1
+  foreach a $region b $regfile {
+    if {abs($a - $b) > 0.01} { set in_regfile 0 }
+  }
   set used 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
     set cell [$inst getBBox]
     set ox [expr {min([$cell xMax] / $dbu, [lindex $region 2]) - max([$cell xMin] / $dbu, [lindex $region 0])}]
     set oy [expr {min([$cell yMax] / $dbu, [lindex $region 3]) - max([$cell yMin] / $dbu, [lindex $region 1])}]
@@ -218,17 +228,24 @@ foreach blockage [$block getBlockages] {
   }
   set area [expr {([lindex $region 2] - [lindex $region 0]) * ([lindex $region 3] - [lindex $region 1])}]
   set filled [expr {100.0 * $used / $area}]
+  set held [expr {!$final}]
   if {$beside ne ""} {
     incr hold_strips
     set what "hold-buffer strip beside $beside"
+  } elseif {$in_regfile} {
+    incr regfile_regions
+    set what "register file headroom"
   } else {
     incr eco_regions
     set what "ECO region [format {%.1f %.1f %.1f %.1f} {*}$region]"
+    set held 1
   }
-  if {$filled > $density + 10.0} {
+  if {$held && $filled > $density + 10.0} {
     fail [format "%s is %.0f%% full, held at %.0f%%" $what $filled $density]
-  } else {
+  } elseif {$held} {
     note [format "%s %.0f%% full, held at %.0f%%" $what $filled $density]
+  } else {
+    note [format "%s %.0f%% full (held at %.0f%% in global placement)" $what $filled $density]
   }
 }
 if {$hold_strips != [dict size $macros]} {
@@ -236,6 +253,9 @@ if {$hold_strips != [dict size $macros]} {
 }
 if {$eco_regions != 2} {
   fail "$eco_regions ECO regions, planned one in each write-back bay"
+}
+if {$regfile_regions != 1} {
+  fail "$regfile_regions register file headroom regions, REGFILE_REGION gives one"
 }
 
 # pins

@@ -13,7 +13,7 @@ partition_scan_db ?= $(firstword $(wildcard $(partition_results)/6_final.odb) $(
 partition_scan_netlist ?= $(firstword $(wildcard $(partition_results)/6_final.v) $(partition_scan_db))
 top_scan_netlist ?= $(top_results)/6_final.v
 
-CHECKS = scan_shift reset_unknowns flat_timing insertion_skew utilization slvt_share halo_round_trip
+CHECKS = scan_shift reset_unknowns flat_timing insertion_skew utilization slvt_share halo_round_trip eco_room
 .PHONY: checks checks-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
 checks: $(CHECKS)
 checks-bad: $(addsuffix -bad,$(CHECKS))
@@ -126,3 +126,19 @@ halo_round_trip-bad:
 	grep -q "FAIL: word 1 reached the client in cycle 12 without contention, budget 11" \
 	  $(check_out)/halo_round_trip_bad.log
 	@echo "halo_round_trip-bad: the slow round trip failed, as it must"
+
+# the floorplan check on the final partition, where the ECO regions must still be held
+eco_room_db ?= $(partition_results)/6_final.odb
+.PHONY: eco_room eco_room-bad
+eco_room:
+	mkdir -p $(check_out)
+	CHECK_DB=$(eco_room_db) CHECK_STAGE=final FLOW_CONFIG=$(CURDIR)/flow/gfi_partition/config.mk \
+	  openroad -no_init -exit -threads $(CHECK_THREADS) scripts/check_floorplan.tcl
+
+eco_room-bad:
+	mkdir -p $(check_out)
+	! CHECK_DB=$(eco_room_db) CHECK_STAGE=final FLOW_CONFIG=$(CURDIR)/flow/gfi_partition/config.mk \
+	  CHECK_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  openroad -no_init -exit -threads 1 tests/cases/eco_room_bad/fill.tcl > $(check_out)/eco_room_bad.log 2>&1
+	grep -q "FAIL: ECO region .* full, held at 40%" $(check_out)/eco_room_bad.log
+	@echo "eco_room-bad: the check failed on the filled ECO region, as it must"

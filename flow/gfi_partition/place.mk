@@ -9,6 +9,14 @@ export PLACE_DENSITY = 0.47
 # the placer are therefore reverted; they still weight the nets, and the resize step after placement
 # repairs the netlist on the placed cells.
 export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# The register file's bins (x 50 to 110, y 125 to 150 um) reached 91 to 98% cell area after the tree at 0.47
+# alone, since the resize step and the tree stage add about as much again there as global placement leaves.
+# A partial blockage at 30% held them to 24 to 50% after the tree, and global routing then had no overflow.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre_global.tcl
+export REGFILE_REGION = 50,125,110,150
+export REGFILE_DENSITY = 30
+# scan stitching, and the cells that global placement leaves in the ECO regions marked for later stages
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post_global.tcl
 export SCAN_CHAINS = 16
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre_detail.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post_detail.tcl

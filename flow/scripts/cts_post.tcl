@@ -78,3 +78,6 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 detailed_placement
+
+source $::env(FLOW_SCRIPTS)/eco_room.tcl
+eco_room_clear "clock tree"

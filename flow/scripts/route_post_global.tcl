@@ -14,6 +14,15 @@ if {[info exists ::env(GRT_FRESH_ROUTE)] && $::env(GRT_FRESH_ROUTE)} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
+if {[info exists ::env(ECO_ROOM)] && $::env(ECO_ROOM)} {
+  source $::env(FLOW_SCRIPTS)/eco_room.tcl
+  global_route -start_incremental
+  eco_room_clear "global route"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_room.rpt
+  estimate_parasitics -global_routing
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
+
 # After the repair on global routes: the clock-pin slew on the global routes' parasitics, to judge a clock
 # tree before detailed routing.
 source [file join [file dirname [info script]] clock_pin_slew.tcl]
