@@ -136,3 +136,8 @@ and ``test_mode`` high. Every scan flop has only an inverting output, so a bit t
 flops comes out inverted when L is odd. Each partition chain reaches its top pin through one plain register of
 the top (``scan_retime``), placed between the partition and the east pins, so at the top's pins it is one flop
 longer than inside the partition and that flop does not invert.
+
+Every flop of the block is on a chain except the four stages of the two reset synchronizers, which keep their
+asynchronous reset (ASAP7 has no scan flop with one) and whose own faults are therefore not tested. In
+``test_mode`` both resets bypass those stages and reach every other register as a synchronous reset, so in capture
+``core_rst_n`` and ``fabric_rst_n`` act as ordinary inputs, and shift does not depend on them.

@@ -989,11 +989,19 @@ one pair every 10.8 um.
 Scan
 ====
 
-All flops are scan flops (SDFH, which has only a QN output, so each stage inverts the shifted data). Chains are
-inserted in layout and stitched by location within one clock domain, so no chain changes clock. Each partition has
-16 chains, all on ``core_clk``. The top has 8 chains, of which chain 7 serves the ``fabric_clk`` domain and chains 0
-to 6 the ``core_clk`` domain. No chain ends on the first stage of a synchronizer. Chains of one clock domain are
-balanced in length.
+All flops are scan flops (SDFH, which has only a QN output, so each stage inverts the shifted data), except the
+four stages of the two reset synchronizers (``u_reset_sync``). These keep their asynchronous reset, for which ASAP7
+has no scan flop, and are on no chain, a known miss of full scan. In ``test_mode`` their outputs are bypassed, so
+they drive no logic under test. Every other register with a reset takes it synchronously from the synchronized
+reset of its own domain, the register slave and the fabric side of the clock-domain crossing included. A fabric
+register therefore takes its reset value at the first ``fabric_clk`` edge after ``fabric_rst_n`` falls, and
+``fabric_clk`` must run during a fabric reset.
+
+Chains are inserted in layout and stitched by location within one clock domain, so no chain changes clock. Each
+partition has 16 chains, all on ``core_clk``. The top has 8 chains, of which chain 7 serves the ``fabric_clk``
+domain and chains 0 to 6 the ``core_clk`` domain. No chain ends on the first stage of a synchronizer. A synchronizer
+with a reset resets only its output stage, so that no gate stands between its first stage and the other domain's
+register and the stitch recognizes that stage. Chains of one clock domain are balanced in length.
 
 The mode ``shift`` runs both clocks at 10 ns from one tester clock, with ``scan_enable`` and ``test_mode`` high. The
 test enable of each clock gate is driven by ``scan_enable``, so the gates are open during shift and follow their

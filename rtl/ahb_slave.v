@@ -75,7 +75,7 @@ module ahb_slave (
   assign mapped = (ahb_haddr[7:5] == 3'b000);
   assign control_write = ahb_hwrite & mapped & (ahb_haddr[4:2] == ADDR_CONTROL);
 
-  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+  always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       data_index <= 3'd0;
       data_mapped <= 1'b0;
@@ -93,7 +93,7 @@ module ahb_slave (
   assign grid_sum = {2'b00, cfg_grid[1:0]} + {2'b00, cfg_grid[3:2]} + {2'b00, cfg_grid[5:4]} + {2'b00, cfg_grid[7:6]};
   assign grid_bad = (grid_sum != 4'd3);
 
-  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+  always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       state <= RESET;
     end else begin
@@ -143,7 +143,7 @@ module ahb_slave (
     end
   end
 
-  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+  always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       start_kind <= 1'b0;
       start_parity <= 1'b0;
@@ -154,7 +154,7 @@ module ahb_slave (
   end
 
   // configuration registers
-  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+  always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       cfg_eps <= 24'd0;
       cfg_c0 <= 24'd0;
@@ -176,7 +176,7 @@ module ahb_slave (
   // sticky status, an event wins over a clear in the same cycle
   assign write_status = data_write & data_mapped & (data_index == ADDR_STATUS);
 
-  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+  always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       drop_flag <= 1'b0;
       done_flag <= 1'b0;

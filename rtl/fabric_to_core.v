@@ -103,7 +103,7 @@ module fabric_to_core (
   assign start_done = command_request & (answer_sync[0] | answer_sync[1] | core_reset_status);
   assign start_accepted = answer_sync[0] & ~core_reset_status;
 
-  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+  always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       command_request <= 1'b0;
     end else begin
@@ -126,7 +126,7 @@ module fabric_to_core (
   // busy from the accept until the synchronized sweep flag takes over
   assign sweep_busy = busy_sync | busy_hold;
 
-  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+  always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       busy_hold <= 1'b0;
     end else begin
@@ -138,7 +138,7 @@ module fabric_to_core (
   assign done_event = event_request_sync[0] & ~done_ack;
   assign drop_event = event_request_sync[1] & ~drop_ack;
 
-  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+  always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       done_ack <= 1'b0;
       drop_ack <= 1'b0;

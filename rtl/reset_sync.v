@@ -14,7 +14,7 @@ module reset_sync (
   reg  [1:0] release_count;
 
   // fabric domain
-  sync_2ff #(.WIDTH(1)) u_fabric_sync (
+  sync_2ff #(.WIDTH(1), .ASYNC_RESET(1)) u_fabric_sync (
     .clk   (fabric_clk),
     .rst_n (fabric_rst_n),
     .d     (1'b1),
@@ -25,7 +25,7 @@ module reset_sync (
   assign fabric_rst_sync_n = test_mode ? fabric_rst_n : fabric_release_n;
 
   // core domain
-  sync_2ff #(.WIDTH(1)) u_core_sync (
+  sync_2ff #(.WIDTH(1), .ASYNC_RESET(1)) u_core_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (1'b1),

@@ -160,6 +160,9 @@ wire [4:0] next_smac_zc = rom_instruction[15:11];
 wire [4:0] next_smac_zd = rom_instruction[10:6];
 wire       next_lane_op = (next_op >= OP_MUL) & (next_op <= OP_TAU);
 wire       next_seti = (next_mode == MODE_SETI);
+wire       next_cst = (next_op == OP_CST);
+wire       next_mst = (next_op == OP_MST);
+wire       next_wb = (next_op == OP_WB);
 
 function [5:0] scalar_mask;
     input [4:0] code;
@@ -400,9 +403,6 @@ assign done = finish;
 // CST reads every group and MST all but 3 and 6-8. WB reads two elements a cycle, so its select moves from
 // group to group with the phase, and the write-back merges the pairs with an OR.
 wire [7:0] next_store = 8'd1 << next_dst;
-wire       next_cst = (next_op == OP_CST);
-wire       next_mst = (next_op == OP_MST);
-wire       next_wb = (next_op == OP_WB);
 
 always @(posedge clk) begin
     if (ir_load) begin

@@ -324,6 +324,7 @@ foreach net [$block getNets] {
 note "routing and supply layers at or below $top_layer"
 
 # scan chains
+source [file join [file dirname [info script]] scan_walk.tcl]
 # Every scan flop lies on exactly one chain from scan_in[c] to scan_out[c], the chains differ in length by
 # one flop at most, and every flop is clocked from core_clk.
 set scan_flops {}
@@ -339,29 +340,6 @@ foreach inst [$block getInsts] {
       fail "clock gate [$inst getName] has no test enable"
     }
   }
-}
-# Repair may put buffers or inverter pairs into a chain, so the next scan input is looked for through them.
-proc scan_loads {net} {
-  set inputs {}
-  set ports {}
-  set nets [list $net]
-  set seen {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend inputs [$iterm getInst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        lappend nets [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-  }
-  return [list $inputs $ports]
 }
 
 set chains [dict get $config SCAN_CHAINS]
@@ -400,28 +378,6 @@ if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
 }
 note "$chains chains of [lindex $lengths 0] to [lindex $lengths end] flops"
 
-proc clock_source {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set iterm ""
-    foreach pin {A CLK} {
-      if {[$inst findITerm $pin] ne "NULL"} {
-        set iterm [$inst findITerm $pin]
-        break
-      }
-    }
-    if {$iterm eq ""} { return "" }
-  }
-  return ""
-}
 set foreign 0
 dict for {name chained} $scan_flops {
   set source [clock_source [[$block findInst $name] findITerm CLK]]

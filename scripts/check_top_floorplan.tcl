@@ -261,6 +261,172 @@ foreach net_name {VDD VSS} {
 }
 note "supply straps: [join $supply_layers {; }]"
 
+# scan chains
+source [file join [file dirname [info script]] scan_walk.tcl]
+# Every flop of the top is a scan flop on one of the top's chains, but for the retiming flops of the partition
+# chains and the flops listed here with their count. The four stages of the two reset synchronizers keep
+# their asynchronous reset, for which ASAP7 has no scan flop, and test_mode bypasses their outputs.
+set unscanned {
+  u_reset_sync.u_core_sync.* 2
+  u_reset_sync.u_fabric_sync.* 2
+}
+set retime_pattern [dict get $config SCAN_KEEP]
+set chain_count [dict get $config SCAN_CHAINS]
+set chain_clocks {}
+foreach {clock count} [dict get $config SCAN_DOMAINS] {
+  lappend chain_clocks {*}[lrepeat $count $clock]
+}
+if {[llength $chain_clocks] != $chain_count} {
+  fail "SCAN_DOMAINS gives [llength $chain_clocks] chains, SCAN_CHAINS $chain_count"
+}
+
+set scan_flops {}
+set retiming {}
+set listed {}
+set unchained_plain {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    dict set scan_flops $name -1
+  } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $master]} {
+    if {[string match $retime_pattern $name]} {
+      lappend retiming $inst
+      continue
+    }
+    set matched 0
+    foreach {pattern count} $unscanned {
+      if {[string match $pattern $name]} {
+        dict lappend listed $pattern $name
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} {
+      lappend unchained_plain "$name ($master)"
+    }
+  } elseif {[string match ICG* $master]} {
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL" || [llength [$enable getBTerms]] == 0 && [llength [$enable getITerms]] < 2} {
+      fail "clock gate $name has no test enable"
+    }
+  }
+}
+foreach flop [lrange $unchained_plain 0 9] {
+  fail "$flop is on no chain"
+}
+if {[llength $unchained_plain] > 10} {
+  fail "[expr {[llength $unchained_plain] - 10}] more flops are on no chain"
+}
+foreach {pattern count} $unscanned {
+  set found [expr {[dict exists $listed $pattern] ? [llength [dict get $listed $pattern]] : 0}]
+  if {$found != $count} {
+    fail "$found flops match $pattern, listed $count"
+  }
+}
+
+# driver of a net through buffers and inverters
+proc source_inst {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set clock [lindex $chain_clocks $chain]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set ended 0
+  set last ""
+  while {$length <= [dict size $scan_flops]} {
+    lassign [scan_loads $net] next ports
+    if {"scan_out\[$chain\]" in $ports} {
+      set ended 1
+      break
+    }
+    if {[llength $next] != 1} break
+    set flop [lindex $next 0]
+    set name [$flop getName]
+    if {![dict exists $scan_flops $name] || [dict get $scan_flops $name] >= 0} break
+    dict set scan_flops $name $chain
+    incr length
+    set last $flop
+    set source [clock_source [$flop findITerm CLK]]
+    if {$source ne $clock} {
+      fail "chain $chain of $clock passes $name, clocked from '$source'"
+    }
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} break
+  }
+  if {!$ended} {
+    fail "chain $chain breaks after $length flops"
+  }
+  # A synchronizer's first stage at a chain's end would drive the scan port as well as its second stage.
+  if {$last ne ""} {
+    set driver [source_inst [[$last findITerm D] getNet]]
+    if {$driver ne "" && [regexp {^(DFF|SDF)} [[[$driver getInst] getMaster] getName]] &&
+        [clock_source [[$driver getInst] findITerm CLK]] ne $clock} {
+      fail "chain $chain ends on [$last getName], the first stage of a synchronizer"
+    }
+  }
+  dict lappend lengths $clock $length
+}
+set unchained [lsearch -all -inline -exact [dict values $scan_flops] -1]
+if {[llength $unchained]} {
+  set example [lindex [dict keys [dict filter $scan_flops value -1]] 0]
+  fail "[llength $unchained] scan flops lie on no chain, for example $example"
+}
+dict for {clock counts} $lengths {
+  set counts [lsort -integer $counts]
+  if {[lindex $counts end] - [lindex $counts 0] > 1} {
+    fail "$clock chains run from [lindex $counts 0] to [lindex $counts end] flops"
+  }
+  note "[llength $counts] $clock chains of [lindex $counts 0] to [lindex $counts end] flops"
+}
+
+# Each retiming flop passes one partition chain from the partition's scan output to a scan port of its own.
+set retimed {}
+foreach flop $retiming {
+  set driver [source_inst [[$flop findITerm D] getNet]]
+  set output [$flop findITerm QN]
+  if {$output eq "NULL"} {
+    set output [$flop findITerm Q]
+  }
+  lassign [scan_loads [$output getNet]] next ports
+  set ports [lsearch -all -inline -glob $ports scan_out*]
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "gfi_partition" ||
+      ![string match scan_out* [[$driver getMTerm] getName]] || [llength $ports] != 1} {
+    fail "[$flop getName] does not pass a partition chain to a scan port"
+    continue
+  }
+  dict set retimed [lindex $ports 0] 1
+}
+set partition_chains 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] && $index >= $chain_count} {
+    incr partition_chains
+  }
+}
+if {[dict size $retimed] != $partition_chains || [llength $retiming] != $partition_chains} {
+  fail "[llength $retiming] retiming flops reach [dict size $retimed] of the $partition_chains partition scan ports"
+}
+set kept 0
+foreach {pattern count} $unscanned {
+  incr kept $count
+}
+note "[expr {[dict size $scan_flops] - [llength $unchained]}] scan flops on the top's chains; plain: [llength $retiming] retiming the partition chains and $kept listed"
+
 if {$failures} {
   puts "check_top_floorplan: $failures failures"
   exit 1

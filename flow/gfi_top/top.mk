@@ -54,4 +54,5 @@ check-top-floorplan-bad:
 	grep -q "u_partition_6 is R0" $(call build_dir,gfi_top)/check_top_floorplan_bad.log
 	grep -q "channel .* wide" $(call build_dir,gfi_top)/check_top_floorplan_bad.log
 	grep -q "pin ahb_hsel on the east" $(call build_dir,gfi_top)/check_top_floorplan_bad.log
+	grep -q "is on no chain" $(call build_dir,gfi_top)/check_top_floorplan_bad.log
 	@echo "check-top-floorplan-bad: the check failed on the broken floorplan, as it must"

@@ -1,6 +1,8 @@
 # A broken copy of the placed top for the floorplan check: u_partition_6 is turned back to R0, so its pin
 # edge faces away from the spine, u_partition_3 is moved 5 um east, which widens its channel past 12 um,
-# and ahb_hsel is moved to the east edge. The check must fail on all three.
+# ahb_hsel is moved to the east edge, and a scan flop of the register slave is put back to its plain flop
+# with its chain closed around it, as the scan swap leaves a flop that has no scan twin. The check must fail
+# on all four.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,5 +27,39 @@ set height [expr {[$box yMax] - [$box yMin]}]
 set width [expr {[$box xMax] - [$box xMin]}]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] $y [$die xMax] [expr {$y + $height}]
+
+set flop ""
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || ![string match u_ahb_slave.cfg_grid* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set flop $inst
+    }
+  }
+  if {$flop ne ""} break
+}
+set name [$flop getName]
+regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [[$flop getMaster] getName] -> size flavour
+set nets {}
+foreach pin {CLK D QN SI} {
+  dict set nets $pin [[$flop findITerm $pin] getNet]
+}
+foreach iterm [[dict get $nets QN] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    $iterm disconnect
+    $iterm connect [dict get $nets SI]
+  }
+}
+lassign [$flop getLocation] x y
+odb::dbInst_destroy $flop
+set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx${size}_ASAP7_75t_$flavour] $name]
+foreach pin {CLK D QN} {
+  [$plain findITerm $pin] connect [dict get $nets $pin]
+}
+$plain setLocation $x $y
+$plain setPlacementStatus PLACED
+puts "break: $name is a plain flop, off its chain"
 
 source $::env(CHECK_SCRIPT)

@@ -68,7 +68,7 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | **763.2 ps** at SS, 564.4 ps at FF | `make insertion_skew` on T13 with P15 (T6 with P9: 700.0 ps) |
 | skew across partitions | at most 100 ps | **198.1 ps** at SS, **171.8 ps** at FF | same run (T6: 199.9 ps) |
 | flat timing across the hierarchy | 0 ps | **-172 ps** setup at SS (the partition's own), **-22 ps** hold at FF, **-64 ps** hold in shift | `make flat_timing` on T13 with P15 (T6 with P9: -424, -87, -293 ps) |
-| scan chains, top | 8 by clock domain | 7 core_clk chains of 1,244 or 1,245 flops and one fabric_clk chain of 110; shift simulation passes through all 136 port chains (2,490 bits) | T6, `make scan_shift-gfi_top` |
+| scan chains, top | 8 by clock domain, every flop on a chain | 7 core_clk chains of 1,397 or 1,398 flops and one fabric_clk chain of 219 (the register slave and the fabric side of the crossing included); **4 flops on no chain**, the stages of the two reset synchronizers, which keep their asynchronous reset (no ASAP7 scan flop has one) and are bypassed in test_mode; shift simulation passes through all 136 port chains (2,796 bits) | current RTL at global placement on early partition views, `make check-top-floorplan` and `make scan_shift-gfi_top` (T6, older RTL: fabric chain of 110, 113 flops off the chains) |
 | static IR drop, top (estimate) | at most 1.5% | **5.78%** (VDD), **5.70%** (VSS), each bump fed along its strap over its pad; the worst nodes are the points where each partition's whole current is drawn; the top's own cells at most 2.4% | T13 sign-off, grid of commit f579fd5 (T6 on the earlier grid: 28.1%) |
 | partition setup after the tree and on global routes, select registers copied | | -10.4 ps after the tree, -20.5 ps on global routes (TNS -0.02 ns) | P11, commit c10313f, not routed in detail |
 | partition clock pins over 60 ps after the tree, clock gates copied (SS, placement parasitics) | | 6 of 10,548 (worst 196.9 ps), against 3,212 in P9; global routing still congested | trial tree on P13's placement, not routed |
