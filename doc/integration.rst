@@ -109,7 +109,8 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the pins, and each may be asserted alone.
 Each must stay low for at least its minimum length, given in Yachats-GFI Specification, section Reset minimum
-lengths. No port takes a transfer while the logic behind it is in reset. After a core reset the host must reload
+lengths. Each clock must run while its reset is low, because the registers behind the synchronizers take the reset
+at a clock edge. No port takes a transfer while the logic behind it is in reset. After a core reset the host must reload
 the links, and after a fabric reset it must rewrite the configuration registers and read STATUS.BUSY before the
 next START. In ``test_mode`` the resets bypass their synchronizers and follow the pins.
 

@@ -888,8 +888,10 @@ is synchronous and no reset wire spans more than a column pitch. The reset of co
 k+4 and the stream stage and node of that column. The sequencer, the core side of the clock-domain crossing and
 the drop counter take the reset of column 0, and the crossbar that of column 2. The core-reset flag of the register
 slave and ``stream_in_ready`` are set with the reset of column 0 and cleared with that of column 3, so no port
-reports the core as running while any partition is still in reset. When ``test_mode`` is high the synchronizers
-are bypassed and both resets follow their pins.
+reports the core as running while any partition is still in reset. The fabric registers take the synchronized
+fabric reset synchronously, at the first ``fabric_clk`` edge after ``fabric_rst_n`` falls, so ``fabric_clk`` must
+run during a fabric reset. When ``test_mode`` is high the synchronizers are bypassed and both resets follow their
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -993,9 +995,7 @@ All flops are scan flops (SDFH, which has only a QN output, so each stage invert
 four stages of the two reset synchronizers (``u_reset_sync``). These keep their asynchronous reset, for which ASAP7
 has no scan flop, and are on no chain, a known miss of full scan. In ``test_mode`` their outputs are bypassed, so
 they drive no logic under test. Every other register with a reset takes it synchronously from the synchronized
-reset of its own domain, the register slave and the fabric side of the clock-domain crossing included. A fabric
-register therefore takes its reset value at the first ``fabric_clk`` edge after ``fabric_rst_n`` falls, and
-``fabric_clk`` must run during a fabric reset.
+reset of its own domain, the register slave and the fabric side of the clock-domain crossing included.
 
 Chains are inserted in layout and stitched by location within one clock domain, so no chain changes clock. Each
 partition has 16 chains, all on ``core_clk``. The top has 8 chains, of which chain 7 serves the ``fabric_clk``
