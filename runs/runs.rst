@@ -374,3 +374,13 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0 after 16 extra iterations (3 congested edges after 15)
      - not run
      - 39,576
+   * - P24 (p24_partition_current_rtl.rst)
+     - gfi_partition, d648e63 (stream port's beat decision mended; register file headroom and held ECO regions in
+       the settings)
+     - global route
+     - -6.2 (after the tree, placement parasitics), -998.1 (global-route stage report)
+     - -331.5 (global-route stage report)
+     - +23.0 at SS after the tree; -78.7 at FF after the repair on global routes
+     - 0 after 23 extra iterations
+     - not run
+     - 39,576

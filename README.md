@@ -11,11 +11,15 @@ the sweep sequencer, an eight-port halo crossbar and the stream distribution. Th
 
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
 that pass against it, with coverage and mutant checks in CI. Both levels are routed to a GDS with a sign-off
-run on record, and no run ends `SIGNOFF PASS`. Run P15, the partition's current RTL (P14's routes
+run on record, and no run ends `SIGNOFF PASS`. Both runs are of the RTL of commit 2a7b4fa, before the stream
+port's beat decision and the top's full scan were mended. The current RTL's partition (run P24) has reached
+global routing only, where the repair on the global routes ended at -78.7 ps hold at FF and its incremental
+routes left -998.1 ps setup (see its record); the current top is not laid out.
+Run P15, the partition (P14's routes
 after the flow's ECO stage of threshold swaps), passes 25 checks, among them LVS, DRC, routing, parasitics,
 gate simulation, equivalence, mutants, power and IR; slack (-172.3 ps setup at SS, -20.4 ps hold at FF,
 -34.4 ps in shift), slew (673 ps against 320), clock slew (243 ps against 60 on 16 pins) and port skew are
-open. The top's current RTL (the stream distribution's pointer copies, commit 2a7b4fa) is routed on P15's
+open. The top (the stream distribution's pointer copies) is routed on P15's
 released views (run T13, no routing violation), and its whole sign-off run ends `SIGNOFF OPEN`: 23 checks
 pass, among them DRC, LVS, equivalence, RTL, crossings, routing, gate simulation, parasitics, the bench and
 coverage, while setup (-67.3 ps on 3 endpoints), hold (-14.5 ps in func, -63.7 ps in shift), slew (55 pins),
@@ -23,9 +27,8 @@ clock slew (131 ps on 28 pins), IR drop (5.8% against 1.5%), mutants (24 of 30) 
 open. Repairs for both levels exist but are not routed:
 the partition's buffering and hold ECO (runs P17 to P19; on P19's fresh global routes it reads +3.7 ps setup
 and +20.0 ps hold, and its detailed route was stopped after 14 passes at 901 violations)
-and the top's clock gate, clock repeater and hold ECO (trial T14). A partition placement that keeps room in
-the register file's crowded bins (run P23) reads -12.5 ps on its global routes and routes in detail far
-faster than P14's; it is not yet taken to sign-off.
+and the top's clock gate, clock repeater and hold ECO (trial T14). Their scripts stay in the tree outside
+the build and CI, and they run at commit 3d714ef, on layouts of the RTL of 2a7b4fa.
 Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
@@ -46,8 +49,8 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | partition size, synthesized cells | at most 72,000 (planned 48,000) | 69,305 | sign-off's size check, P9 |
 | partition outline | 1.4:1 at 52% | die 237.978 x 170.910 um (40,673 um2), core 235.3 x 168.2 um | P8, P9 |
 | partition setup at SS, sign-off | 0 ps | **-61.7 ps** (299 endpoints, TNS -4.33 ns) | P9, whole sign-off after the ECO stage (P8: -20.2 ps) |
-| partition setup and hold, sign-off, current RTL | 0 ps | **-172.3 ps** setup at SS (378 endpoints, TNS -13.3 ns), **-20.4 ps** hold at FF, **-34.4 ps** in shift | P15, whole sign-off of P14's routes after the ECO stage's swaps (P14 without them: -368.5 ps, 2,087 endpoints) |
-| partition slew at SS, current RTL | at most 320 ps | **673 ps** (397 pins) | P15, whole sign-off |
+| partition setup and hold, sign-off, RTL of 2a7b4fa | 0 ps | **-172.3 ps** setup at SS (378 endpoints, TNS -13.3 ns), **-20.4 ps** hold at FF, **-34.4 ps** in shift | P15, whole sign-off of P14's routes after the ECO stage's swaps (P14 without them: -368.5 ps, 2,087 endpoints) |
+| partition slew at SS, RTL of 2a7b4fa | at most 320 ps | **673 ps** (397 pins) | P15, whole sign-off |
 | partition hold at FF, sign-off | 0 ps | **-3.8 ps** (one endpoint) | P9, whole sign-off (P8: -29.2 ps) |
 | partition clock slew at TT | at most 60 ps | **241.6 ps** (2,967 of 10,493 pins) | P9, whole sign-off (P8: 217.5 ps) |
 | partition port registers about the mean clock arrival at SS | at most 45.5 ps | **64.1 ps** (579 of 1,506) | P9, whole sign-off |
@@ -57,9 +60,10 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | partition static IR drop (estimate) | at most 0.5% | 0.43% (P9: 0.35%) | P15, whole sign-off |
 | partition utilization of the free core | | 44.0% (90,996 cells) | `make utilization` on P9 |
 | SLVT share of cells | at most 25% | 10.7% partition (P15; 8.4% in P14 before the swaps), 4.5% top (T13) | `scripts/slvt_share.tcl` on each final database |
+| ECO regions in the write-back bays | held at 40% through every stage | 14.5% and 8.8% full on the global routes; no final database yet, so `make eco_room` has not run on one | P24, the flow's ECO-room lines (FLW-0391) |
 | scan chains, partition | 16 in one clock domain | 16 chains of 655 or 656 flops; shift simulation passes on P9's final netlist | `make scan_shift-gfi_partition`, P9 |
 | top outline | two rows of four, spine about 85 um | die 1026.378 x 430.920 um (442,287 um2; core 438,359 um2), spine 86.4 um, channels 10.42 um | T2 to T5 |
-| top setup at SS, sign-off | 0 ps | **-67.3 ps** (3 endpoints, 0.10 ns in all) | T13, sign-off on P15's released views, current RTL (T6 on P9's: -237.3 ps, 623 endpoints) |
+| top setup at SS, sign-off | 0 ps | **-67.3 ps** (3 endpoints, 0.10 ns in all) | T13, sign-off on P15's released views, RTL of 2a7b4fa (T6 on P9's: -237.3 ps, 623 endpoints) |
 | top hold, sign-off | 0 ps | **-14.5 ps** at SS and **-11.0 ps** at FF in func, **-63.7 ps** at SS in shift | T13 (T6: -72.0 ps at FF, -293.0 ps in shift) |
 | top slew at SS | at most 320 ps | **386.4 ps** (54 pins; one more at TT) | T13 (T6: 1,434 pins) |
 | top detailed-route violations | 0 | 0 | T5, T6, T13 |
@@ -91,7 +95,7 @@ models outside CI, rumur (Debian package).
 | `make gfi_partition-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-eco`, `-final`, `gfi_partition-views` | the partition flow stage by stage, its timing ECO on the routed database and its views for the top; a stage runs again only when the content of its inputs changes |
 | `make gfi_top-place` and later stages | the top on the partition views named by `PARTITION_VIEWS` |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of each level and the project's own checks |
-| `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, flat timing, insertion and skew, utilization, SLVT share, halo round trip), and each one's failure on its broken case |
+| `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, flat timing, insertion and skew, utilization, SLVT share, halo round trip, the ECO room on the final partition), and each one's failure on its broken case |
 | `make report-stage STAGE=4_cts`, `make picture STAGE=...` | timing summary and layout picture of a saved stage |
 | `signoff run signoff/gfi_top.toml -D revision=REV -D partition_views=DIR -D partition_gds=GDS` | the top's sign-off on a partition run of another revision (by default both follow `revision`) |
 | `make model` | the Murphi models of the halo protocol (rumur), outside CI |
