@@ -58,6 +58,9 @@ endpoints). The hold repair then found 2,006 endpoints below the 20 ps margin at
        final |      20 |       2 |            0 |    +2.5% | -78.728 | -3797.858 | u_engine.g_cmac[0].u_lane.bi[23]$_DFF_P_/D
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
+On the stage's database 203 endpoints miss hold at FF (probe): 152 scan inputs, 37 register data inputs and 14
+others.
+
 After the legalization and the incremental routes that follow the repair, the stage's own report read
 -998.1 ps on 1,062 register inputs. The worst path runs through net ``_027796_``, an inverter's output with six
 pins in a box of 13.6 x 47.0 um, whose global route is 624.2 um long and takes 950 ps of wire delay:
@@ -67,6 +70,10 @@ pins in a box of 13.6 x 47.0 um, whose global route is 624.2 um long and takes 9
         5   96.2   88.1   68.4  802.7 v _080790_/Y (INVx3_ASAP7_75t_L)
        22   38.3  107.8  989.6 1792.4 v wire29400/Y (BUFx16f_ASAP7_75t_L)
    [INFO GRT-0237] Net _027796_ global route wire length: 624.15um
+
+A fresh global route of the repaired database (probe, 30 congestion iterations) stopped with overflow
+(``GRT-0116``). The repairs on the global routes took the cell area from 23,590 um2 (60% of the core) to
+25,649 um2 (65%), above the floorplan's 60%, so the incremental routes found room only far away.
 
 Where the hold misses come from
 ===============================
@@ -94,5 +101,5 @@ Not done
 ========
 
 No detailed route, ECO, final stage, views or sign-off; the figures above are the flow's own and the probes', on
-placement and global-route parasitics. The causes of the incremental routes' detours and of the register tree's
-lag west of the link banks are not yet found.
+placement and global-route parasitics. The register tree's lag west of the link banks is not yet explained, and
+no change against it or against the repairs' area has been tried.
