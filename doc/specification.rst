@@ -676,7 +676,9 @@ The fakeram inputs need about 50 ps of hold at every corner, roughly five buffer
 inputs. A placed partition is therefore budgeted near 30,000 cells. A strip 4 um wide beside each macro pin edge,
 outside the 1.08 um macro halo, is held at 30% placement density for these buffers. Separately, a region in the
 middle of each write-back bay beside the write-data registers is held at 40% so that the rounding ECO (about 140
-gates) can be placed there.
+gates) can be placed there. That region stays held through every later stage of the layout. The register file's
+densest bins (x 50 to 110, y 125 to 150 um) are held at 30% during global placement alone, because the resize step
+and the tree stage add about as much cell area there again.
 
 Stream distribution
 ===================
