@@ -38,6 +38,7 @@ floorplan_inputs = flow/$(1)/config.mk constraints/$(1)_func.sdc $(call stage_sc
 place_inputs = flow/$(1)/config.mk $(wildcard flow/$(1)/place.mk) $(call stage_scripts,place)
 cts_inputs = $(wildcard flow/$(1)/cts.mk) constraints/$(1)_func.sdc $(call stage_scripts,cts)
 route_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,route)
+grt_inputs = $(route_inputs)
 eco_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,eco)
 final_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,final)
 reroute_scripts = eco_buffer eco_hold_delay eco_reroute_prep eco_legalize eco_load eco eco_apply net_rename
@@ -67,7 +68,7 @@ define run_stage
 endef
 
 LEVELS = gfi_partition gfi_top
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-route $(level)-eco \
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-eco \
   $(level)-reroute $(level)-final)
 
 define level_targets
@@ -84,8 +85,13 @@ $(1)-place: $(1)-floorplan
 $(1)-cts: $(1)-place
 	$$(call run_stage,$(1),cts,place,4_cts.odb,$$(call orfs,$(1)) do-cts $$(call cts_after,$(1)))
 
-$(1)-route: $(1)-cts
-	$$(call run_stage,$(1),route,cts,5_route_routed.odb,$$(call orfs,$(1)) do-route && \
+# global routing with its repair, saved on its own so that a detailed route can start from a judged result
+$(1)-grt: $(1)-cts
+	$$(call run_stage,$(1),grt,cts,5_1_grt.odb,$$(call orfs,$(1)) do-5_1_grt)
+
+$(1)-route: $(1)-grt
+	$$(call run_stage,$(1),route,grt,5_route_routed.odb,\
+	  $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(call build_dir,$(1))/results/5_route.odb $(call build_dir,$(1))/results/5_route_routed.odb)
 
 # timing repair on the routed database, which leaves its result as 5_route.odb for the final stage; with

@@ -20,3 +20,20 @@ if {[info exists ::env(GRT_SLEW_MARGIN)] && $::env(GRT_SLEW_MARGIN) ne ""} {
   set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
   utl::info FLW 311 "repair on global routes with a slew margin of $::env(SLEW_MARGIN)%"
 }
+
+# GRT_LAYER_ADJUSTMENTS pairs layer ranges with the share of their capacity that global routing leaves to the
+# detailed router, in place of the platform's share on every layer (set at the floorplan). The adjustments are
+# kept in the database, so the later incremental routes use them too.
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)] && $::env(GRT_LAYER_ADJUSTMENTS) ne ""} {
+  set adjustments $::env(GRT_LAYER_ADJUSTMENTS)
+  if {[llength $adjustments] % 2 != 0} {
+    utl::error FLW 314 "GRT_LAYER_ADJUSTMENTS is not pairs of a layer range and a share: $adjustments"
+  }
+  foreach {layers share} $adjustments {
+    if {![string is double -strict $share] || $share < 0 || $share >= 1} {
+      utl::error FLW 315 "GRT_LAYER_ADJUSTMENTS gives $layers the share $share, not a number from 0 to below 1"
+    }
+    set_global_routing_layer_adjustment $layers $share
+    utl::info FLW 316 "global routing leaves [format %.0f [expr {$share * 100}]]% of $layers to the detailed router"
+  }
+}

@@ -92,7 +92,7 @@ models outside CI, rumur (Debian package).
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: function sign-off of both levels (lock, design, bench, coverage, mutants), the model's program check, the partition through global placement with its floorplan check and that check's failure on a broken floorplan, and the early sign-off of both levels |
-| `make gfi_partition-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-eco`, `-final`, `gfi_partition-views` | the partition flow stage by stage, its timing ECO on the routed database and its views for the top; a stage runs again only when the content of its inputs changes |
+| `make gfi_partition-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `gfi_partition-views` | the partition flow stage by stage (`-grt` is global routing with its repair, `-route` the detailed route from it), its timing ECO on the routed database and its views for the top; a stage runs again only when the content of its inputs changes |
 | `make gfi_top-place` and later stages | the top on the partition views named by `PARTITION_VIEWS` |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of each level and the project's own checks |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, flat timing, insertion and skew, utilization, SLVT share, halo round trip, the ECO room on the final partition), and each one's failure on its broken case |
