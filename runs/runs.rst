@@ -384,3 +384,23 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0 after 23 extra iterations
      - not run
      - 39,576
+   * - P25 (p25_partition_layer_shares.rst)
+     - gfi_partition, 84915b7 (global routing leaves 25% of M2 and M3, 10% of M4 and none of M5 and M6 to the
+       detailed router)
+     - detailed route, stopped in its tenth pass
+     - -4.4 (after the tree, placement parasitics), -1.0 (global-route stage report)
+     - -0.004 (global-route stage report)
+     - -11.5 at SS after the tree; +32.5 at SS and no endpoint below 0 at FF on the global routes
+     - 0 after 2 extra iterations
+     - 5,461 after pass 9 (stopped)
+     - 39,576
+   * - P25b (p25_partition_layer_shares.rst)
+     - gfi_partition, 84915b7 with 25% of M2 to M4 and 10% of M5 and M6 left to the detailed router (the
+       shares that the flow sets from the next commit), from P25's tree stage
+     - detailed route, stopped in its seventeenth pass
+     - -7.7 (global-route stage report)
+     - -0.063 (global-route stage report)
+     - +45.7 at SS and no endpoint below 0 at FF on the global routes
+     - 0 after 5 extra iterations
+     - 134 after pass 15 (stopped)
+     - 39,576

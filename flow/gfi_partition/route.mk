@@ -8,12 +8,13 @@ export GRT_DEFAULT_RULE_CLOCKS = 1
 # every layer. Over the SRAMs, which block M1 to M4, M6 is the only horizontal layer, and with a quarter of it
 # held back the register tree's trunks went round the first link bank under its south edge (a three-pin net of
 # 62 um half perimeter took about 185 um), so that the leaves west of the bank came up to 60 ps later at FF
-# than on placement parasitics. With these shares a fresh global route of run P24's tree stage kept every
-# register's clock arrival at FF within -22.6 and +19.3 ps of its placement estimate, and read -92.7 ps setup
-# and -6.2 ps hold before repair, against -405.2 and -42.3 ps with the platform's (the trials are in run P25's
-# record). M2 and M3 keep the platform's share for pin access, M4, which carries the SRAM pins, a tenth; M5
-# and M6 were a quarter full.
-export GRT_LAYER_ADJUSTMENTS = M2-M3 0.25 M4 0.10 M5-M6 0.0
+# than on placement parasitics. With a tenth of M5 and M6 held back, a fresh global route of run P24's tree
+# stage kept every register's clock arrival at FF within -22.7 and +18.7 ps of its placement estimate and read
+# -164.5 ps setup and -11.0 ps hold before repair, against -405.2 and -42.3 ps with the platform's shares.
+# M2 to M4 keep the platform's quarter: with a tenth of M4 and none of M5 and M6 (run P25) timing was better
+# still, but its detailed route kept more violations after every pass (8,987 after the fifth against 1,769 in
+# run P25b, which has these shares) and did not converge (the trials are in run P25's record).
+export GRT_LAYER_ADJUSTMENTS = M2-M4 0.25 M5-M6 0.10
 # Repair on global-route parasitics. It was skipped while timing held after the tree (it once took over 40
 # minutes), but in run P9 placement parasitics read -16.7 ps after the tree and global routing -150.5 ps
 # (TNS -108 ns): the engine's operand selects, buffered on placement estimates, run long on the routed

@@ -12,9 +12,11 @@ the sweep sequencer, an eight-port halo crossbar and the stream distribution. Th
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
 that pass against it, with coverage and mutant checks in CI. Both levels are routed to a GDS with a sign-off
 run on record, and no run ends `SIGNOFF PASS`. Both runs are of the RTL of commit 2a7b4fa, before the stream
-port's beat decision and the top's full scan were mended. The current RTL's partition (run P24) has reached
-global routing only, where the repair on the global routes ended at -78.7 ps hold at FF and its incremental
-routes left -998.1 ps setup (see its record); the current top is not laid out.
+port's beat decision and the top's full scan were mended. The current RTL's partition is within 8 ps of
+timing on its global routes now that global routing leaves more of M5 and M6 to itself (run P25b: -7.7 ps
+setup at SS, no hold miss at FF), but it has no routed database yet: its detailed route came down to 134
+violations in sixteen passes and was stopped in its seventeenth. It has no final stage, views or
+sign-off run, and the current top is not laid out.
 Run P15, the partition (P14's routes
 after the flow's ECO stage of threshold swaps), passes 25 checks, among them LVS, DRC, routing, parasitics,
 gate simulation, equivalence, mutants, power and IR; slack (-172.3 ps setup at SS, -20.4 ps hold at FF,
@@ -60,7 +62,7 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | partition static IR drop (estimate) | at most 0.5% | 0.43% (P9: 0.35%) | P15, whole sign-off |
 | partition utilization of the free core | | 44.0% (90,996 cells) | `make utilization` on P9 |
 | SLVT share of cells | at most 25% | 10.7% partition (P15; 8.4% in P14 before the swaps), 4.5% top (T13) | `scripts/slvt_share.tcl` on each final database |
-| ECO regions in the write-back bays | held at 40% through every stage | 14.5% and 8.8% full on the global routes; no final database yet, so `make eco_room` has not run on one | P24, the flow's ECO-room lines (FLW-0391) |
+| ECO regions in the write-back bays | held at 40% through every stage | 15.5% and 1.4% full on the global routes; no final database yet, so `make eco_room` has not run on one | P25b, the flow's ECO-room lines (FLW-0391) |
 | scan chains, partition | 16 in one clock domain | 16 chains of 655 or 656 flops; shift simulation passes on P9's final netlist | `make scan_shift-gfi_partition`, P9 |
 | top outline | two rows of four, spine about 85 um | die 1026.378 x 430.920 um (442,287 um2; core 438,359 um2), spine 86.4 um, channels 10.42 um | T2 to T5 |
 | top setup at SS, sign-off | 0 ps | **-67.3 ps** (3 endpoints, 0.10 ns in all) | T13, sign-off on P15's released views, RTL of 2a7b4fa (T6 on P9's: -237.3 ps, 623 endpoints) |
@@ -78,6 +80,8 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | partition clock pins over 60 ps after the tree, clock gates copied (SS, placement parasitics) | | 6 of 10,548 (worst 196.9 ps), against 3,212 in P9; global routing still congested | trial tree on P13's placement, not routed |
 | partition setup on global routes, room kept in the register file's crowded bins during global placement | | -12.5 ps (TNS -0.24 ns; P14's placement: -578.4 ps); -19.0 ps with each clock gate kept at its nearest registers, 5 clock pins over 60 ps at SS (P23: 22) | P23 and P23c, global-route stage reports, not signed off |
 | partition detailed-route violations after pass 5, same placement | 0 at the end | 286 (P14: 1,971; P19: 4,069) | P23 |
+| partition setup and hold on global routes, current RTL, global routing leaving a tenth of M5 and M6 | | -7.7 ps setup at SS (TNS -0.063 ns), no hold miss at FF; clock arrivals at FF within -21.0 and +12.8 ps of the tree stage's estimate (P24, 25% of every layer: -998.1 ps setup and -78.7 ps hold at FF after its repair) | P25b, global-route stage report and probes |
+| partition detailed-route violations, current RTL | 0 at the end | 134 after pass 15, when stopped (P25b); after pass 5, 1,769 (P25b) and 8,987 (P25, a tenth of M4 and none of M5 and M6 held back in global routing); the rest lie in the engine south and east of the register file | P25, P25b, the router's counts |
 | top setup on global routes, stream distribution with a pointer copy a destination | | -61.6 ps on 20 endpoints (TNS -0.21 ns), hold +10.9 ps (slow corner); T10 with one pointer: -204.5 ps (TNS -51.01 ns) | T13 (T12's placement, commit 2a7b4fa, on P15's released views), stage report on the global routes; its sign-off is in the rows above |
 | top crossbar response path from a partition's ready, on global routes | 0 ps | +112.2 ps (T6 sign-off: -237.3 ps) | T7, early views of P12, global routes without repair |
 
