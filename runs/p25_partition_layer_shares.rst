@@ -153,10 +153,10 @@ Detailed route
 ==============
 
 The flow's detailed route (``make gfi_partition-route``, twelve threads, the machine to itself) started from the
-global-route stage's database at 01:35 and was stopped by hand during its tenth pass, at 03:20, since it was not
-converging: each pass took off about a tenth of what was left.
-Violations after each pass (pass times in minutes; peak memory 37.0 GB), with run P23's (RTL of bb0d494, the
-platform's shares, stopped after its fifth pass for a saved database):
+global-route stage's database at 01:35 and was stopped by hand early in its eleventh pass (pass 10), at 03:20,
+since it was not converging: each pass took off about a tenth of what was left. Violations after each pass
+(pass times in minutes; peak memory 37.0 GB), with run P23's (RTL of bb0d494, the platform's shares, stopped
+after its fifth pass for a saved database):
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +329,7 @@ come down to about 130 violations and was taking off fewer than ten a pass. Viol
      -
      -
 
-The router's report after the tenth pass (``5_route_drc.rpt-10``) placed 402 violations: 160 on M2, 100 on M3,
+The router's report after pass 10 (``5_route_drc.rpt-10``) placed 402 violations: 160 on M2, 100 on M3,
 72 on M4, 33 on M5; 190 end-of-line keep-outs, 82 shorts; 195 of them in x 100 to 120, y 120 to 140 um, and
 nearly all the rest in x 100 to 140, y 60 to 160 um, the engine south and east of the register file's blocked
 rectangle. After the fifth pass that bin held 574 of 1,769 in P25b and 1,848 of 8,987 in P25, so the crowding

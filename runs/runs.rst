@@ -387,7 +387,7 @@ hold at the fast corner. Area is the core area. Records are in the files named i
    * - P25 (p25_partition_layer_shares.rst)
      - gfi_partition, 84915b7 (global routing leaves 25% of M2 and M3, 10% of M4 and none of M5 and M6 to the
        detailed router)
-     - detailed route, stopped in its tenth pass
+     - detailed route, stopped early in its eleventh pass
      - -4.4 (after the tree, placement parasitics), -1.0 (global-route stage report)
      - -0.004 (global-route stage report)
      - -11.5 at SS after the tree; +32.5 at SS and no endpoint below 0 at FF on the global routes

@@ -34,6 +34,7 @@ if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)] && $::env(GRT_LAYER_ADJUSTMENTS) 
       utl::error FLW 315 "GRT_LAYER_ADJUSTMENTS gives $layers the share $share, not a number from 0 to below 1"
     }
     set_global_routing_layer_adjustment $layers $share
-    utl::info FLW 316 "global routing leaves [format %.0f [expr {$share * 100}]]% of $layers to the detailed router"
+    set percent [format %.0f [expr {$share * 100}]]
+    utl::info FLW 316 "global routing leaves $percent% of $layers to the detailed router"
   }
 }
