@@ -236,9 +236,9 @@ the macros; ECO regions 15.5% and 1.4% full (16 cells moved out). Clock arrivals
 ps from the tree stage's placement parasitics (median -2.2 ps).
 
 P25b's detailed route (the flow's, twelve threads, the machine to itself but for short probes at two threads)
-started at 03:37 and was stopped by hand in its seventeenth pass; it had
-come down to about 130 violations and was taking off fewer than ten a pass. Violations after each pass
-(minutes a pass; peak memory 36.9 GB):
+started at 03:37 and was stopped by hand in its twenty-third pass, at 05:56; it had come down to 37
+violations, the same after its last two passes. Violations after each pass (minutes a pass, read from the
+router's own lines; peak memory 36.9 GB):
 
 .. list-table::
    :header-rows: 1
@@ -328,13 +328,44 @@ come down to about 130 violations and was taking off fewer than ten a pass. Viol
      - 11.3
      -
      -
+   * - 16
+     - 114
+     - 7.6
+     -
+     -
+   * - 17
+     - 114
+     - 6.1
+     -
+     -
+   * - 18
+     - 44
+     - 6.4
+     -
+     -
+   * - 19
+     - 38
+     - 1.1
+     -
+     -
+   * - 20
+     - 37
+     - 0.7
+     -
+     -
+   * - 21
+     - 37
+     - 0.7
+     -
+     -
 
 The router's report after pass 10 (``5_route_drc.rpt-10``) placed 402 violations: 160 on M2, 100 on M3,
 72 on M4, 33 on M5; 190 end-of-line keep-outs, 82 shorts; 195 of them in x 100 to 120, y 120 to 140 um, and
 nearly all the rest in x 100 to 140, y 60 to 160 um, the engine south and east of the register file's blocked
 rectangle. After the fifth pass that bin held 574 of 1,769 in P25b and 1,848 of 8,987 in P25, so the crowding
-there is the placement's, whatever the layer shares.
+there is the placement's, whatever the layer shares. After pass 20 (``5_route_drc.rpt-20``) the 37 left were
+23 on M2, 7 on M3, 5 on M4, one on M5 and one on V4 (18 end-of-line keep-outs, 7 metal spacings, 6 shorts),
+21 of them in x 100 to 120, y 120 to 140 um and 12 in x 100 to 120, y 80 to 100 um.
 
-No routed database exists for P25b either: no ECO, final stage, views or sign-off. A route of the whole
-schedule from its global routes would take about 100 minutes to this point, and the last violations may need
-room kept in that area during global placement, as the register file has.
+No routed database exists for P25b either, since the stopped route wrote none: no ECO, final stage, views or
+sign-off. The route of its global routes through the flow's whole schedule took 139 minutes to this point.

@@ -397,10 +397,10 @@ hold at the fast corner. Area is the core area. Records are in the files named i
    * - P25b (p25_partition_layer_shares.rst)
      - gfi_partition, 84915b7 with 25% of M2 to M4 and 10% of M5 and M6 left to the detailed router (the
        shares that the flow sets from the next commit), from P25's tree stage
-     - detailed route, stopped in its seventeenth pass
+     - detailed route, stopped in its twenty-third pass
      - -7.7 (global-route stage report)
      - -0.063 (global-route stage report)
      - +45.7 at SS and no endpoint below 0 at FF on the global routes
      - 0 after 5 extra iterations
-     - 134 after pass 15 (stopped)
+     - 37 after pass 21 (stopped)
      - 39,576

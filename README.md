@@ -14,8 +14,8 @@ that pass against it, with coverage and mutant checks in CI. Both levels are rou
 run on record, and no run ends `SIGNOFF PASS`. Both runs are of the RTL of commit 2a7b4fa, before the stream
 port's beat decision and the top's full scan were mended. The current RTL's partition is within 8 ps of
 timing on its global routes now that global routing leaves more of M5 and M6 to itself (run P25b: -7.7 ps
-setup at SS, no hold miss at FF), but it has no routed database yet: its detailed route came down to 134
-violations in sixteen passes and was stopped in its seventeenth. It has no final stage, views or
+setup at SS, no hold miss at FF), but it has no routed database yet: its detailed route came down to 37
+violations in 22 passes and was stopped in its twenty-third. It has no final stage, views or
 sign-off run, and the current top is not laid out.
 Run P15, the partition (P14's routes
 after the flow's ECO stage of threshold swaps), passes 25 checks, among them LVS, DRC, routing, parasitics,
@@ -81,7 +81,7 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | partition setup on global routes, room kept in the register file's crowded bins during global placement | | -12.5 ps (TNS -0.24 ns; P14's placement: -578.4 ps); -19.0 ps with each clock gate kept at its nearest registers, 5 clock pins over 60 ps at SS (P23: 22) | P23 and P23c, global-route stage reports, not signed off |
 | partition detailed-route violations after pass 5, same placement | 0 at the end | 286 (P14: 1,971; P19: 4,069) | P23 |
 | partition setup and hold on global routes, current RTL, global routing leaving a tenth of M5 and M6 | | -7.7 ps setup at SS (TNS -0.063 ns), no hold miss at FF; clock arrivals at FF within -21.0 and +12.8 ps of the tree stage's estimate (P24, 25% of every layer: -998.1 ps setup and -78.7 ps hold at FF after its repair) | P25b, global-route stage report and probes |
-| partition detailed-route violations, current RTL | 0 at the end | 134 after pass 15, when stopped (P25b); after pass 5, 1,769 (P25b) and 8,987 (P25, a tenth of M4 and none of M5 and M6 held back in global routing); the rest lie in the engine south and east of the register file | P25, P25b, the router's counts |
+| partition detailed-route violations, current RTL | 0 at the end | 37 after passes 20 and 21, when stopped (P25b); after pass 5, 1,769 (P25b) and 8,987 (P25, a tenth of M4 and none of M5 and M6 held back in global routing); the rest lie in the engine south and east of the register file | P25, P25b, the router's counts |
 | top setup on global routes, stream distribution with a pointer copy a destination | | -61.6 ps on 20 endpoints (TNS -0.21 ns), hold +10.9 ps (slow corner); T10 with one pointer: -204.5 ps (TNS -51.01 ns) | T13 (T12's placement, commit 2a7b4fa, on P15's released views), stage report on the global routes; its sign-off is in the rows above |
 | top crossbar response path from a partition's ready, on global routes | 0 ps | +112.2 ps (T6 sign-off: -237.3 ps) | T7, early views of P12, global routes without repair |
 
