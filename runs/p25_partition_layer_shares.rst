@@ -236,7 +236,7 @@ the macros; ECO regions 15.5% and 1.4% full (16 cells moved out). Clock arrivals
 ps from the tree stage's placement parasitics (median -2.2 ps).
 
 P25b's detailed route (the flow's, twelve threads, the machine to itself but for short probes at two threads)
-started at 03:37 and was stopped by hand in its twenty-third pass, at 05:56; it had come down to 37
+started at 03:37 and was stopped by hand in its twenty-third pass, at 05:55; it had come down to 37
 violations, the same after its last two passes. Violations after each pass (minutes a pass, read from the
 router's own lines; peak memory 36.9 GB):
 
@@ -368,4 +368,4 @@ there is the placement's, whatever the layer shares. After pass 20 (``5_route_dr
 21 of them in x 100 to 120, y 120 to 140 um and 12 in x 100 to 120, y 80 to 100 um.
 
 No routed database exists for P25b either, since the stopped route wrote none: no ECO, final stage, views or
-sign-off. The route of its global routes through the flow's whole schedule took 139 minutes to this point.
+sign-off. The route of its global routes through the flow's whole schedule took 138 minutes to this point.
