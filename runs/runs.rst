@@ -404,3 +404,22 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0 after 5 extra iterations
      - 37 after pass 21 (stopped)
      - 39,576
+   * - P26 (p26_partition_route.rst)
+     - gfi_partition, P25b's global routes; the flow of a9ce2ff, then the detailed route ended after pass 40
+       (route settings of the next commit)
+     - detailed route to pass 40, routed database written; clean-up ended in its first pass
+     - -7.7 (P25b's global-route stage report)
+     - -0.063 (same)
+     - no endpoint below 0 at FF on the global routes (P25b)
+     - 0 (P25b)
+     - 13 after pass 40 (four spots in the register file's read selects)
+     - 39,576
+   * - T15 (t15_top_current_rtl.rst)
+     - gfi_top, current RTL (a9ce2ff) on early views of P25b's tree stage
+     - tree stage and shift-mode hold (to be run again on released views)
+     - -248.6 at placement (ideal clocks), -64.1 after the tree (placement parasitics)
+     - -5.37 at placement, -1.66 after the tree
+     - -54.8 after the tree's hold repair (7,836 buffers); shift mode +19.8 after 722 buffers
+     - not run
+     - not run
+     - 438,359

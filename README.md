@@ -12,11 +12,15 @@ the sweep sequencer, an eight-port halo crossbar and the stream distribution. Th
 The design is **not signed off**. Both levels have RTL, a bit-exact reference model and self-checking benches
 that pass against it, with coverage and mutant checks in CI. Both levels are routed to a GDS with a sign-off
 run on record, and no run ends `SIGNOFF PASS`. Both runs are of the RTL of commit 2a7b4fa, before the stream
-port's beat decision and the top's full scan were mended. The current RTL's partition is within 8 ps of
-timing on its global routes now that global routing leaves more of M5 and M6 to itself (run P25b: -7.7 ps
-setup at SS, no hold miss at FF), but it has no routed database yet: its detailed route came down to 37
-violations in 22 passes and was stopped in its twenty-third. It has no final stage, views or
-sign-off run, and the current top is not laid out.
+port's beat decision and the top's full scan were mended. The current RTL's partition is within 8 ps of timing
+on its global routes now that global routing leaves more of M5 and M6 to itself (run P25b: -7.7 ps setup at
+SS, no hold miss at FF). Its detailed route (run P26) came to 13 violations after pass 32, four spots in one
+square micrometre among the register file's read selects, and kept them through pass 50; the flow now ends the
+route after pass 40 and routes the nets of the violations left again in a clean-up step
+(`flow/scripts/route_cleanup.tcl`). Its capped route wrote the current RTL's first routed database, with the
+same 13 violations after pass 40 (2 h 42 min, 37.1 GB); the clean-up was ended in its first pass. There is no
+final stage, views or sign-off run of it yet. The current top is placed and its tree built on early partition
+views (run T15, not routed), with every flop but the four reset synchronizer stages on a scan chain.
 Run P15, the partition (P14's routes
 after the flow's ECO stage of threshold swaps), passes 25 checks, among them LVS, DRC, routing, parasitics,
 gate simulation, equivalence, mutants, power and IR; slack (-172.3 ps setup at SS, -20.4 ps hold at FF,
@@ -74,14 +78,14 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | **763.2 ps** at SS, 564.4 ps at FF | `make insertion_skew` on T13 with P15 (T6 with P9: 700.0 ps) |
 | skew across partitions | at most 100 ps | **198.1 ps** at SS, **171.8 ps** at FF | same run (T6: 199.9 ps) |
 | flat timing across the hierarchy | 0 ps | **-172 ps** setup at SS (the partition's own), **-22 ps** hold at FF, **-64 ps** hold in shift | `make flat_timing` on T13 with P15 (T6 with P9: -424, -87, -293 ps) |
-| scan chains, top | 8 by clock domain, every flop on a chain | 7 core_clk chains of 1,397 or 1,398 flops and one fabric_clk chain of 219 (the register slave and the fabric side of the crossing included); **4 flops on no chain**, the stages of the two reset synchronizers, which keep their asynchronous reset (no ASAP7 scan flop has one) and are bypassed in test_mode; shift simulation passes through all 136 port chains (2,796 bits) | current RTL at global placement on early partition views, `make check-top-floorplan` and `make scan_shift-gfi_top` (T6, older RTL: fabric chain of 110, 113 flops off the chains) |
+| scan chains, top | 8 by clock domain, every flop on a chain | 7 core_clk chains of 1,397 or 1,398 flops and one fabric_clk chain of 219 (the register slave and the fabric side of the crossing included); **4 flops on no chain**, the stages of the two reset synchronizers, which keep their asynchronous reset (no ASAP7 scan flop has one) and are bypassed in test_mode; shift simulation passes through all 136 port chains (2,796 bits) | current RTL at global placement on early partition views (run T15), `make check-top-floorplan`, and `make scan_shift-gfi_top` on an earlier placement of it (T6, older RTL: fabric chain of 110, 113 flops off the chains) |
 | static IR drop, top (estimate) | at most 1.5% | **5.78%** (VDD), **5.70%** (VSS), each bump fed along its strap over its pad; the worst nodes are the points where each partition's whole current is drawn; the top's own cells at most 2.4% | T13 sign-off, grid of commit f579fd5 (T6 on the earlier grid: 28.1%) |
 | partition setup after the tree and on global routes, select registers copied | | -10.4 ps after the tree, -20.5 ps on global routes (TNS -0.02 ns) | P11, commit c10313f, not routed in detail |
 | partition clock pins over 60 ps after the tree, clock gates copied (SS, placement parasitics) | | 6 of 10,548 (worst 196.9 ps), against 3,212 in P9; global routing still congested | trial tree on P13's placement, not routed |
 | partition setup on global routes, room kept in the register file's crowded bins during global placement | | -12.5 ps (TNS -0.24 ns; P14's placement: -578.4 ps); -19.0 ps with each clock gate kept at its nearest registers, 5 clock pins over 60 ps at SS (P23: 22) | P23 and P23c, global-route stage reports, not signed off |
 | partition detailed-route violations after pass 5, same placement | 0 at the end | 286 (P14: 1,971; P19: 4,069) | P23 |
 | partition setup and hold on global routes, current RTL, global routing leaving a tenth of M5 and M6 | | -7.7 ps setup at SS (TNS -0.063 ns), no hold miss at FF; clock arrivals at FF within -21.0 and +12.8 ps of the tree stage's estimate (P24, 25% of every layer: -998.1 ps setup and -78.7 ps hold at FF after its repair) | P25b, global-route stage report and probes |
-| partition detailed-route violations, current RTL | 0 at the end | 37 after passes 20 and 21, when stopped (P25b); after pass 5, 1,769 (P25b) and 8,987 (P25, a tenth of M4 and none of M5 and M6 held back in global routing); the rest lie in the engine south and east of the register file | P25, P25b, the router's counts |
+| partition detailed-route violations, current RTL | 0 at the end | 13 after pass 40, the routed database's (P26; the clean-up not yet run to its end); the full schedule kept 13 from pass 32 to pass 50 (P26, stopped in pass 51 after 4 hours) and P25b 37 after passes 20 and 21; after pass 5, 1,769 (P25b, P26) and 8,987 (P25, a tenth of M4 and none of M5 and M6 held back in global routing) | P25, P25b, P26, the router's counts |
 | top setup on global routes, stream distribution with a pointer copy a destination | | -61.6 ps on 20 endpoints (TNS -0.21 ns), hold +10.9 ps (slow corner); T10 with one pointer: -204.5 ps (TNS -51.01 ns) | T13 (T12's placement, commit 2a7b4fa, on P15's released views), stage report on the global routes; its sign-off is in the rows above |
 | top crossbar response path from a partition's ready, on global routes | 0 ps | +112.2 ps (T6 sign-off: -237.3 ps) | T7, early views of P12, global routes without repair |
 
@@ -96,7 +100,7 @@ models outside CI, rumur (Debian package).
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: function sign-off of both levels (lock, design, bench, coverage, mutants), the model's program check, the partition through global placement with its floorplan check and that check's failure on a broken floorplan, and the early sign-off of both levels |
-| `make gfi_partition-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `gfi_partition-views` | the partition flow stage by stage (`-grt` is global routing with its repair, `-route` the detailed route from it), its timing ECO on the routed database and its views for the top; a stage runs again only when the content of its inputs changes |
+| `make gfi_partition-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `gfi_partition-views` | the partition flow stage by stage (`-grt` is global routing with its repair, `-route` the detailed route from it, to pass 40, with a clean-up that routes the nets of the violations left again), its timing ECO on the routed database and its views for the top; a stage runs again only when the content of its inputs changes |
 | `make gfi_top-place` and later stages | the top on the partition views named by `PARTITION_VIEWS` |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of each level and the project's own checks |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, flat timing, insertion and skew, utilization, SLVT share, halo round trip, the ECO room on the final partition), and each one's failure on its broken case |
