@@ -31,7 +31,7 @@ floorplan_scripts = macro_place partition_pins keepouts partition_pdn scan_swap
 place_scripts = place_pre_global place_post_global scan_stitch place_pre_detail place_post_detail eco_room
 cts_scripts = cts_pre cts_post eco_room
 grt_scripts = route_pre_global route_post_global route_pre_detail eco_room
-route_scripts = $(grt_scripts) route_cleanup eco_route_args
+route_scripts = $(grt_scripts)
 eco_scripts = eco eco_apply eco_load net_rename
 final_scripts = final_pre_report
 stage_scripts = $(wildcard $(foreach script,$($(1)_scripts),flow/scripts/$(script).tcl))
@@ -92,9 +92,7 @@ $(1)-grt: $(1)-cts
 
 $(1)-route: $(1)-grt
 	$$(call run_stage,$(1),route,grt,5_route_routed.odb,\
-	  $$(call orfs,$(1)) do-5_2_route && \
-	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_cleanup.tcl RUN_LOG_NAME_STEM=5_2_route_cleanup && \
-	  $$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(call build_dir,$(1))/results/5_route.odb $(call build_dir,$(1))/results/5_route_routed.odb)
 
 # timing repair on the routed database, which leaves its result as 5_route.odb for the final stage; with

@@ -406,20 +406,22 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 39,576
    * - P26 (p26_partition_route.rst)
      - gfi_partition, P25b's global routes; the flow of a9ce2ff, then the detailed route ended after pass 40
-       (route settings of the next commit)
-     - detailed route to pass 40, routed database written; clean-up ended in its first pass
-     - -7.7 (P25b's global-route stage report)
-     - -0.063 (same)
-     - no endpoint below 0 at FF on the global routes (P25b)
+       (route settings of 6476cb9), fill, ECO stage, final and views of the next commit (build folder p25b)
+     - final, views and whole sign-off (SIGNOFF OPEN with the routing row; the first run, before that row,
+       ended SIGNOFF FAIL on routing)
+     - -27.8 (sign-off, SS; 22 endpoints)
+     - -0.19 (sign-off)
+     - func met at every corner; shift -13.0 at FF (7 endpoints from halo_req_in_addr)
      - 0 (P25b)
-     - 13 after pass 40 (four spots in the register file's read selects)
+     - 13 router violations after pass 40 (sign-off routing check); sign-off DRC 0
      - 39,576
    * - T15 (t15_top_current_rtl.rst)
-     - gfi_top, current RTL (a9ce2ff) on early views of P25b's tree stage
-     - tree stage and shift-mode hold (to be run again on released views)
-     - -248.6 at placement (ideal clocks), -64.1 after the tree (placement parasitics)
-     - -5.37 at placement, -1.66 after the tree
-     - -54.8 after the tree's hold repair (7,836 buffers); shift mode +19.8 after 722 buffers
-     - not run
-     - not run
+     - gfi_top, current RTL (a9ce2ff) on early views of P25b's tree stage through the detailed route; ECO stage,
+       final and sign-off on P26's released views and GDS
+     - final and whole sign-off (SIGNOFF OPEN)
+     - -134.0 (sign-off, SS; -60.3 on the global routes, early views)
+     - -3.81 (sign-off)
+     - -78.4 at SS, -75.6 at FF (2,311 endpoints) in func (sign-off)
+     - 0
+     - 0 after pass 6; sign-off DRC 0 on 907 of 4,532 windows
      - 438,359

@@ -29,6 +29,21 @@ gfi_partition-p15,setup_slack_ns,-0.172259
 gfi_partition-p15,synth_cells,68396
 gfi_partition-p15,timed_endpoints,48580
 gfi_partition-p15,wire_length_um,1.13642e+06
+gfi_partition-p25b,bench_lanes,1
+gfi_partition-p25b,bench_link_cycles,1516
+gfi_partition-p25b,cell_area_um2,14361.3
+gfi_partition-p25b,core_area_um2,39576.1
+gfi_partition-p25b,die_area_um2,40672.8
+gfi_partition-p25b,excepted_endpoints,0
+gfi_partition-p25b,exceptions,2
+gfi_partition-p25b,hold_slack_ns,-0.012963
+gfi_partition-p25b,link_cycles_times_lanes,1516
+gfi_partition-p25b,period_ns,0.909
+gfi_partition-p25b,power_mw,79.7846
+gfi_partition-p25b,setup_slack_ns,-0.027823
+gfi_partition-p25b,synth_cells,68437
+gfi_partition-p25b,timed_endpoints,48550
+gfi_partition-p25b,wire_length_um,1.08293e+06
 gfi_top-base,bench_lanes,1
 gfi_top-base,bench_link_cycles,1539
 gfi_top-base,cell_area_um2,9375.32
@@ -61,3 +76,19 @@ gfi_top-t13,setup_slack_ns,-0.067345
 gfi_top-t13,synth_cells,41705
 gfi_top-t13,timed_endpoints,48598
 gfi_top-t13,wire_length_um,1.78181e+06
+gfi_top-t15,bench_lanes,1
+gfi_top-t15,bench_link_cycles,1539
+gfi_top-t15,cell_area_um2,11085.9
+gfi_top-t15,core_area_um2,438359
+gfi_top-t15,die_area_um2,442287
+gfi_top-t15,excepted_endpoints,754
+gfi_top-t15,exceptions,13
+gfi_top-t15,hold_slack_ns,-0.078374
+gfi_top-t15,link_cycles_times_lanes,1539
+gfi_top-t15,max_delays_ns,0.909
+gfi_top-t15,period_ns,0.909
+gfi_top-t15,power_mw,647.683
+gfi_top-t15,setup_slack_ns,-0.133962
+gfi_top-t15,synth_cells,41784
+gfi_top-t15,timed_endpoints,48602
+gfi_top-t15,wire_length_um,1.78877e+06

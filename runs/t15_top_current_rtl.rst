@@ -78,5 +78,155 @@ the top's cells in the spine):
 
 .. image:: pictures/t15_gfi_top_cts.png
 
-Not run: global routing and later stages. The top is to be laid out from this placement on the partition's
-released views once the partition is final.
+Global routing
+==============
+
+The top went on from this tree stage, still on the early views, while the partition's final stage was not
+yet written: global routing with its repair at three threads (``make gfi_top-grt REVISION=t15``, 39 min 37 s,
+5.8 GB), beside the partition's route clean-up and final stages.
+
+.. code-block:: text
+
+   Total            18482149       3120149           16.88%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1914580 um
+   [INFO RSZ-0034] Found 600 slew violations.
+   [INFO RSZ-0038] Inserted 1116 buffers in 539 nets.
+   [INFO RSZ-0094] Found 203 endpoints with setup violations.
+       0* | ... |  -92.863 | ... |    203 | u_stream_dist.g_out\[3\].main_data\[253\]$_DFF_P_/D
+    final | ... |  -60.316 | ... |     25 | u_stream_dist.g_in\[3\].header_pointer\[1\]$_SDFFE_PN0P_/D
+   [INFO RSZ-0046] Found 611 endpoints with hold violations.
+    final |       0 |     239 |            0 |    +0.0% | -80.758 | -80.758 | u_stream_dist.g_in[3].entry0_data[243]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 239 hold buffers.
+   [INFO FLW-0160] clock pin slew at the slow corner: worst 92.5 ps at u_sequencer_stages.g_column[2].done_return[1]$_DFF_P_/CLK; 7 of 10143 pins over 60 ps
+
+No overflow. Setup ends at -60.3 ps on 25 endpoints, the worst an input stage's header pointer (the read
+pointer's loop through the stage's entry select). Hold is left on one endpoint: the repair stayed at -80.758 ps
+for all its iterations. A probe on the saved database (fast corner alone, placement parasitics, propagated
+clocks, the functional SDC; not committed) gives the path:
+
+.. code-block:: text
+
+   365.6 ^ u_stream_dist.g_in[3].header_pointer[1]$_SDFFE_PN0P_/CLK   (spine tree, clock_east, clone_1_clock_spine_3)
+   411.6 v u_stream_dist.g_in[3].entry0_data[243]$_DFF_P_/SI          (straight from the pointer's QN, fanout 7)
+   494.3 ^ u_stream_dist.g_in[3].entry0_data[243]$_DFF_P_/CLK         (entry gate behind five balance BUFx2)
+   slack -77.6 ps
+
+It is a scan hop from a register on the spine tree to a gated entry register clocked 129 ps later, with no
+delay on the hop; the pointer's QN also drives the stage's functional select, whose setup is the worst of the
+run. Why the repair put no delay cell on the SI branch was not read.
+
+Detailed route
+==============
+
+The detailed route started from these global routes at eight threads at 15:37 (``make gfi_top-route
+REVISION=t15``, early views), beside the partition's sign-off. The partition's released LEF, written later from
+its final database, differs from the early LEF in the obstruction rectangles only (they reach to 0.421 and
+0.445 um from its lower left corner, where the early ones began at 1.35 and 1.327 um), so the top is routed
+against obstructions that leave about a micrometre more at two edges of each partition than the final one.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22130.     (pass 0)
+   [INFO DRT-0199]   Number of violations = 3151.      (pass 1)
+   [INFO DRT-0199]   Number of violations = 2059.      (pass 2)
+   [INFO DRT-0199]   Number of violations = 47.        (pass 3)
+   [INFO DRT-0199]   Number of violations = 10.        (passes 4 and 5, guides tiles)
+   [INFO DRT-0199]   Number of violations = 0.         (pass 6, stubborn tiles)
+   Total wire length = 1788768 um.   Total number of vias = 763404.
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 1:23:20[h:]min:sec. CPU time: user 32257.35 sys 1981.80 (684%). Peak memory: 18962640KB.
+
+T13's route of the same schedule took 3 h 17 min at eight threads beside other runs; this one 1 h 23 min.
+
+ECO stage and final
+===================
+
+The fill, then the flow's ECO stage and the final stage, now with P26's released views and GDS
+(``PARTITION_VIEWS`` and ``PARTITION_GDS`` in the environment; the ORFS steps run directly, since make would
+key the tree stage on the released models and lay the top out again):
+
+.. code-block:: text
+
+   worst slack max -139.98   worst slack min -78.37   tns max -23315.63
+   [INFO RSZ-0094] Found 534 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 255 instances: 0 up, 0 up match, 0 down, 255 VT
+   worst slack max -133.96   worst slack min -78.37   tns max -3804.69
+
+On the extraction and the released views, setup is -140.0 ps before the swaps, where the global routes on the
+early views read -60.3 ps. The worst path after the swaps (final stage report, SS) is again partition 6's
+``stream_out_valid`` into an output node's main clock gate: the view gives the output 561.6 ps after the
+partition's clock pin (P15's: 597.6 ps), and the enable then runs through an OA21, an inverter, an AND3 and
+five slew buffers of a 39-load tree to ``u_stream_dist.g_out[3].u_main_gate.u_icg/ENA`` at 1,294.7 ps, while
+the gate's clock pin sees the capture edge at 1,225.4 ps (316.4 ps after it, through six balance buffers),
+and the gate's setup time is 51.0 ps: -133.96 ps.
+
+The top after the final stage (``runs/pictures/t15_gfi_top_final.png``, the partitions drawn from the
+released LEF):
+
+.. image:: pictures/t15_gfi_top_final.png
+
+Whole sign-off
+==============
+
+``signoff run signoff/gfi_top.toml -D revision=t15 -D partition_views=build/gfi_partition/p25b/views -D
+partition_gds=build/gfi_partition/p25b/results/6_final.gds -j 12 --record`` on T15's final database with
+P26's released views and GDS. A first start failed two checks early and was stopped: crossings, since this
+synthesis keeps one register for the drop count's top bit, ``u_stream_dist.drop_binary[7]``, which equals the
+Gray count's top bit and so crosses into ``u_drop_sync`` under that name (the crossing entry now names both),
+and macros, the LEF difference above (now a pending row). The second start:
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 66 s
+   OPEN  electrical   7 of 13 items passed, 563 s
+           fail slew/func/SS: 40 pins over; worst test_mode_chain44536/A 0.4687 ns (at most 0.32), u_halo_xbar.g_input[5].rsp_main[61]$_DFF_P_/D 0.3812 ns (at most 0.32)
+   OPEN  slack        32 of 39 items passed, 564 s
+           fail setup/func/SS: -0.13396 ns (at least 0), u_partition_6/stream_out_valid to u_stream_dist.g_out[3].u_main_gate.u_icg/ENA; 294 of 23877 endpoints miss, by 3.814 ns in all
+           fail hold/func/SS: -0.078374 ns (at least 0), u_stream_dist.g_in[3].header_pointer[1]$_SDFFE_PN0P_/QN to u_stream_dist.g_in[3].entry0_data[243]$_DFF_P_/SI; 36 of 23722 endpoints miss, by 0.3012 ns in all
+           fail hold/func/TT: -0.059161 ns (at least 0), ...; 1329 of 23722 endpoints miss, by 17.84 ns in all
+           fail hold/func/FF: -0.075558 ns (at least 0), u_halo_xbar.g_output[5].rsp_port[34]$_DFF_P_/QN to u_partition_5/halo_rsp_in_data[34]; 2311 of 23722 endpoints miss, by 71.63 ns in all
+   OPEN  macros       6 of 7 items passed, 566 s
+           fail lef/gfi_partition: 10 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   OPEN  mutants      1 of 2 items passed, 796 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   OPEN  clocks       14 of 16 items passed, 827 s
+           fail slew/func/TT: 80.767 ps (at most 60), u_sequencer_stages.g_column[2].done_return[1]$_DFF_P_/CLK; 1 of 10135 pins over
+   PASS  lvs          7 of 7 items passed, 1207 s
+   OPEN  ir           0 of 2 items passed, 1362 s
+           fail drop/VDD: 5.8267 % (at most 1.5), 40.8 mV at u_partition_4 (140.589, 346.323)
+           fail drop/VSS: 5.7489 % (at most 1.5), 40.2 mV at u_partition_0 (140.589, 86.913)
+   PASS  routing      6 of 6 items passed, 1898 s
+   PASS  drc          3 of 3 items passed, 3597 s
+           note: the deck ran on 907 of the die's 4532 windows; --seed draws others
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN gfi_top-t15 (not signed off): 22 passed; open: mutants, macros, ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... synth_cells=41784 cell_area_um2=11086 wire_length_um=1.7888e+06 power_mw=647.68 setup_slack_ns=-0.13396 hold_slack_ns=-0.078374 ...
+
+In shift mode the worst hold path at each corner is the functional mode's, on 61, 1,353 and 2,341
+endpoints at SS, TT and FF. The global routes' repair, on the early models, had left one endpoint below 0;
+the hold misses at TT and FF on the released models and the extraction were not sorted by kind, and the worst
+is a partition's halo response input. The top's
+scan shift simulation (``make scan_shift-gfi_top`` on T15's and P26's final netlists) passes:
+``SCAN SHIFT PASS: 136 chains, 2796 bits each, 4196 cycles``.
+
+Flat timing and clock insertion (``make flat_timing`` and ``make insertion_skew`` with the top's revision t15
+and the partition's results of P26):
+
+.. code-block:: text
+
+   flat_timing: slow func setup WNS -0.148 ns TNS -23.109 ns, hold worst -0.078 ns
+   flat_timing: slow shift setup WNS 0.000 ns TNS 0.000 ns, hold worst -0.035 ns
+   flat_timing: fast func setup WNS 0.000 ns TNS 0.000 ns, hold worst -0.089 ns
+   flat_timing: fast shift setup WNS 0.000 ns TNS 0.000 ns, hold worst -0.064 ns
+     -146.1 ps u_partition_6/u_stream.out_valid$_SDFFE_PN0P_/QN to u_stream_dist.g_out[3].u_main_gate.u_icg/ENA, across u_partition_6/stream_out_valid
+   slow: insertion up to 677.4 ps (at most 595), skew across the partitions 125.7 ps (at most 100)
+   fast: insertion up to 492.6 ps (at most 595), skew across the partitions 102.0 ps (at most 100)
+
+Against T13 with P15 (763.2 ps, 198.1 and 171.8 ps), the insertion and the skew across the partitions came
+down with P26's tree; the partitions' mean arrivals at SS lie between 585.3 and 634.5 ps, the latest sinks
+the momentum SRAMs' clock pins.
+
+What is left for the top: it is to be laid out again on P26's released views (the tree stage and its hold
+repair on the released models, the routes against the released obstructions), and then the output nodes'
+clock gates behind the partitions' ``stream_out_valid`` (T14's gate skew ECO) and the scan hops from the
+spine tree into the gated entry registers.

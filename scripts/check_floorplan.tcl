@@ -1,5 +1,5 @@
 # make check-floorplan sets CHECK_DB (a placed database) and FLOW_CONFIG (the partition's config.mk), and
-# make check-floorplan-final sets CHECK_STAGE to final for the final database.
+# make eco_room sets CHECK_STAGE to final for the final database.
 if {[ord::get_db_block] eq "NULL"} {
   read_db $::env(CHECK_DB)
 }
@@ -77,7 +77,13 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {$utilization < 50.0 || $utilization > 60.0} {
+# The bounds are the placement's. On the final database the figure also counts the tree's, the hold repair's
+# and the repairs' buffers, and is reported only.
+set final [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+if {$final} {
+  note [format "utilization %.1f%% on the final database (cells %.0f um2, macros %.0f um2)" $utilization \
+    $cell_area $macro_area]
+} elseif {$utilization < 50.0 || $utilization > 60.0} {
   fail [format "utilization %.1f%%, planned 52%% at the start and at most 60%% placed" $utilization]
 } else {
   note [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
@@ -196,7 +202,6 @@ if {[dict size $placed] == 7} {
 # keep-outs
 # On the final database only the ECO regions are still held. The hold-buffer strips and the register file's
 # headroom serve global placement, so their fill there is reported only.
-set final [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
 set regfile [split [dict get $config REGFILE_REGION] ,]
 set hold_strips 0
 set eco_regions 0

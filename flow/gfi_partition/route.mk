@@ -15,11 +15,10 @@ export GRT_DEFAULT_RULE_CLOCKS = 1
 # still, but its detailed route kept more violations after every pass (8,987 after the fifth against 1,769 in
 # run P25b, which has these shares) and did not converge (the trials are in run P25's record).
 export GRT_LAYER_ADJUSTMENTS = M2-M4 0.25 M5-M6 0.10
-# The detailed route ends after pass 40 (the platform runs to pass 64), and the route stage's clean-up
-# (route_cleanup.tcl) routes the nets of the violations left again. From run P25b's global routes the router
-# came to 13 violations after pass 32 and kept 13 through pass 50, while its passes 42 to 48 took up to 11
-# minutes each and pass 51 spent over 40 minutes on one worker with the other eleven threads idle, when it
-# was stopped (run P26's record).
+# The detailed route ends after pass 40 (the platform runs to pass 64). From run P25b's global routes the
+# router came to 13 violations after pass 32 and kept 13 through pass 50, while its passes 42 to 48 took up to
+# 11 minutes each and pass 51 spent over 40 minutes on one worker with the other eleven threads idle, when it
+# was stopped (run P26's record). The violations that the route leaves stay for the sign-off's DRC.
 export DETAILED_ROUTE_END_ITERATION = 40
 # Repair on global-route parasitics. It was skipped while timing held after the tree (it once took over 40
 # minutes), but in run P9 placement parasitics read -16.7 ps after the tree and global routing -150.5 ps
