@@ -425,3 +425,12 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0
      - 0 after pass 6; sign-off DRC 0 on 907 of 4,532 windows
      - 438,359
+   * - T16 (t16_top_released_views.rst)
+     - gfi_top, current RTL (be62d93) on P26's released views, from synthesis
+     - global routing with its repair (not routed in detail)
+     - -106.1 after the tree, -109.2 on the global routes (53 endpoints)
+     - -1.27 after the tree, -1.56 on the global routes (the repair's endpoint TNS)
+     - -128.2 after the tree's 2,822 hold buffers; +20.0 on the global routes after 1,336 more
+     - 0
+     - not run
+     - 438,359

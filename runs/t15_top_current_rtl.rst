@@ -1,6 +1,6 @@
-==============================================================
+===============================================================
 T15 (front end): the top's current RTL on early partition views
-==============================================================
+===============================================================
 
 T15 is the top of the current RTL (the stream port's beat decision and the top's full scan mended), taken from
 synthesis to the tree stage through the Makefile's targets at three threads, beside run P26's detailed route.

@@ -123,16 +123,17 @@ models outside CI, rumur (Debian package).
   their detailed routes came to an end. A detailed route started again on a routed partition database stopped
   in its first pass with no access point on a scan enable pin (DRT-1231) in runs P23 and P26, which is also
   why the 13 routing violations of P26 are not mended.
-- The top (run T15) was laid out from placement to detailed route on early partition views, so it is to be
-  laid out again on P26's released views: the tree stage's hold repair then sees the released models (on
-  them the layout misses hold by up to 78.4 ps, on 2,311 endpoints at FF), and the routes the released
-  obstructions (the macros check). Its setup miss (-134.0 ps) is the output nodes' clock gates behind the
+- The top (run T15) was laid out from placement to detailed route on early partition views; on P26's released
+  models it misses hold by up to 78.4 ps (2,311 endpoints at FF), and its routes follow the early obstructions
+  (the macros check). It is to be laid out again on the released views: run T16 has done so through global
+  routing (-109.2 ps setup on 53 endpoints, hold met to the flow's 20 ps margin with about 5,000 hold buffers
+  in all; not routed in detail). T15's setup miss (-134.0 ps) is the output nodes' clock gates behind the
   partitions' `stream_out_valid`, as in T13; trial T14's ECO scripts for it and for hold
-  (`flow/gfi_top/eco_gate_skew.tcl`, `flow/scripts/eco_hold_delay.tcl`, `flow/gfi_top/eco_clock_repeater.tcl`) stay in
-  the tree outside the build and CI and run at commit 3d714ef on T13's layout, not on T15's. Of the skew
-  across the partitions (125.7 ps at SS against 100), about 76 ps is each partition's own spread (its latest
-  sinks the momentum SRAM and the register file's port selects) and about 49 ps lies between the partitions'
-  mean arrivals (585.3 to 634.5 ps); the insertion reaches 677.4 ps against 595.
+  (`flow/gfi_top/eco_gate_skew.tcl`, `flow/scripts/eco_hold_delay.tcl`, `flow/gfi_top/eco_clock_repeater.tcl`)
+  stay in the tree outside the build and CI and run at commit 3d714ef on T13's layout, not on T15's. Of the
+  skew across the partitions (125.7 ps at SS against 100), about 76 ps is each partition's own spread (its
+  latest sinks the momentum SRAM and the register file's port selects) and about 49 ps lies between the
+  partitions' mean arrivals (585.3 to 634.5 ps); the insertion reaches 677.4 ps against 595.
 - The top's IR drop (5.8% against 1.5%) has its worst nodes at the points where the analysis draws each
   partition's whole current; where the rest of the drop builds has not been read. The top's mutant score is
   24 of 30 against 26; of the six survivors four change no output by reading of the RTL and two are not
