@@ -434,3 +434,12 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 0
      - not run
      - 438,359
+   * - B3 (b3_two_lanes.rst)
+     - gfi_partition at LANES = 2, working tree on 0ce74b2
+     - partition bench, every run of its list (10 of 10 pass; the broken case fails 10 of 10)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

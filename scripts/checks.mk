@@ -13,7 +13,16 @@ partition_scan_db ?= $(firstword $(wildcard $(partition_results)/6_final.odb) $(
 partition_scan_netlist ?= $(firstword $(wildcard $(partition_results)/6_final.v) $(partition_scan_db))
 top_scan_netlist ?= $(top_results)/6_final.v
 
-CHECKS = scan_shift reset_unknowns flat_timing insertion_skew utilization slvt_share halo_round_trip eco_room
+# a copy of the RTL in folder $(1) with sed script $(2) applied to file $(3), which must change it
+define broken_rtl
+rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	sed -i -f $(2) $(1)/rtl/$(3)
+	! cmp -s rtl/$(3) $(1)/rtl/$(3)
+endef
+
+CHECKS = bench_lanes scan_shift reset_unknowns flat_timing insertion_skew utilization slvt_share halo_round_trip eco_room
 .PHONY: checks checks-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
 checks: $(CHECKS)
 checks-bad: $(addsuffix -bad,$(CHECKS))
@@ -37,6 +46,19 @@ scan_shift-bad:
 	grep -q "bits wrong" $(check_out)/scan_shift_bad.log
 	@echo "scan_shift-bad: the shift failed behind the closed clock gate, as it must"
 
+# the partition bench at two lanes, which the sign-off's bench (at the design's default of one lane) cannot run
+bench_lanes:
+	bash scripts/bench_lanes.sh $(check_out)/bench_lanes
+
+# A matrix element that takes the wrong lane's accumulator must fail the two-lane bench at the stream output.
+bench_lanes-bad:
+	$(call broken_rtl,$(check_out)/bench_lanes_bad,tests/cases/bench_lanes_bad/matrix_regs.sed,matrix_regs.v)
+	! bash scripts/bench_lanes.sh $(check_out)/bench_lanes_bad/run $(check_out)/bench_lanes_bad/rtl \
+	  > $(check_out)/bench_lanes_bad.log 2>&1
+	grep -q "^FAIL: +test=workload (exit [0-9]*): BENCH FAIL: sweep 0 group 0 out beat" $(check_out)/bench_lanes_bad.log
+	grep -q "^BENCH LANES FAIL: [0-9]* of [0-9]* runs failed at LANES = 2" $(check_out)/bench_lanes_bad.log
+	@echo "bench_lanes-bad: the two-lane bench failed on the wrong lane's accumulator, as it must"
+
 # four-state reset simulation
 reset_unknowns:
 	bash scripts/reset_unknowns.sh gfi_partition $(check_out)/reset_unknowns
@@ -44,11 +66,7 @@ reset_unknowns:
 
 # The done flag of a group left out of the reset must show as an unknown seq_group_done.
 reset_unknowns-bad:
-	rm -rf $(check_out)/reset_unknowns_bad
-	mkdir -p $(check_out)/reset_unknowns_bad
-	cp -r rtl $(check_out)/reset_unknowns_bad/rtl
-	sed -i -f tests/cases/reset_unknowns_bad/partition_ctrl.sed $(check_out)/reset_unknowns_bad/rtl/partition_ctrl.v
-	! cmp -s rtl/partition_ctrl.v $(check_out)/reset_unknowns_bad/rtl/partition_ctrl.v
+	$(call broken_rtl,$(check_out)/reset_unknowns_bad,tests/cases/reset_unknowns_bad/partition_ctrl.sed,partition_ctrl.v)
 	! bash scripts/reset_unknowns.sh gfi_partition $(check_out)/reset_unknowns_bad \
 	  $(check_out)/reset_unknowns_bad/rtl > $(check_out)/reset_unknowns_bad.log 2>&1
 	grep -q "^seq_group_done is x from" $(check_out)/reset_unknowns_bad.log

@@ -37,10 +37,11 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | core cycles per link times lanes (`link_cycles_times_lanes`) | at most 1,600 | 1,539 (lanes 1) | top bench, run `+test=workload`, CI function sign-off at e8d05c0 |
 | core cycles per link, partition alone | at most 1,600 | 1,516 | partition bench, run `+test=workload`, same CI run |
 | engine cycles per link before halo waits (schedule gate) | at most 1,550 | 1,506 | reference model, `model/run_model.py` |
-| lanes | 1 to 2 | 1 | two lanes need 1,770.7 cycles times lanes in the model and about 1,775 in the RTL |
+| lanes | 1 to 2 | 1 | two lanes need 1,770.7 cycles times lanes in the model; the partition bench at two lanes reads 895 cycles per link (1,790 times lanes) in run `+test=workload` of `make bench_lanes` |
 | halo link round trip without contention | at most 11 cycles | word 1 at the client in cycle 10 (11 possible behind the second word of a local read) | `make halo_round_trip` on the top bench's workload |
 | line and branch coverage, partition | at least 90% | 96.7% lines, 95.5% branches | CI function sign-off at e8d05c0 |
 | line and branch coverage, top | at least 90% | 96.8% lines, 95.4% branches | same run |
+| partition bench at two lanes | every run passes | 10 of 10 runs pass at LANES = 2; the broken case (a matrix element that takes the other lane's accumulator) fails 10 of 10 | `make bench_lanes` and `make bench_lanes-bad`, run B3 |
 | mutants caught, partition | at least 85% (control 70%) | 29 of 30 (control 20 of 20) | P26 whole sign-off (the same in CI at e8d05c0) |
 | mutants caught, top | at least 85% (control 70%) | **24 of 30, open** (control 17 of 20) | T15 whole sign-off (the same six survivors as in CI at e8d05c0 and in T13); survivors in `runs/b2_mutant_survivors.rst` |
 | partition size, synthesized cells | at most 72,000 (planned 48,000) | 62,785, buffers and ties aside | sign-off's size check, P26 |
@@ -81,11 +82,11 @@ models outside CI, rumur (Debian package).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: function sign-off of both levels (lock, design, bench, coverage, mutants), the model's program check, the partition through global placement with its floorplan check and that check's failure on a broken floorplan, and the early sign-off of both levels |
+| `make ci` | the test command of CI: function sign-off of both levels (lock, design, bench, coverage, mutants), the model's program check, the partition bench at two lanes and its failure on a broken case, the partition through global placement with its floorplan check and that check's failure on a broken floorplan, and the early sign-off of both levels |
 | `make gfi_partition-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `gfi_partition-views` | the partition flow stage by stage (`-grt` is global routing with its repair, `-route` the detailed route from it, to pass 40, and the fill), its timing ECO on the routed database and its views for the top; a stage runs again only when the content of its inputs changes |
 | `make gfi_top-place` and later stages | the top on the partition views named by `PARTITION_VIEWS` |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of each level and the project's own checks |
-| `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, flat timing, insertion and skew, utilization, SLVT share, halo round trip, the ECO room on the final partition), and each one's failure on its broken case |
+| `make checks`, `make checks-bad` | the project's own checks (the partition bench at two lanes, scan shift, four-state reset, flat timing, insertion and skew, utilization, SLVT share, halo round trip, the ECO room on the final partition), and each one's failure on its broken case |
 | `make report-stage STAGE=4_cts`, `make picture STAGE=...` | timing summary and layout picture of a saved stage |
 | `signoff run signoff/gfi_top.toml -D revision=REV -D partition_views=DIR -D partition_gds=GDS` | the top's sign-off on a partition run of another revision (by default both follow `revision`) |
 | `make model` | the Murphi models of the halo protocol (rumur), outside CI |
@@ -140,6 +141,9 @@ models outside CI, rumur (Debian package).
   reached from the ports (see `runs/b2_mutant_survivors.rst`).
 - The functional ECO (round to nearest, ties to even, in the write-back conversion) has its expected results
   in `tests/cases/smoke_eco` but no patch yet, and the RTL freeze has not been declared.
+- The sign-off's bench, coverage and mutant checks build the partition as it stands, at one lane, where the
+  second lane's logic is switched off by the parameter; at two lanes the project's own run of the same bench
+  (`make bench_lanes`) is the only test, with no coverage or mutant figure of its own and one broken case.
 - Weaknesses of the project's own tests, known and not yet mended: the partition bench's cases for the stream
   port's beat decision (b and c) raise and lower `seq_sweep_active` without a sequencer command; the
   partition bench runs near its 40 s budget on a loaded machine; `scripts/scan_shift.sh` writes two netlists
