@@ -443,3 +443,12 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 
      - 
      - 
+   * - D1 (d1_m4_line_end_check.rst)
+     - own DRC deck for M4 spacing at line ends; the platform's gcd example and a broken case
+     - not run on P26's or T15's GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 markers on gcd; 5 of 5 on the broken case
+     - 

@@ -12,14 +12,12 @@ out=${1:?usage: bench_lanes.sh OUT [RTL_DIR]}
 rtl=${2:-$root/rtl}
 lanes=2
 
-fail() { echo "BENCH LANES FAIL: $*"; exit 1; }
-
-for tool in verilator python3; do
-    command -v "$tool" > /dev/null || fail "$tool not found"
-done
+CHECK_LABEL="BENCH LANES"
+# shellcheck source=check_common.sh
+source "$root/scripts/check_common.sh"
+need_tools verilator python3
 [ -d "$rtl" ] || fail "no RTL folder $rtl"
-rm -rf "$out"
-mkdir -p "$out"
+fresh_folder "$out"
 cd "$root"
 
 # The bench instantiates the design with its default parameters, as the sign-off requires; this run gives the

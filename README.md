@@ -52,6 +52,7 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | partition clock slew at TT | at most 60 ps | **78.7 ps** (3 of 10,543 pins) | P26, whole sign-off |
 | partition port registers about the mean clock arrival at SS | at most 45.5 ps | 37.2 ps (0 of 1,508 over) | P26, whole sign-off |
 | partition LVS, DRC, parasitics, equivalence, gate simulation | clean | pass (the DRC deck on 87 of 432 windows; the kit has no antenna rules) | P26, whole sign-off |
+| M4 spacing at line ends and corners over the whole GDS (`scripts/drc_m4_gaps.drc`, in the sign-off's drc as an own deck and in `make drc_m4_gaps`) | 0 markers | **not yet run** on P26's or T15's GDS; 0 markers on the platform's gcd example routed here; its broken case gives 5 of 5 markers | run D1 |
 | partition power on the workload at TT (estimate) | | 79.8 mW | P26, whole sign-off |
 | partition static IR drop (estimate) | at most 0.5% | 0.47% VDD, 0.42% VSS | P26, whole sign-off |
 | partition utilization of the free core | | 49.5% (96,947 cells); 62.3% of the core with the macros | `make utilization` and `make eco_room` on P26 |
@@ -82,11 +83,11 @@ models outside CI, rumur (Debian package).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: function sign-off of both levels (lock, design, bench, coverage, mutants), the model's program check, the partition bench at two lanes and its failure on a broken case, the partition through global placement with its floorplan check and that check's failure on a broken floorplan, and the early sign-off of both levels |
+| `make ci` | the test command of CI: function sign-off of both levels (lock, design, bench, coverage, mutants), the model's program check, the partition bench at two lanes and its failure on a broken case, the M4 line-end spacing check's broken case, the partition through global placement with its floorplan check and that check's failure on a broken floorplan, and the early sign-off of both levels |
 | `make gfi_partition-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `gfi_partition-views` | the partition flow stage by stage (`-grt` is global routing with its repair, `-route` the detailed route from it, to pass 40, and the fill), its timing ECO on the routed database and its views for the top; a stage runs again only when the content of its inputs changes |
 | `make gfi_top-place` and later stages | the top on the partition views named by `PARTITION_VIEWS` |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of each level and the project's own checks |
-| `make checks`, `make checks-bad` | the project's own checks (the partition bench at two lanes, scan shift, four-state reset, flat timing, insertion and skew, utilization, SLVT share, halo round trip, the ECO room on the final partition), and each one's failure on its broken case |
+| `make checks`, `make checks-bad` | the project's own checks (the partition bench at two lanes, M4 spacing at line ends over each level's GDS, scan shift, four-state reset, flat timing, insertion and skew, utilization, SLVT share, halo round trip, the ECO room on the final partition), and each one's failure on its broken case |
 | `make report-stage STAGE=4_cts`, `make picture STAGE=...` | timing summary and layout picture of a saved stage |
 | `signoff run signoff/gfi_top.toml -D revision=REV -D partition_views=DIR -D partition_gds=GDS` | the top's sign-off on a partition run of another revision (by default both follow `revision`) |
 | `make model` | the Murphi models of the halo protocol (rumur), outside CI |
@@ -112,6 +113,13 @@ models outside CI, rumur (Debian package).
 
 ## Not yet done
 
+- The sign-off's DRC passed P26's GDS, which breaks M4.S.2 (40 nm horizontal spacing) at (114.755, 80.700) um,
+  in the square of the 13 router violations of the routing row (not yet measured by the project's own check): the flow's deck reads M4.S.2 only where the facing edges overlap in y,
+  the sign-off counts its adjacent-track rules as stock, and it reads some windows of a large die. The own
+  deck `scripts/drc_m4_gaps.drc` (run D1) measures those gaps; it is in both levels' sign-off drc and in
+  `make drc_m4_gaps` over the whole GDS, and has not yet run on P26's or T15's GDS, since this checkout's
+  build holds no routed layout (the partition's flow was started again and had reached global routing).
+  Whether the sign-off runs an own deck on its windows only has not been seen on a large die.
 - Neither level is signed off. The open figures are in the table above and in `signoff/pending`; the runs
   behind them are in `runs/`.
 - The partition (run P26) misses setup by 27.8 ps at SS on 22 endpoints into the register file's port
