@@ -57,7 +57,8 @@ What was not run
 ================
 
 The check has not run on P26's or T15's GDS: this checkout's build held no routed layout, and the partition's
-flow, started again from synthesis at twelve threads, had reached global routing when this work was landed.
+flow, started again from synthesis at twelve threads (make gfi_partition-final REVISION=base), had finished
+its global routes and begun its detailed route when this work was landed.
 gcd is small (its die lies under the sign-off's 36 windows), so whether the sign-off reads an own deck only on
 its windows of a large die has not been seen; ``make drc_m4_gaps`` reads the whole GDS either way. Whether the
 check marks P26's spot, and what else it marks on a full partition, is open.

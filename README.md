@@ -51,7 +51,7 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | partition slew at SS | at most 320 ps | **384 ps** (94 pins, the SE inputs of the register file's clock gate copies); one output at 24.4 fF against 23.04 fF | P26, whole sign-off |
 | partition clock slew at TT | at most 60 ps | **78.7 ps** (3 of 10,543 pins) | P26, whole sign-off |
 | partition port registers about the mean clock arrival at SS | at most 45.5 ps | 37.2 ps (0 of 1,508 over) | P26, whole sign-off |
-| partition LVS, DRC, parasitics, equivalence, gate simulation | clean | pass (the DRC deck on 87 of 432 windows; the kit has no antenna rules) | P26, whole sign-off |
+| partition LVS, DRC, parasitics, equivalence, gate simulation | clean | pass (the DRC deck on 87 of 432 windows, before the own M4 line-end deck was added; the kit has no antenna rules) | P26, whole sign-off |
 | M4 spacing at line ends and corners over the whole GDS (`scripts/drc_m4_gaps.drc`, in the sign-off's drc as an own deck and in `make drc_m4_gaps`) | 0 markers | **not yet run** on P26's or T15's GDS; 0 markers on the platform's gcd example routed here; its broken case gives 5 of 5 markers | run D1 |
 | partition power on the workload at TT (estimate) | | 79.8 mW | P26, whole sign-off |
 | partition static IR drop (estimate) | at most 0.5% | 0.47% VDD, 0.42% VSS | P26, whole sign-off |
@@ -64,7 +64,7 @@ Figures that rest on the SRAM views are estimates, because the fakeram Liberty m
 | top hold, sign-off | 0 ps | **-78.4 ps** at SS, **-59.2 ps** at TT, **-75.6 ps** at FF in func (36, 1,329 and 2,311 endpoints), the same in shift | T15 |
 | top slew at SS | at most 320 ps | **468.7 ps** (40 pins, worst a test_mode chain buffer's input; one at TT and FF) | T15 |
 | top detailed-route violations | 0 | 0 (after pass 6, 1 h 23 min at eight threads) | T15 (T13: the same) |
-| top DRC, LVS, equivalence, RTL, crossings, routing, parasitics, gate simulation | clean | pass (the DRC deck on 907 of the die's 4,532 windows; LVS traces the GDS's metal to the cells' pins) | T15, whole sign-off |
+| top DRC, LVS, equivalence, RTL, crossings, routing, parasitics, gate simulation | clean | pass (the DRC deck on 907 of the die's 4,532 windows, before the own M4 line-end deck was added; LVS traces the GDS's metal to the cells' pins) | T15, whole sign-off |
 | top power on the workload at TT (estimate) | | 647.7 mW (each partition with P26's 79.78 mW) | T15 sign-off |
 | clock insertion, core_clk pin to every flop and SRAM pin | at most 595 ps | **677.4 ps** at SS (68,103 of 94,314 sinks over), 492.6 ps at FF | `make insertion_skew` on T15 with P26 (T13 with P15: 763.2 ps) |
 | skew across partitions | at most 100 ps | **125.7 ps** at SS, **102.0 ps** at FF | same run (T13: 198.1 ps) |
@@ -114,11 +114,11 @@ models outside CI, rumur (Debian package).
 ## Not yet done
 
 - The sign-off's DRC passed P26's GDS, which breaks M4.S.2 (40 nm horizontal spacing) at (114.755, 80.700) um,
-  in the square of the 13 router violations of the routing row (not yet measured by the project's own check): the flow's deck reads M4.S.2 only where the facing edges overlap in y,
-  the sign-off counts its adjacent-track rules as stock, and it reads some windows of a large die. The own
-  deck `scripts/drc_m4_gaps.drc` (run D1) measures those gaps; it is in both levels' sign-off drc and in
+  in the square of the 13 router violations of the routing row (not yet measured by the project's own check):
+  the flow's deck reads M4.S.2 only where the facing edges overlap in y, the sign-off counts its adjacent-track
+  rules as stock, and it reads some windows of a large die. The own deck `scripts/drc_m4_gaps.drc` (run D1) measures those gaps; it is in both levels' sign-off drc and in
   `make drc_m4_gaps` over the whole GDS, and has not yet run on P26's or T15's GDS, since this checkout's
-  build holds no routed layout (the partition's flow was started again and had reached global routing).
+  build holds no routed layout (the partition's flow was started again, and its detailed route had begun).
   Whether the sign-off runs an own deck on its windows only has not been seen on a large die.
 - Neither level is signed off. The open figures are in the table above and in `signoff/pending`; the runs
   behind them are in `runs/`.
