@@ -22,7 +22,7 @@ rm -rf $(1)
 	! cmp -s rtl/$(3) $(1)/rtl/$(3)
 endef
 
-CHECKS = bench_lanes scan_shift reset_unknowns flat_timing insertion_skew utilization slvt_share halo_round_trip eco_room drc_m4_gaps
+CHECKS = bench_lanes scan_shift reset_unknowns flat_timing insertion_skew utilization slvt_share halo_round_trip eco_room drc_line_ends
 .PHONY: checks checks-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
 checks: $(CHECKS)
 checks-bad: $(addsuffix -bad,$(CHECKS))
@@ -161,23 +161,28 @@ eco_room-bad:
 	grep -q "FAIL: ECO region .* full, held at 40%" $(check_out)/eco_room_bad.log
 	@echo "eco_room-bad: the check failed on the filled ECO region, as it must"
 
-# M4 horizontal spacing at line ends and corners over the whole GDS of each level, which the sign-off's DRC
-# (the flow's deck on some windows of a large die) does not measure
-.PHONY: drc_m4_gaps drc_m4_gaps-bad
-drc_m4_gaps:
+# spacing along the track at line ends and corners on M4 to M7 over the whole GDS of each level, which the
+# sign-off's DRC (the flow's deck on some windows of a large die) does not measure
+.PHONY: drc_line_ends drc_line_ends-bad
+drc_line_ends:
 	@failed=0; \
-	bash scripts/drc_m4_gaps.sh $(check_out)/drc_m4_gaps/gfi_partition $(partition_results)/6_final.gds gfi_partition || failed=1; \
-	bash scripts/drc_m4_gaps.sh $(check_out)/drc_m4_gaps/gfi_top $(top_results)/6_final.gds gfi_top || failed=1; \
+	bash scripts/drc_line_ends.sh $(check_out)/drc_line_ends/gfi_partition $(partition_results)/6_final.gds gfi_partition || failed=1; \
+	bash scripts/drc_line_ends.sh $(check_out)/drc_line_ends/gfi_top $(top_results)/6_final.gds gfi_top || failed=1; \
 	exit $$failed
 
-# five pairs of line ends that break the rules, and five that they must pass (tests/cases/drc_m4_gaps_bad)
-drc_m4_gaps-bad:
-	mkdir -p $(check_out)/drc_m4_gaps_bad
-	klayout -b -r tests/cases/drc_m4_gaps_bad/make_case.py -rd out=$(check_out)/drc_m4_gaps_bad/case.gds
-	! bash scripts/drc_m4_gaps.sh $(check_out)/drc_m4_gaps_bad/run $(check_out)/drc_m4_gaps_bad/case.gds \
-	  > $(check_out)/drc_m4_gaps_bad.log 2>&1
-	grep -q "^M4 GAPS FAIL: 5 markers at line ends and corners (4 of M4.S.2, 1 of M4.S.3)" $(check_out)/drc_m4_gaps_bad.log
-	for place in "S.2: 30 nm gap at (0.500, 0.000)" "S.2: 20 nm gap at (0.500, 2.000)" "S.2: 30 nm gap at (0.500, 4.000)" \
-	  "S.2: 30 nm gap at (0.500, 6.000)" "S.3: 20 nm gap at (0.500, 8.0"; do \
-	  grep -qF "M4.$$place" $(check_out)/drc_m4_gaps_bad.log || exit 1; done
-	@echo "drc_m4_gaps-bad: the check found the five close line ends and passed the others, as it must"
+# eleven pairs of line ends on M4 to M7 that break the rules, and eleven that they must pass
+# (tests/cases/drc_line_ends_bad)
+drc_line_ends-bad:
+	mkdir -p $(check_out)/drc_line_ends_bad
+	klayout -b -r tests/cases/drc_line_ends_bad/make_case.py -rd out=$(check_out)/drc_line_ends_bad/case.gds
+	! bash scripts/drc_line_ends.sh $(check_out)/drc_line_ends_bad/run $(check_out)/drc_line_ends_bad/case.gds \
+	  > $(check_out)/drc_line_ends_bad.log 2>&1
+	grep -q "^LINE ENDS FAIL: 11 markers at line ends and corners (4 of M4.S.2, 1 of M4.S.3, 1 of M5.S.2, 1 of M5.S.3, 1 of M6.S.2, 1 of M6.S.3, 1 of M7.S.2, 1 of M7.S.3)" \
+	  $(check_out)/drc_line_ends_bad.log
+	for place in "M4.S.2: 30 nm gap at (0.500, 0.000)" "M4.S.2: 20 nm gap at (0.500, 2.000)" \
+	  "M4.S.2: 30 nm gap at (0.500, 4.000)" "M4.S.2: 30 nm gap at (0.500, 6.000)" "M4.S.3: 20 nm gap at (0.500, 8.0" \
+	  "M5.S.2: 20 nm gap at (10.000, 0.500)" "M5.S.3: 20 nm gap at (12.000, 0.500)" \
+	  "M6.S.2: 20 nm gap at (20.500, 0.000)" "M6.S.3: 20 nm gap at (20.500, 2.0" \
+	  "M7.S.2: 20 nm gap at (30.000, 0.500)" "M7.S.3: 20 nm gap at (32.0"; do \
+	  grep -qF "$$place" $(check_out)/drc_line_ends_bad.log || exit 1; done
+	@echo "drc_line_ends-bad: the check found the eleven close line ends on M4 to M7 and passed the others, as it must"

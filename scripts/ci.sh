@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the project's test command in CI: function sign-off of both levels, the model's program check, the partition
-# bench at two lanes, the M4 line-end spacing check's broken case, the partition through global placement with
+# bench at two lanes, the line-end spacing check's broken case, the partition through global placement with
 # its floorplan check, and the early sign-off of every level
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -44,8 +44,8 @@ step model-program "${PYTHON:-python3}" model/check_pipeline.py --program-only
 # the partition bench at two lanes, and its failure on a matrix element that takes the wrong lane's accumulator
 step partition-bench-lanes make --no-print-directory bench_lanes
 step partition-bench-lanes-bad make --no-print-directory bench_lanes-bad
-# the M4 line-end spacing check on its broken case
-step drc-m4-gaps-bad make --no-print-directory drc_m4_gaps-bad
+# the line-end spacing check of M4 to M7 on its broken case
+step drc-line-ends-bad make --no-print-directory drc_line_ends-bad
 # Global placement repeats exactly only at one thread count; eight is the count of the layout runs.
 step partition-place make --no-print-directory ci-place NUM_CORES=8
 step partition-floorplan-bad make --no-print-directory check-floorplan-bad

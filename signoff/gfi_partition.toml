@@ -10,10 +10,10 @@ synth = "build/gfi_partition/$revision/results/1_synth.v"
 odb = "build/gfi_partition/$revision/results/6_final.odb"
 gds = "build/gfi_partition/$revision/results/6_final.gds"
 
-# M4 horizontal spacing at line ends and corners, which the flow's deck reads only where the facing edges
-# overlap in y; make drc_m4_gaps runs the same script over the whole GDS
+# spacing along the track at line ends and corners on M4 to M7, which the flow's deck reads only where the
+# facing line ends overlap across the track; make drc_line_ends runs the same script over the whole GDS
 [decks]
-own = ["scripts/drc_m4_gaps.drc"]
+own = ["scripts/drc_line_ends.drc"]
 
 [[mode]]
 name = "func"
