@@ -32,6 +32,7 @@ place_scripts = place_pre_global place_post_global scan_stitch place_pre_detail 
 cts_scripts = cts_pre cts_post eco_room
 grt_scripts = route_pre_global route_post_global route_pre_detail eco_room
 route_scripts = $(grt_scripts)
+mend_scripts = route_mend route_mend_round eco_route_args
 eco_scripts = eco eco_apply eco_load net_rename
 final_scripts = final_pre_report
 stage_scripts = $(wildcard $(foreach script,$($(1)_scripts),flow/scripts/$(script).tcl))
@@ -40,6 +41,7 @@ place_inputs = flow/$(1)/config.mk $(wildcard flow/$(1)/place.mk) $(call stage_s
 cts_inputs = $(wildcard flow/$(1)/cts.mk) constraints/$(1)_func.sdc $(call stage_scripts,cts)
 route_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,route)
 grt_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,grt)
+mend_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,mend)
 eco_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,eco)
 final_inputs = $(wildcard flow/$(1)/route.mk) $(call stage_scripts,final)
 reroute_scripts = eco_buffer eco_hold_delay eco_reroute_prep eco_legalize eco_load eco eco_apply net_rename
@@ -69,7 +71,7 @@ define run_stage
 endef
 
 LEVELS = gfi_partition gfi_top
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-eco \
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-mend $(level)-eco \
   $(level)-reroute $(level)-final)
 
 define level_targets
@@ -95,14 +97,21 @@ $(1)-route: $(1)-grt
 	  $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(call build_dir,$(1))/results/5_route.odb $(call build_dir,$(1))/results/5_route_routed.odb)
 
-# timing repair on the routed database, which leaves its result as 5_route.odb for the final stage; with
-# SKIP_ECO=1 in the environment the routed database goes to the final stage unchanged, and only the stages
+# the detailed route's last violations routed again, net by net, on the routed database (route_mend.tcl),
+# written as 5_route_mended.odb; with a clean router report the routed database is copied unchanged
+$(1)-mend: $(1)-route
+	$$(call run_stage,$(1),mend,route,5_route_mended.odb,\
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_mend.tcl RUN_LOG_NAME_STEM=5_2_mend)
+
+# timing repair on the mended database, which leaves its result as 5_route.odb for the final stage; with
+# SKIP_ECO=1 in the environment the mended database goes to the final stage unchanged, and only the stages
 # from the ECO on are keyed on that choice
 eco_flags = $(if $(SKIP_ECO),skip)
-$(1)-eco: $(1)-route
-	$$(call run_stage,$(1),eco,route,5_route_eco.done,$$(if $$(SKIP_ECO),\
-	  cp $(call build_dir,$(1))/results/5_route_routed.odb $(call build_dir,$(1))/results/5_route.odb,\
-	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
+$(1)-eco: $(1)-mend
+	$$(call run_stage,$(1),eco,mend,5_route_eco.done,$$(if $$(SKIP_ECO),\
+	  cp $(call build_dir,$(1))/results/5_route_mended.odb $(call build_dir,$(1))/results/5_route.odb,\
+	  $$(call orfs,$(1)) ECO_LOAD_DB=5_route_mended.odb \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
 	  touch $(call build_dir,$(1))/results/5_route_eco.done)
 
 # With ECO_REROUTE=1 in the environment (as SKIP_ECO, so that only the final stage's key follows the choice),

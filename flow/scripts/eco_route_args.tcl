@@ -1,4 +1,5 @@
-# The flow's own detailed-route settings for the ECO scripts' routes, as $route_args, and its routing layers.
+# The flow's own detailed-route settings for the ECO scripts' and the route mend's routes, as $route_args, and its
+# routing layers.
 # The grid's via repair is added only where ECO_REPAIR_PDN_VIAS is 1, since a patch route does not route the
 # grid again.
 set route_args ""
