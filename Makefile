@@ -97,22 +97,21 @@ $(1)-route: $(1)-grt
 	  $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(call build_dir,$(1))/results/5_route.odb $(call build_dir,$(1))/results/5_route_routed.odb)
 
-# The detailed route's last violations routed again, net by net, on the routed database (route_mend.tcl),
-# written as 5_route_mended.odb; with a clean router report the routed database is copied unchanged. The stage
-# is outside the chain to the final stage: run P28 came from 13 violations to 1 in its first round, which was
-# not finished, and no layout of the flow has been made from its database.
+# the detailed route's last violations routed again, net by net, on the routed database (route_mend.tcl),
+# written as 5_route_mended.odb; with a clean router report the routed database is copied unchanged
 $(1)-mend: $(1)-route
 	$$(call run_stage,$(1),mend,route,5_route_mended.odb,\
 	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_mend.tcl RUN_LOG_NAME_STEM=5_2_mend)
 
-# timing repair on the routed database, which leaves its result as 5_route.odb for the final stage; with
-# SKIP_ECO=1 in the environment the routed database goes to the final stage unchanged, and only the stages
+# timing repair on the mended database, which leaves its result as 5_route.odb for the final stage; with
+# SKIP_ECO=1 in the environment the mended database goes to the final stage unchanged, and only the stages
 # from the ECO on are keyed on that choice
 eco_flags = $(if $(SKIP_ECO),skip)
-$(1)-eco: $(1)-route
-	$$(call run_stage,$(1),eco,route,5_route_eco.done,$$(if $$(SKIP_ECO),\
-	  cp $(call build_dir,$(1))/results/5_route_routed.odb $(call build_dir,$(1))/results/5_route.odb,\
-	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
+$(1)-eco: $(1)-mend
+	$$(call run_stage,$(1),eco,mend,5_route_eco.done,$$(if $$(SKIP_ECO),\
+	  cp $(call build_dir,$(1))/results/5_route_mended.odb $(call build_dir,$(1))/results/5_route.odb,\
+	  $$(call orfs,$(1)) ECO_LOAD_DB=5_route_mended.odb \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
 	  touch $(call build_dir,$(1))/results/5_route_eco.done)
 
 # With ECO_REROUTE=1 in the environment (as SKIP_ECO, so that only the final stage's key follows the choice),

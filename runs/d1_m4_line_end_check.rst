@@ -2,6 +2,11 @@
 D1: M4 horizontal spacing at line ends and corners
 ======================================================
 
+The deck of this record measured M4 alone. It now measures M4 to M7 and is named
+``scripts/drc_line_ends.drc``, with ``make drc_line_ends`` and ``make drc_line_ends-bad`` (record D2). On
+run P27's GDS, which repeats P26, it marks the spot of this record (M4.S.2, 38 nm, at (114.755, 80.688) um), and
+the sign-off ran it once over the whole GDS, not on its windows (records D2 and P27).
+
 Run P26's GDS breaks M4.S.2, the 40 nm minimum horizontal spacing between M4 shapes, at (114.755, 80.700) um,
 in the square micrometre where the partition's detailed route left its 13 violations (two of them M4
 end-of-line rules), and the sign-off's DRC passed it. The sign-off runs the flow's KLayout deck, which measures

@@ -452,3 +452,42 @@ hold at the fast corner. Area is the core area. Records are in the files named i
      - 
      - 0 markers on gcd; 5 of 5 on the broken case
      - 
+   * - P27 (p27_partition_rebuild.rst)
+     - gfi_partition, current RTL on the flow of 0d81775, from synthesis in a clean build folder
+     - final and views; sign-off drc alone (seed 4)
+     - -27.8 after the ECO stage (flow report, SS; P26 the same)
+     - -0.19 (flow report)
+     - as P26
+     - 0
+     - 13 router violations after pass 40; line-end deck 1 marker (M4.S.2 at (114.755, 80.688)); sign-off drc
+       FAIL on it
+     - 39,576
+   * - T17 (t17_top_rebuild.rst)
+     - gfi_top, current RTL on the flow of 0d81775, as T15: early views of P27's tree stage through the
+       detailed route, then ECO stage and final on P27's released views and GDS
+     - final (no sign-off run)
+     - -134.0 after the ECO stage (flow report; T15 the same)
+     - -3.80 (flow report)
+     - not read
+     - 0
+     - 0 router violations after pass 6; line-end deck 8 markers (P27's gap in each copy); sign-off drc not run
+     - 438,359
+   * - D2 (d2_line_end_check.rst)
+     - line-end deck extended to M4 to M7 (0d81775); its broken case, then P27's and T17's GDS
+     - broken case in CI, both levels' final GDS
+     - 
+     - 
+     - 
+     - 
+     - 11 of 11 on the broken case; 1 on P27, 8 on T17
+     - 
+   * - P28 (p28_partition_mend.rst)
+     - gfi_partition, current RTL from synthesis on the flow of 6f282ef (route mend stage)
+     - final and whole sign-off (SIGNOFF FAIL on the two pending rows that the mend made stale; the rest as
+       P26)
+     - -27.8 (sign-off, SS; 22 endpoints)
+     - -0.19 (sign-off)
+     - func met at every corner; shift -12.7 at FF (7 endpoints)
+     - 0 (as P27)
+     - 13 router violations after pass 40, 0 after the mend; sign-off DRC and line-end deck 0
+     - 39,576

@@ -1,19 +1,19 @@
 name,figure,value
 gfi_partition-base,bench_lanes,1
 gfi_partition-base,bench_link_cycles,1516
-gfi_partition-base,cell_area_um2,12751.9
+gfi_partition-base,cell_area_um2,14361.3
 gfi_partition-base,core_area_um2,39576.1
 gfi_partition-base,die_area_um2,40672.8
 gfi_partition-base,excepted_endpoints,0
 gfi_partition-base,exceptions,2
-gfi_partition-base,hold_slack_ns,-0.003773
+gfi_partition-base,hold_slack_ns,-0.012681
 gfi_partition-base,link_cycles_times_lanes,1516
 gfi_partition-base,period_ns,0.909
-gfi_partition-base,power_mw,64.9021
-gfi_partition-base,setup_slack_ns,-0.061651
-gfi_partition-base,synth_cells,69305
-gfi_partition-base,timed_endpoints,45238
-gfi_partition-base,wire_length_um,961095
+gfi_partition-base,power_mw,79.7847
+gfi_partition-base,setup_slack_ns,-0.027826
+gfi_partition-base,synth_cells,68437
+gfi_partition-base,timed_endpoints,48550
+gfi_partition-base,wire_length_um,1.08293e+06
 gfi_partition-p15,bench_lanes,1
 gfi_partition-p15,bench_link_cycles,1516
 gfi_partition-p15,cell_area_um2,14538.8
