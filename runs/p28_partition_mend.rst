@@ -98,7 +98,8 @@ list of before the mend:
    SIGNOFF FAIL gfi_partition-base (not signed off): 23 passed; failed: routing, drc; open: slack, clocks, electrical
 
 Routing (the router's checker afresh: no violation) and DRC (the flow's deck and the own line-end deck) passed
-every item but the pending rows for them, which the mend had made stale; both rows are removed. The verdict
-with the updated pending list has not been run: a run of routing and drc alone with it was started and had
-not ended when this record was written. Every other figure equals P26's but shift hold at FF (-12.7 ps, P26
+every item but the pending rows for them, which the mend had made stale; both rows are removed. A run of
+routing and drc alone with the updated pending list (``signoff run signoff/gfi_partition.toml --only
+routing,drc -j 4``): ``PASS  routing      6 of 6 items passed``; its drc had not ended when this record was
+written. No whole sign-off with the updated list has been run. Every other figure equals P26's but shift hold at FF (-12.7 ps, P26
 -13.0 ps).

@@ -17,8 +17,8 @@ mutants (29 of 30), power (79.8 mW) and IR (0.47%); routing (no violation) and D
 included) pass every item but their pending rows; setup (-27.8 ps at SS on 22
 endpoints; hold in func met at every corner, -12.7 ps in shift at FF), slew (384 ps against 320 on 94 pins)
 and clock slew (78.7 ps against 60 on 3 pins) are open. Its verdict was `SIGNOFF FAIL` only on those
-pending rows for routing and DRC, which the mend had made stale and which are now removed; no run has been
-made with the updated list. The line-end deck marks nothing on its GDS; the partition's earlier layouts (runs P26
+pending rows for routing and DRC, which the mend had made stale and which are now removed; with the updated list, routing alone passes
+(6 of 6 items), and neither a whole run nor drc alone has ended. The line-end deck marks nothing on its GDS; the partition's earlier layouts (runs P26
 and P27, without the mend) break M4.S.2 once, a 38 nm gap between two M4 line ends at (114.755, 80.688) um.
 The ECO regions in its write-back bays are 15% and 1% full on P28's final database, against
 40%. The current top (run T15) is routed, but laid out through its detailed route on early views written from
